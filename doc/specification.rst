@@ -1,0 +1,736 @@
+Tislit-SRX specification
+========================
+
+Tislit-SRX receives four SLVS-EC image sensors of up to eight lanes each and delivers their packets on one
+256-bit AXI4-Stream to the ISP. It is built in two levels. The port partition ``srx_port`` is hardened once and
+placed four times (``u_port0`` to ``u_port3``). The top ``tislit_srx`` holds the lane-health monitor, the
+AXI4-Lite register block, the output FIFOs with their eight macros, and the merger. The requirement is the
+Statement of work: Tislit-SRX. Ports and registers are specified in the Tislit-SRX interface notes.
+
+We size the decoder with the parameter ``SYMBOLS_PER_CYCLE`` (P). P = 8 is planned, and 4 and 16 are legal.
+Figures below are for P = 8 unless stated.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - from
+   * - ports, lanes
+     - 4 ports, 32 lanes
+     - 8 lanes per port
+   * - lane rate
+     - 4.608 Gb/s
+     - 460.8 Msymbol/s after 8b/10b
+   * - lane clock
+     - 230.4 MHz (4.3403 ns)
+     - two symbols per clock
+   * - lane word rate
+     - 115.2 Mword/s (8.68 ns)
+     - four symbols per word
+   * - port payload, eight lanes
+     - 3.69 GB/s
+     - 8 x 460.8 MB/s
+   * - decoder rate
+     - 9.0 GB/s
+     - P x 1.125 GHz
+   * - stream capacity
+     - 36 GB/s
+     - 32 bytes x 1.125 GHz
+   * - stream load, four ports at line rate
+     - 41%
+     - 14.75 of 36 GB/s
+
+The decoder has 2.4 times the payload rate of a full port. At P = 4 it still has 4.5 GB/s. The stream load is an
+upper bound, because the delivered bytes leave out sync, start, end, parity and CRC symbols.
+
+Link layer
+----------
+
+Line code
+~~~~~~~~~
+
+Each lane carries the 8b/10b code of IEEE 802.3 clause 36, with the running disparity starting negative. Bit a
+of a symbol is sent first and is bit 0 of the 10-bit value. The PHY gives two symbols per lane clock, and
+``lane<i>_data[9:0]`` is the earlier one.
+
+A code error is a 10-bit value that is in the table for neither disparity. A disparity error is a valid code of
+the wrong running disparity. Only K28.5 carries a comma in this link (K28.1 and K28.7 are never sent).
+
+Comma alignment
+~~~~~~~~~~~~~~~
+
+The comma is the first seven bits of K28.5 (0011111 or 1100000). The front end looks for it at all ten bit
+offsets of the 30-bit window made of the previous and the current bus word.
+
+* An unaligned lane aligns on the first comma.
+* An aligned lane ignores a comma at another offset. It moves only after 3 commas in succession at the same new
+  offset, with no comma at the current offset between them.
+* The first word after a move carries the re-alignment flag (word bit 45).
+
+Word packing is re-phased on every K28.5, so that K28.5 always opens a word. A partial word in progress is then
+dropped.
+
+Lane words
+~~~~~~~~~~
+
+The front end packs four symbols into a 46-bit word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 31:0
+     - four data bytes, byte 0 first on the wire
+   * - 35:32
+     - K flag per byte
+   * - 39:36
+     - code error per byte
+   * - 43:40
+     - disparity error per byte
+   * - 44
+     - the word opens with the sync code
+   * - 45
+     - first word after a comma re-alignment
+
+Control codes are whole words, sent on every active lane in the same word slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - symbols, byte 0 first
+   * - sync
+     - K28.5 K28.0 K28.0 K28.0
+   * - start
+     - K27.7 K28.2 K28.2 K27.7
+   * - end
+     - K29.7 K28.6 K28.6 K29.7
+   * - idle
+     - D0.0 D0.0 D0.0 D0.0
+   * - pad
+     - K23.7 as single symbols
+
+A word is classified by its byte 0 alone (K28.5 sync, K27.7 start, K29.7 end). A control word with other
+bytes 1 to 3 still counts as that code. A K byte in a data position other than K23.7 is a code error. Idle words
+are data words outside a packet and are ignored.
+
+Sync codes are sent only outside packets, at least 64 and at most 4096 words apart, with at least one before the
+first packet. The lane skew at the receiver is at most 28 words.
+
+Striping
+~~~~~~~~
+
+A port uses N = 8, 4, 2 or 1 logical lanes, and logical lane j is physical lane ``map[3j+2:3j]``. Byte k of the
+packet symbol stream goes on logical lane k mod N. Word w of logical lane j therefore holds the stream symbols
+(4w + b) N + j for b = 0 to 3, and one word time carries 4N consecutive symbols.
+
+After the start word, the stream symbols of a packet are its codewords. Pad symbols fill the rest of the last
+word on every lane, and the end word follows on every lane.
+
+Packet
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - content
+   * - 0
+     - flags: bit 0 frame start, bit 1 frame end, bit 2 line valid, bits 7:3 zero
+   * - 1
+     - data type
+   * - 2, 3
+     - line number, little-endian
+   * - 4, 5
+     - header CRC over bytes 0 to 3, byte 4 = CRC[15:8]
+   * - 6 to 5+L
+     - payload, L = 1 to 16384 bytes
+   * - 6+L to 9+L
+     - payload CRC over bytes 0 to 5+L, least significant byte first
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - algorithm
+     - check value of "123456789"
+   * - header CRC
+     - CRC-16/CCITT-FALSE (polynomial 0x1021, init 0xFFFF, no reflection, no final XOR)
+     - 0x29B1
+   * - payload CRC
+     - CRC-32/IEEE 802.3 (reflected, polynomial 0x04C11DB7, init and final XOR 0xFFFFFFFF)
+     - 0xCBF43926
+
+The port delivers bytes 0 to 3 and the payload (4 + L bytes, at most 16,388). It strips both CRCs.
+
+Reed-Solomon code
+~~~~~~~~~~~~~~~~~
+
+The code is the singly extended Reed-Solomon code over GF(2^8) of length 256 with four parity symbols (t = 2),
+shortened to the codeword length n. The field polynomial is x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and alpha = 0x02.
+
+* n is the register ``CW_LENGTH``, 8 to 256, reset 256.
+* The packet bytes 0 to 9+L are cut into chunks of k = n - 4 bytes, counted from the first symbol after the start
+  code. The last chunk may be shorter (1 to k bytes).
+* A chunk of k' bytes becomes a codeword of m = k' + 4 symbols c_0 to c_(m-1), in transmission order.
+* c_0 is at the extension position, with locator 0. For 1 <= i <= m-1, c_i has locator X_i = alpha^(m-1-i).
+* c_0 to c_(m-5) are the chunk bytes and c_(m-4) to c_(m-1) the parity.
+
+A codeword of m = 5 symbols has its one data byte at the extension position.
+
+Syndromes. S_j = c_0 [j = 0] + sum over i = 1 to m-1 of c_i X_i^j, for j = 0 to 3. The extension symbol enters
+S_0 alone, and every codeword has S_0 = S_1 = S_2 = S_3 = 0.
+
+Encoder. The ordinary data bytes form I(x) = sum over i = 1 to m-5 of c_i x^(m-1-i). The parity polynomial is
+P(x) = (I(x) mod g(x)) + c_0 q(x), and parity symbol c_(m-4+d) is the coefficient of x^(3-d) of P(x).
+
+.. list-table::
+   :header-rows: 1
+
+   * - polynomial
+     - definition
+     - coefficients, x^4 (or x^3) first
+   * - g(x)
+     - (x + 1)(x + alpha)(x + alpha^2)(x + alpha^3)
+     - 01 0F 36 78 40
+   * - q(x)
+     - degree 3, q(1) = 1, q(alpha) = q(alpha^2) = q(alpha^3) = 0
+     - 79 E4 B7 2B
+
+Two vectors for the benches (hexadecimal, transmission order):
+
+* m = 5, data 01: codeword 01 79 E4 B7 2B.
+* m = 8, data 01 02 03 04: codeword 01 02 03 04 58 CB 42 D5.
+
+Decoding corrects up to two symbol errors, the extension position included. With D = S_1^2 + S_0 S_2:
+
+* All S zero: no error.
+* D = 0 and S_0 nonzero: one error of value S_0. If S_1 = S_2 = S_3 = 0 it is at the extension position.
+  Otherwise it is at X = S_1 / S_0, which is valid only if S_2 = S_1 X, S_3 = S_2 X and X is the locator of a
+  position inside the codeword.
+* D nonzero: sigma_1 = (S_1 S_2 + S_0 S_3) / D and sigma_2 = (S_1 S_3 + S_2^2) / D. The error locators are the
+  two distinct roots of x^2 + sigma_1 x + sigma_2, and each must be a locator inside the codeword. A root 0
+  (sigma_2 = 0) is the extension position. The value at X, with X' the other root, is
+  Y = (S_1 + S_0 X') / (X + X').
+* Anything else is uncorrectable. The codeword passes uncorrected and the packet ends with ``out_error``.
+
+The root search covers the 255 nonzero locators and 0.
+
+Port data path
+--------------
+
+Lane front end and elastic buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane front end runs on its own recovered clock. It captures the PHY bus on the falling lane clock edge,
+aligns on the comma, decodes 8b/10b and writes one 46-bit word every second lane cycle into its
+``fakeregfile_32x46``. The write side is on the lane clock and the read side on ``clk_core``. Gray write and
+read pointers of 6 bits cross through two-flop synchronizers. A buffer that holds 32 words, as seen through the
+synchronized read pointer, drops the next word.
+
+The depth is set by skew alone. The core reads 9.77 times faster than a lane writes (1.125 GHz against
+115.2 Mword/s), so the ±200 ppm of each recovered clock never fills a buffer. The lanes of one sensor share its
+transmit clock, so the skew found at one sync code holds until the next. While the deskew holds a lane, its
+buffer keeps the sync word and the words behind it. The restart limit below lets 29 words gather behind the sync
+word, 30 in all. The write pointer reaches the core side within one word time (one lane register and two core
+flops, about 6.1 ns against 8.68 ns), so at most 31 entries are written when the core acts, and one of the 32
+entries is spare.
+
+The core side holds a lane's read side empty until that lane's ready bit, set after its reset is released on
+its own clock, comes back through a synchronizer.
+
+Deskew
+~~~~~~
+
+Active lanes are the N lanes of the current map, whether ready or not. Lanes outside the map are read out and
+discarded, and raise no health event.
+
+* Every active lane reads ahead, discarding words, until the word at its head carries the sync flag, and then
+  holds it.
+* When the registered sync flags of all active lanes are set, the common read enable is registered one core
+  cycle later beside each buffer.
+* From then on all active buffers are read together whenever all are non-empty and the gearbox can take the
+  read.
+* Every later sync word must leave every active lane in the same common read. Otherwise the port raises a deskew
+  error, closes any open packet with an error and deskews again from the next sync code.
+* An active lane that is not ready keeps its buffer empty, blocks the common read and can raise no-word events.
+
+The search restarts when the holding lane that has waited longest has more than 28 words behind its sync word
+(29, or a core-side level of 30 with the sync word). The lanes still searching then get a no-word event each, and
+all active buffers are emptied. At 28 words of skew the last sync word is found a few core cycles after the 28th
+waiting word arrives, and the limit of 29 keeps a full word time between the two.
+
+The limit works with the sync spacing as follows. When the search restarts, the oldest lane is at most 30 words
+past its sync word, and every other lane has passed the same sync word, because the skew is at most 28 words.
+The next sync code is at least 64 words after it in every lane, so it is at least 34 words ahead of the restart,
+and all lanes find the same sync code again.
+
+Events
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - raised
+   * - no-word
+     - an active lane whose write pointer, seen on the core side, has not moved for 160 core cycles (16.4 word
+       times) while another active lane's has moved, again every 160 cycles while it lasts, and at a restart for
+       each lane still searching
+   * - overflow
+     - a word dropped at a full buffer, except while the common read or the deskew waits for another lane that
+       is empty
+   * - deskew error
+     - a sync word that does not leave every active lane in the same read, charged to the lanes that disagree
+       with the majority, or to every active lane on a tie
+   * - code, disparity, re-alignment
+     - per word read by the common read that carries the flag
+
+Each event is a one-cycle pulse on the lane's ``health_`` output, by physical lane.
+
+Lane reset and remap
+~~~~~~~~~~~~~~~~~~~~
+
+A lane reset from the ``LANE_RESET`` register holds that lane in reset for 16 core cycles. The lane's buffer is
+emptied, the port deskews again, and any open packet ends with an error.
+
+``remap_hold`` stops delivery while it is asserted. An open packet is closed with an error and everything is
+dropped until the hold is released. ``remap_valid`` applies the new N and map, restarts the deskew and is
+answered by ``remap_ack``.
+
+After a remap, a deskew error or a lane reset, the decoder discards its partial codeword and drops symbols up to
+the next start code, which gives the codeword boundary again.
+
+Crossbar, gearbox and deskew latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossbar takes the 8 x 32 read bits and rebuilds the byte order of the N logical lanes from any physical
+lanes. The gearbox passes each common read on at once as rows of P symbol slots with a valid bit per slot. A
+read gives 4N symbols in ceil(4N/P) rows. Pad symbols are invalid slots. A sync, start or end word gives one row
+of its kind with no data slots, and the sync row is the first aligned row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - rows at P = 4
+     - rows at P = 8
+     - rows at P = 16
+   * - 8
+     - 8
+     - 4
+     - 2
+   * - 4
+     - 4
+     - 2
+     - 1
+   * - 2
+     - 2
+     - 1
+     - 1
+   * - 1
+     - 1
+     - 1 (4 valid slots)
+     - 1 (4 valid slots)
+
+The common read waits while the gearbox still has rows of the previous read or the decoder is not ready.
+
+Deskew latency is counted from the edge that registers the last active lane's sync flag to the edge that
+registers the sync row at the decoder input. It is 6 core cycles for every N and P, against the limit of 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 1
+     - common read enable registered beside each buffer
+   * - 2
+     - buffers read
+   * - 3
+     - read data registered beside each buffer, inside the memory wrapper
+   * - 4
+     - transport register at the crossbar input, at the centre of the partition
+   * - 5
+     - crossbar and gearbox output register
+   * - 6
+     - decoder input register
+
+Decoder and packet stages
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder takes P slots per cycle. Syndromes are computed as rows arrive, and the rows are written into the
+``fakeregfile_64x64`` codeword buffer (64 rows of 8 symbols, two 256-symbol codewords at P = 8). The key equation
+is solved directly in a short pipeline, and correction is applied to rows read back from the buffer.
+
+The packet stage checks the header CRC and the payload CRC, strips them, and drives the registered ``out_``
+beats. A packet with a bad header CRC, a bad payload CRC, an uncorrectable codeword or an early close is still
+delivered, with ``out_error`` on its end beat.
+
+Top data path
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+   * - lane-health monitor
+     - ``clk_core``
+     - counts the six ``health_`` events of every lane in a window, marks a lane failed at a threshold and orders
+       the remap
+   * - register block
+     - ``clk_reg``
+     - top and port registers, interrupt status, ``irq`` from a ``clk_reg`` register at the west edge, and a
+       synchronous bridge to the pipelined ``reg_`` bus of each port
+   * - output FIFO, one per port
+     - ``clk_core``
+     - two ``fakeregfile_128x64`` side by side (128 rows of 16 bytes, 2 KB) and a descriptor FIFO of 8 entries in
+       flops
+   * - merger
+     - ``clk_core``
+     - 256-bit beats, one port per beat, round robin by beat
+
+Health monitor
+~~~~~~~~~~~~~~
+
+Every pulse counts as one event, so a word with a code error and a disparity error counts twice. The counts
+restart every ``HEALTH_WINDOW`` core cycles. A lane in ``LANES_IN_USE`` whose count reaches
+``HEALTH_THRESHOLD`` is marked in ``LANE_FAILED``. A threshold of 0 marks nothing.
+
+On a new mark the monitor writes its proposal into ``REMAP_MAP``, asserts ``remap_hold`` to the port and sets
+the port's interrupt bit. The proposal takes the largest N of 8, 4, 2 and 1 that is not above the number of
+healthy lanes in use, and logical lane j is the j-th lowest-numbered of them. Map fields above N are 0. With no
+healthy lane in use, the hold and the interrupt are raised and ``REMAP_MAP`` is left as it was. Software
+reprograms the sensor and writes ``REMAP_CONFIRM``, which sends ``REMAP_MAP`` to the port with ``remap_valid``
+and releases the hold.
+
+Output FIFO
+~~~~~~~~~~~
+
+The FIFO packs two 8-byte port beats into each 16-byte row, bytes 0 to 7 in the first macro. A packet starts on
+a new row. The descriptor of a packet holds its end row, the byte count of that row (1 to 16), the error flag
+and the drop flag.
+
+* A packet is started only if at least two rows are free and a descriptor entry is free. Otherwise the whole
+  packet is dropped and counted.
+* A later row is written only if at least two rows are free. When only the last row is free, the beat goes into
+  it as the end of the packet, its descriptor is written with the drop flag, and the rest of the packet is
+  dropped and counted.
+* The last free row is therefore kept for the end of a truncated packet, and every started packet has an entry
+  for its end. The error flag of a truncated packet is 0, because its later codewords are never checked.
+
+A port at line rate fills the 2,048 bytes in 555 ns (2048 B / 3.69 GB/s). A packet of 16,388 bytes takes
+4.4 us to arrive, which is why the merger interleaves by beat and not by packet.
+
+Merger
+~~~~~~
+
+A beat carries one or two rows of one packet of one port, and the first row of a packet opens a beat. The
+merger grants a beat to the next port, in round-robin order after the last granted, that has one ready. With
+four full ports each gets a beat every fourth cycle (9 GB/s), above its line rate, so the FIFOs fill only while
+``m_axis_tready`` is low.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - place
+     - write clock
+     - read clock
+   * - ``fakeregfile_32x46``
+     - 6.08 x 16.8
+     - 8 per port, 32
+     - partition, south band
+     - lane clock
+     - ``clk_core``
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 1 per port, 4
+     - partition, north band
+     - ``clk_core``
+     - ``clk_core``
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 2 per port, 8
+     - top, above each port
+     - ``clk_core``
+     - ``clk_core``
+
+There are 44 macros, each behind a wrapper of ``rtl/common``.
+
+* Every macro input is launched from a falling-edge register inside the wrapper. This gives half a period of
+  setup and of hold (444 ps on ``clk_core``, 2.17 ns on a lane clock) against the macro's 50 ps hold, which is
+  met by design and not by hold repair.
+* Read data (218 ps typical) goes into a rising-edge register beside the macro, inside the wrapper. Data is
+  valid two cycles after the read is presented, and a read of the address being written in the same cycle
+  returns the old data.
+* The kit's views are typical only, so every macro instance carries a 10% derate, and figures that rest on them
+  are estimates.
+* The kit's simulation models have the wrong ports and OR the written data, so the project keeps its own models,
+  written from the LEF pins, in ``models/``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup / hold uncertainty
+     - reaches
+   * - ``clk_core``
+     - 888.88 ps (1.125 GHz)
+     - 25 / 8 ps
+     - both levels
+   * - ``clk_reg``
+     - 1.7778 ns
+     - 50 / 8 ps
+     - top register block, forwarded as ``s_axil_aclk``
+   * - lane clocks
+     - 4.3403 ns
+     - 130 / 8 ps
+     - one lane front end and its buffer write port
+   * - ``scan_clk``
+     - 5.0 ns
+     - 130 / 8 ps
+     - every register in ``shift``
+
+The statement gives no setup uncertainty for ``scan_clk``, and we use the lane figure.
+
+There are two modes. In ``func`` the 32 lane clocks are asynchronous to ``clk_core`` and to each other.
+``clk_reg`` is made at the top root by a divider flop on ``clk_core``, passes through a ``srx_clock_buffer``
+and then the scan clock multiplexer. The generated clock is defined on the buffer output, not on the flop, and
+paths between ``clk_core`` and ``clk_reg`` are timed. In ``shift``, ``scan_mode`` and ``scan_en`` are 1 and a
+``srx_clock_mux`` at the root of every domain selects ``scan_clk``. Each level muxes its own domains. The clocks
+on the multiplexer outputs are created after the tree is built.
+
+Crossings
+~~~~~~~~~
+
+Every crossing between asynchronous clocks, and ``rst_n`` into its synchronizers, is bounded by
+``set_max_delay -ignore_clock_latency`` of 889 ps or less, with ``set_false_path -hold``. No crossing is left
+as a plain false path. Each Gray bus must also keep its bit-to-bit arrival spread within 300 ps, which the
+Gray-bus script measures on the routed design.
+
+PHY capture
+~~~~~~~~~~~
+
+The PHY data is valid from 1.75 ns to 0.15 ns after the next rising edge at the pin. The falling edge comes
+2.17 ns after the rising edge plus the lane tree delay (at most 350 ps). This leaves at least 290 ps of setup
+after the 130 ps uncertainty, before the flop's own setup and the input wire, and about 2 ns of hold for any
+tree up to 350 ps. No hold buffer is needed on the lane data nets.
+
+Resets
+------
+
+``rst_n`` is asynchronous and active low, one pin for every domain. It enters a ``srx_reset_sync`` in each
+domain (two flops, asynchronous assert, synchronous release), whose output is bypassed by ``rst_n`` in
+``scan_mode``. All other registers use a synchronous reset from their domain's synchronizer, because the kit's
+scan flops have no asynchronous reset.
+
+Each lane domain also has its own reset. ``srx_lane_reset`` combines ``rst_n`` with the core-side request of
+that lane into an asynchronous assert. It releases the lane logic 2 lane clocks after both are released and
+sets the lane ready 2 lane clocks later. All its flops are cleared asynchronously, so a lane whose clock is
+absent shows not ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``rst_n``
+     - 16 ``clk_core`` cycles (14.2 ns)
+     - resets every domain of both levels
+   * - lane reset (``LANE_RESET`` bit)
+     - held 16 ``clk_core`` cycles by the port, then at least 2 lane clocks in the lane
+     - empties that lane's buffer, makes the port deskew again and ends an open packet with an error
+
+The core and register domains are reset only together, through ``rst_n``. No port accepts a transfer while the
+logic behind it is in reset. The interface notes give the port behaviour in and after each reset.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is a rectangle of about 3:1 with its wide side on the south (PHY) edge. We size it from cell and
+macro area at the 52% starting utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - 24,200 cells at about 0.132 um2 (nine 54 nm sites on the 270 nm row)
+     - 3,194
+   * - 8 ``fakeregfile_32x46`` at 102.1 um2
+     - 817
+   * - 1 ``fakeregfile_64x64`` at 234.1 um2
+     - 234
+   * - total
+     - 4,245
+   * - at 52% utilization
+     - 8,164
+
+At 3:1 this gives the first estimate of 157 x 52 um. The synthesized area replaces the cell estimate once it is
+measured.
+
+* Eight lane columns of 19.6 um run along the south edge in PHY lane order, lane 0 at the west end. Each lane's
+  22 pins sit at its column centre on M5.
+* The 32x46 buffers stand in mirrored pairs with their pins facing their own lanes. Four pairs take 48.6 um of
+  the width, which leaves about 108 um for five row segments. The end segments are at least 14 um and the three
+  inner ones about 27 um, so no row segment beside a macro is narrower than 14 um.
+* The middle band holds the lane read sides, the deskew and, at the centre, the crossbar.
+* The north band holds the decoder with its 64x64 buffer, the CRC checks, the output registers and the
+  ``out_``, ``reg_``, ``health_``, ``remap_``, ``clk_core`` and ``scan_clk`` pins.
+* Partitions route on M1 to M6. One third of the M6 tracks is left to the top as horizontal stripes over the
+  whole height, 30 tracks in every 90 (1.92 um in 5.76 um), about 270 of the 812 tracks. The partition's M6
+  straps and wires use the rest.
+
+Every partition output leaves from a register, and every input reaches a register within a few cells.
+
+Top
+~~~
+
+The four partitions sit in a row along the south edge with channels of 12 um or less. Their widths and three
+channels take 4 x 157 + 3 x 12 = 664 um, so the first estimate is 670 x 100 um, to be set from synthesis.
+
+* A band above the partitions holds each port's FIFO pair (16.7 x 33.6 um) above its own partition.
+* The merger sits at the centre under the stream pins, the register block at the west end, and the lane-health
+  monitor between them.
+* The top routes on M7 and its M6 stripes. M8 and M9 carry power only.
+* Buses that cross more than about 150 um of the top get a pipeline register.
+
+Clock trees
+-----------
+
+The core target is 600 ps of insertion and 100 ps of skew through the hierarchy at SS with OCV. We budget 270 ps
+of top trunk from the root to each partition pin and 230 ps inside the partition. The 500 ps nominal becomes
+525 ps with the 5% late derate, which leaves 75 ps against 600 ps.
+
+* The top trunk is balanced by script from the root at the north edge centre, with two branches to the four
+  partition pins and the top's own clusters.
+* The ``clk_reg`` tree is balanced to the core leaves at the register block.
+* Each lane tree has a target of 350 ps insertion and 80 ps skew.
+* ``scan_clk`` enters beside ``clk_core``, so in ``shift`` the core figures apply from ``scan_clk`` and the lane
+  figures from each lane's multiplexer. Skew between domains in ``shift`` is taken up by lockup latches.
+
+Power
+-----
+
+The static drop of 3% per rail is split into 0.8% (5.0 mV at 0.63 V) in the partition and 2.2% (13.9 mV) at
+the top, because the drops of the two levels add. Both are analysed at SS.
+
+* Partition: M1 and M2 rails, M5 straps, M6 straps outside the reserved stripes, supply pins on M6, and an M5
+  grid over each macro's M4 supply pins.
+* Top: M7 straps landing on the partition pins, and M8 and M9 meshes fed at the bumps. We assume bumps on a
+  40 um pitch for each rail, at the positions given in the integration notes.
+* Macro power for the IR analysis is 2 mW per 32x46 macro and 4 mW per 64x64 or 128x64 macro, 20 mW per
+  partition and 112 mW in all.
+
+Test
+----
+
+``shift`` is the only test mode. After synthesis the flops are swapped for the kit's ``SDFH`` and ``SDFL`` scan
+flops. Their output is QN, so the chains invert. The chains are stitched by placement.
+
+* Each partition has 8 chains, with lockup latches between domains.
+* The top runs chain i of every partition in series (``scan_in[i]`` to ``scan_out[i]`` for i = 0 to 7), with a
+  lockup latch at each partition boundary, and adds its own chains 8 to 11.
+* Clock gates, where used, are the kit's ``ICG`` cells behind a wrapper, with the test enable on ``scan_en``.
+
+The scan shift script simulates a shift through every chain.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit, per partition
+     - estimate (cells)
+   * - 8 lane front ends and write sides
+     - 8,800
+   * - 8 read sides, deskew and lane resets
+     - 3,500
+   * - crossbar and gearbox
+     - 3,000
+   * - Reed-Solomon decoder, P = 8
+     - 6,200
+   * - header, CRC-32, output
+     - 1,800
+   * - registers, health events, clocks
+     - 900
+   * - synthesized total
+     - 24,200
+   * - placed total (scan, tree, hold and repair, about 10%)
+     - 26,600
+
+The top is estimated at 17,100 synthesized cells (merger 3,000, FIFO control and packing 3,600, descriptor FIFOs
+1,500, stream pipelines 1,500, register block 3,000, lane-health monitor 4,300, clocks and resets 200) and about
+18,800 placed. The statement estimates 24,000 per partition and 16,000 for the top.
+
+P is chosen after the first synthesis and placement so that the placed count of a partition comes nearest
+24,000. Where a level stays off its estimate with P set, the planned size is corrected and recorded. Nothing is
+padded or cut. The synthesized and placed counts are to be measured and recorded in ``runs/``.
+
+Targets
+-------
+
+The targets of Statement of work: Tislit-SRX, section 4, hold at SS, 0.63 V, 100 C with OCV, with hold also at
+FF, in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - checked by
+   * - core clock insertion through the hierarchy
+     - 600 ps or less
+     - hierarchy clock script
+   * - core clock skew through the hierarchy
+     - 100 ps or less
+     - hierarchy clock script
+   * - lane clock insertion
+     - 350 ps or less
+     - hierarchy clock script
+   * - lane clock skew
+     - 80 ps or less
+     - hierarchy clock script
+   * - Gray bus bit-to-bit arrival spread
+     - 300 ps or less
+     - Gray-bus script
+   * - Gray bus delay
+     - 889 ps or less
+     - Gray-bus script, ``signoff`` timing
+   * - sync detect to first aligned row
+     - 7 core cycles or fewer
+     - deskew-latency script
+   * - SLVT cells
+     - 35% or less
+     - SLVT script
+   * - starting utilization of partitions
+     - 52%
+     - floorplan check in CI
+   * - top channels
+     - 12 um or less
+     - floorplan check in CI
+   * - static IR drop per rail
+     - 3% or less (0.8% partition, 2.2% top)
+     - ``signoff`` IR at both levels
