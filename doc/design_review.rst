@@ -1,0 +1,161 @@
+Tislit-SRX design review
+========================
+
+This is the result of the design review of the plan (R1 to R11) and of a second reading of the fixed plan
+(S1 to S5). Each row gives a failing case that the plan had, the fix now in the specification, and the test or
+run that covers it.
+
+Bench runs are named by their plusargs. None of the benches or project scripts below is built yet, and no row is
+closed until its test has run and passed.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 32 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R1
+     - high
+     - N = 1 at P = 8 gives 4 symbols per read, and a full row of 8 needs the next word 9.8 core cycles later.
+       The first full row reaches the decoder about 13 cycles after sync detect, against 7. P = 16 also fails at
+       N = 2
+     - the gearbox passes each read on at once as rows with a valid bit per slot, and the sync word is the first
+       aligned row
+     - deskew-latency script at N = 8, 4, 2 and 1 for the chosen P, each lane in turn the last to sync.
+       srx_port bench run ``test=skew``
+   * - R2
+     - high
+     - two 128x64 macros give 16 data bytes per row and nothing else, so the end, byte count and error of a
+       21-byte packet are lost. A truncated packet has no row for its end
+     - a descriptor FIFO in flops per port, and one row kept free for the end of a truncated packet
+     - tislit_srx bench run ``test=stall``: packet lengths of 1 to 64 bytes and longer, ``m_axis_tready`` low for
+       more than 555 ns on each port, ``tlast``, ``tkeep``, ``tuser`` and ``DROPPED`` checked per packet
+   * - R3
+     - high
+     - a decoder capped at 255 symbols frames every codeword after a 256-symbol one a symbol off, and every
+       packet fails its CRC
+     - the singly extended code of length 256, shortened to 8 to 256. The extension symbol enters S_0 alone and
+       the root search covers locator 0
+     - srx_port bench run ``test=codeword``: 256-symbol codewords with 0, 1 and 2 errors, one on the extension
+       symbol
+   * - R4
+     - medium
+     - ``irq`` from a ``clk_core`` register in the monitor has 64 ps left after the 800 ps output delay, and 39 ps
+       from a ``clk_reg`` register on the odd edge
+     - the monitor sets the status, and ``irq`` leaves a ``clk_reg`` register at the west edge (928 ps left)
+     - ``signoff`` timing of tislit_srx. tislit_srx bench run ``test=monitor`` checks that ``irq`` rises after a
+       forced lane failure
+   * - R5
+     - high
+     - a lane loses valid or its clock mid-packet. The common read waits for ever, no sync word and no event
+       follows, and the other buffers overflow without a report. A sensor with fewer than eight lanes fails the
+       same way from its first packet
+     - lanes in use set by software, no-word events (160 core cycles, or a hold past 28 words), overflow events
+       at a full buffer
+     - srx_port bench run ``test=lane_loss`` (valid dropped, then clock stopped, on one lane mid-packet).
+       tislit_srx bench run ``test=two_lane``
+   * - R6
+     - high
+     - ``rst_n`` is released before a lane's CDR locks. The core samples a write pointer that was never reset,
+       which jumps by more than one Gray step when the clock starts, and about 62 stale words pass. No lane can be
+       reset alone
+     - a reset per lane domain with a ready bit that the core side waits for, a lane reset from the core side,
+       and a minimum length for each reset
+     - four-state reset simulation with lane clocks off during ``rst_n`` and started at random times.
+       srx_port bench run ``test=reset`` (lane clock stopped and glitched mid-frame, access in the first cycle
+       after each reset)
+   * - R7
+     - medium
+     - a remap after byte 1,000 of a 4,000-byte packet drops symbols to the next start code, so the open packet
+       never ends and the next one is merged into it
+     - on a remap or deskew error the port closes the open packet with an error, discards the partial codeword
+       and starts again at the next start code
+     - srx_port bench run ``test=remap``: remaps and forced deskew errors at the first and last row of a packet
+       and inside a codeword, exactly one start and one end per packet
+   * - R8
+     - high
+     - the 64x64 buffer under a north band without M6 drops about 33 mV (5.2%) against a partition share of 1%.
+       At the top, 112 mW of macros over 670 x 100 um is 1.67 W/mm2, and 50 um bumps gave 1.3 to 2.7%
+     - the M6 reservation becomes stripes over the whole height. The split is 0.8% in the partition and 2.2% at
+       the top, with bumps assumed on a 40 um pitch and checked by the first top-level IR run
+     - ``signoff`` IR of srx_port and tislit_srx at SS with the macro powers and the stated bumps
+   * - R9
+     - medium
+     - a rising-edge capture behind a lane tree of 350 ps misses hold by about 160 ps against the 0.15 ns PHY
+       hold, which costs about 1,000 hold buffers per partition
+     - capture on the falling lane clock edge (at least 290 ps of setup before the flop, about 2 ns of hold)
+     - ``signoff`` timing of srx_port at SS and FF with the PHY ports against the pin, and no hold buffer on a
+       lane data net in the run record
+   * - R10
+     - medium
+     - every macro input needs 50 ps of hold, about five buffers each: 2,700 buffers in a partition and 3,200 at
+       the top, against 200 and 400 cells of margin
+     - falling-edge launch of every macro input inside the wrappers, a placed-cell line in the size table, and P
+       chosen on the placed count
+     - hold-buffer and cell counts after the first tree and hold repair at both levels, recorded in ``runs/``
+   * - R11
+     - medium
+     - 300 + 250 ps of core insertion is 578 ps with the 5% derate, 22 ps under the target. In ``shift``,
+       ``scan_clk`` from the west edge adds over 100 ps
+     - 270 ps of top trunk and 230 ps in the partition (525 ps derated), with ``scan_clk`` entering beside
+       ``clk_core``
+     - hierarchy clock script on the routed netlists at SS, in ``func`` and ``shift``
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 32 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - S1
+     - high
+     - lane 3 of an eight-lane port dies. The common read waits on it, the other seven buffers fill in 278 ns and
+       each raises an overflow event per dropped word. All eight lanes reach the threshold in the first window,
+       and no healthy lane is left to remap to
+     - overflow is not counted while the read or the deskew waits for another lane, and the no-word event is
+       charged to the lane waited for
+     - srx_port bench run ``test=lane_loss`` checks events on the dead lane only. tislit_srx bench run
+       ``test=monitor`` checks that only that lane is marked
+   * - S2
+     - medium
+     - one bit error next to a data symbol forms the comma pattern at another offset. A lane that moves on any
+       comma mis-frames every word until the next K28.5 and raises a deskew error
+     - an aligned lane moves only after 3 commas in succession at the new offset, with none at the current
+       offset between them
+     - srx_port bench run ``test=sync_loss`` with single bit errors that form a comma at another offset
+   * - S3
+     - high
+     - the monitor remaps to N = 4 on its own while the sensor still stripes over eight lanes. Every packet after
+       the remap is garbled until software notices
+     - the monitor's order stops the port with ``remap_hold`` and publishes the map with an interrupt. Software
+       reprograms the sensor and writes ``REMAP_CONFIRM``, which applies the map and starts the deskew
+     - tislit_srx bench run ``test=monitor``: nothing delivered between the proposal and ``REMAP_CONFIRM``, and
+       correct packets after it
+   * - S4
+     - high
+     - lane 5 is in use but has no clock at reset. With active lanes taken as in use and ready, the port deskews
+       and reads seven lanes while the sensor stripes over eight. Lane 5 is never read, so it raises no event and
+       the monitor never acts
+     - active means in the current map, ready or not. A not-ready active lane blocks the read and raises no-word
+       events, and any lane reset forces a new deskew
+     - srx_port bench run ``test=lane_loss`` with an active lane whose clock starts late
+   * - S5
+     - high
+     - a bit error hides sync i on lane 2 only. The other lanes hold sync i, lane 2 reads ahead to sync i+1, and
+       the port releases the lanes on different sync codes. Every word until the next deskew error is striped
+       wrongly
+     - a hold that passes 28 waiting words empties all active buffers and restarts the search. Sync codes are at
+       least 64 words apart, so every lane finds the same next sync code
+     - srx_port bench run ``test=sync_loss`` with one corrupted sync word at skews of 0 to 28 words
