@@ -418,13 +418,13 @@ The FIFO packs two 8-byte port beats into each 16-byte row, bytes 0 to 7 in the 
 a new row. The descriptor of a packet holds its end row, the byte count of that row (1 to 16), the error flag
 and the drop flag.
 
-* A packet is started only if at least two rows are free and a descriptor entry is free. Otherwise the whole
-  packet is dropped and counted.
+* A packet is started only if at least two rows and one descriptor entry are free. That entry is then kept for
+  the packet's end. Otherwise the whole packet is dropped and counted.
 * A later row is written only if at least two rows are free. When only the last row is free, the beat goes into
-  it as the end of the packet, its descriptor is written with the drop flag, and the rest of the packet is
-  dropped and counted.
-* The last free row is therefore kept for the end of a truncated packet, and every started packet has an entry
-  for its end. The error flag of a truncated packet is 0, because its later codewords are never checked.
+  it as the end of the packet, its descriptor is written at once with the drop flag, and the rest of the packet
+  is dropped and counted. If that beat is the packet's end beat, the packet is complete and is not counted.
+* The last free row is therefore kept for the end of a truncated packet. The error flag of a truncated packet
+  is 0, because it is closed before the port reports its status.
 
 A port at line rate fills the 2,048 bytes in 555 ns (2048 B / 3.69 GB/s). A packet of 16,388 bytes takes
 4.4 us to arrive, which is why the merger interleaves by beat and not by packet.
@@ -508,7 +508,8 @@ Clocks and modes
      - 130 / 8 ps
      - every register in ``shift``
 
-The statement gives no setup uncertainty for ``scan_clk``, and we use the lane figure.
+Statement of work: Tislit-SRX, section 2, gives no setup uncertainty for ``scan_clk``, and we use the lane
+figure.
 
 There are two modes. In ``func`` the 32 lane clocks are asynchronous to ``clk_core`` and to each other.
 ``clk_reg`` is made at the top root by a divider flop on ``clk_core``, passes through a ``srx_clock_buffer``
@@ -613,6 +614,8 @@ channels take 4 x 157 + 3 x 12 = 664 um, so the first estimate is 670 x 100 um, 
 * A band above the partitions holds each port's FIFO pair (16.7 x 33.6 um) above its own partition.
 * The merger sits at the centre under the stream pins, the register block at the west end, and the lane-health
   monitor between them.
+* The lane pins are on the south edge below each partition's own lane pins. The stream pins, ``clk_core`` and
+  ``scan_clk`` are on the north edge, and the register, interrupt, reset and scan pins on the west edge.
 * The top routes on M7 and its M6 stripes. M8 and M9 carry power only.
 * Buses that cross more than about 150 um of the top get a pipeline register.
 
