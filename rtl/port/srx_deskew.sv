@@ -1,0 +1,168 @@
+// Lane-sync search, hold and common read of the active lane buffers.
+module srx_deskew #(
+  parameter int LANES = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [LANES-1:0] active,
+  input  logic [LANES-1:0] ready,          // lane ready and not held in reset
+  input  logic [1:0]       lane_code,
+  input  logic             restart,        // remap applied or lane reset
+  input  logic [LANES-1:0] nonempty,
+  input  logic [LANES-1:0] available,
+  input  logic [LANES-1:0] level_high,
+  input  logic [LANES-1:0] read_sync,      // sync flag of each read data register
+  input  logic             read_allowed,
+  input  logic             sync_error,
+  input  logic [LANES-1:0] sync_lanes,
+  output logic [LANES-1:0] read_enable,
+  output logic [LANES-1:0] commit,
+  output logic [LANES-1:0] rewind,
+  output logic             common_read,
+  output logic             pipeline_clear,
+  output logic             running,
+  output logic [LANES-1:0] holding,
+  output logic [LANES-1:0] word_taken,
+  output logic [LANES-1:0] noword,
+  output logic [LANES-1:0] deskew_lanes
+);
+
+  logic [LANES-1:0] draining;
+  logic [LANES-1:0] search_read;
+  logic [LANES-1:0] search_wait;
+  logic [LANES-1:0] search_result;
+  logic [LANES-1:0] common_wait;
+  logic [LANES-1:0] common_result;
+  logic [LANES-1:0] searching;
+  logic [LANES-1:0] found;
+  logic [LANES-1:0] read_request;
+  logic [LANES-1:0] search_request;
+  logic [LANES-1:0] blame;
+  logic             all_found;
+  logic             aligned;
+  logic             common_go;
+  logic             timeout;
+  logic             waiting_ready;
+  logic [3:0]       sync_count;
+  logic [4:0]       sync_twice;
+  logic [4:0]       lane_total;
+
+  // SEARCH AND HOLD
+  assign pipeline_clear = restart | sync_error;
+  assign searching = active & ~draining & ~holding & {LANES{~running}};
+  assign found = search_result & read_sync & searching;
+  assign all_found = &(holding | ~active);
+  assign aligned = running | all_found;
+  assign waiting_ready = |(active & ~ready);
+  assign timeout = ~running & ~all_found & ~waiting_ready & |(active & holding & level_high);
+
+  // COMMON READ
+  // The enable of every lane is its own register beside the buffer, fed by one AND of the lanes.
+  assign common_go = aligned & &(nonempty | ~active) & read_allowed & ~pipeline_clear;
+  assign search_request = searching & available & ~found & {LANES{~pipeline_clear & ~timeout & ~waiting_ready}};
+  assign read_request = aligned ? active & {LANES{common_go}} : search_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_enable <= '0;
+      common_read <= 1'b0;
+    end else begin
+      read_enable <= read_request;
+      common_read <= common_go;
+    end
+  end
+
+  // POINTER CONTROL
+  // Inactive and draining lanes are read out without a read so that they never fill up.
+  assign commit = (read_enable & ~search_read)
+                | (search_result & ~read_sync)
+                | ((draining | ~active) & nonempty);
+  assign rewind = found | draining | ~active | {LANES{pipeline_clear | timeout}};
+
+  // STATE
+  // Until every active lane is ready the active buffers are emptied as they fill, and the search starts
+  // only after that, so that the port deskews once after a lane reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      holding <= '0;
+      draining <= '0;
+      search_read <= '0;
+      search_wait <= '0;
+      search_result <= '0;
+    end else if (pipeline_clear) begin
+      running <= 1'b0;
+      holding <= '0;
+      draining <= '0;
+      search_read <= '0;
+      search_wait <= '0;
+      search_result <= '0;
+    end else if (waiting_ready) begin
+      running <= 1'b0;
+      holding <= '0;
+      draining <= active;
+      search_read <= '0;
+      search_wait <= '0;
+      search_result <= '0;
+    end else if (timeout) begin
+      holding <= '0;
+      draining <= active;
+      search_read <= '0;
+      search_wait <= '0;
+      search_result <= '0;
+    end else begin
+      running <= aligned;
+      holding <= aligned ? '0 : holding | found;
+      draining <= draining & nonempty;
+      search_read <= read_request & {LANES{~aligned}};
+      search_wait <= search_read & ~found;
+      search_result <= search_wait & ~found;
+    end
+  end
+
+  // WORDS TAKEN
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      common_wait <= '0;
+      common_result <= '0;
+    end else begin
+      common_wait <= read_enable & ~search_read;
+      common_result <= common_wait;
+    end
+  end
+
+  assign word_taken = common_result;
+
+  // EVENT ATTRIBUTION
+  // A deskew error is charged to the lanes that disagree with the majority, or to every active lane on a tie.
+  always_comb begin
+    sync_count = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      sync_count = sync_count + {3'd0, sync_lanes[lane] & active[lane]};
+    end
+  end
+
+  assign sync_twice = {sync_count, 1'b0};
+  assign lane_total = 5'd1 << lane_code;
+
+  always_comb begin
+    if (sync_twice > lane_total) begin
+      blame = active & ~sync_lanes;
+    end else if (sync_twice < lane_total) begin
+      blame = active & sync_lanes;
+    end else begin
+      blame = active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      noword <= '0;
+      deskew_lanes <= '0;
+    end else begin
+      noword <= timeout ? searching : '0;
+      deskew_lanes <= sync_error ? blame : '0;
+    end
+  end
+
+endmodule
