@@ -1,0 +1,225 @@
+// Merger of the four output FIFOs onto one AXI4-Stream, interleaved by beat.
+module srx_merger (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic [3:0]           row_valid,
+  input  logic [3:0][127:0]    row_data,
+  input  logic [3:0]           row_second,
+  input  logic [3:0]           row_beat_end,
+  input  logic [3:0]           row_last,
+  input  logic [3:0][5:0]      row_bytes,
+  input  logic [3:0][1:0]      row_user,
+  output logic [3:0]           credit_return,
+  output logic [3:0]           packet_delivered,
+
+  output logic                 m_axis_tvalid,
+  input  logic                 m_axis_tready,
+  output logic [255:0]         m_axis_tdata,
+  output logic [31:0]          m_axis_tkeep,
+  output logic                 m_axis_tlast,
+  output logic [1:0]           m_axis_tdest,
+  output logic [1:0]           m_axis_tuser
+);
+
+  // BEAT BUFFERS
+  // Two beats per port, matching the two credits that each FIFO starts with.
+  logic [3:0][1:0][255:0] entry_data;
+  logic [3:0][1:0][5:0]   entry_bytes;
+  logic [3:0][1:0]        entry_last;
+  logic [3:0][1:0][1:0]   entry_user;
+  logic [3:0][1:0]        entry_valid;
+  logic [3:0]             entry_write;
+  logic [3:0]             entry_read;
+  logic [3:0]             grant;
+
+  for (genvar port = 0; port < 4; port++) begin : g_port
+    always_ff @(posedge clk) begin
+      if (row_valid[port]) begin
+        if (row_second[port]) begin
+          entry_data[port][entry_write[port]][255:128] <= row_data[port];
+        end else begin
+          entry_data[port][entry_write[port]][127:0] <= row_data[port];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_bytes[port] <= '0;
+        entry_last[port] <= '0;
+        entry_user[port] <= '0;
+        entry_valid[port] <= '0;
+        entry_write[port] <= 1'b0;
+        entry_read[port] <= 1'b0;
+      end else begin
+        if (row_valid[port] && row_beat_end[port]) begin
+          entry_bytes[port][entry_write[port]] <= row_bytes[port];
+          entry_last[port][entry_write[port]] <= row_last[port];
+          entry_user[port][entry_write[port]] <= row_user[port];
+          entry_valid[port][entry_write[port]] <= 1'b1;
+          entry_write[port] <= !entry_write[port];
+        end
+
+        if (grant[port]) begin
+          entry_valid[port][entry_read[port]] <= 1'b0;
+          entry_read[port] <= !entry_read[port];
+        end
+      end
+    end
+  end
+
+  // ROUND ROBIN
+  logic [3:0] beat_ready;
+  logic [1:0] last_port;
+  logic       select_valid;
+  logic       skid_valid;
+  logic       select_free;
+
+  assign select_free = !select_valid || !skid_valid;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      beat_ready[port] = entry_valid[port][entry_read[port]];
+    end
+  end
+
+  always_comb begin
+    grant = 4'b0000;
+    if (select_free) begin
+      for (int offset = 4; offset >= 1; offset--) begin
+        if (beat_ready[2'(last_port + 2'(offset))]) begin
+          grant = 4'b0000;
+          grant[2'(last_port + 2'(offset))] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // SELECT STAGE
+  logic [255:0] select_data;
+  logic [5:0]   select_bytes;
+  logic         select_last;
+  logic [1:0]   select_user;
+  logic [1:0]   select_dest;
+  logic [255:0] granted_data;
+
+  always_comb begin
+    granted_data = '0;
+    for (int port = 0; port < 4; port++) begin
+      granted_data = granted_data | ({256{grant[port]}} & entry_data[port][entry_read[port]]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant != 4'b0000) begin
+      select_data <= granted_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+      select_bytes <= '0;
+      select_last <= 1'b0;
+      select_user <= '0;
+      select_dest <= '0;
+      last_port <= '0;
+      credit_return <= '0;
+    end else begin
+      credit_return <= grant;
+      for (int port = 0; port < 4; port++) begin
+        if (grant[port]) begin
+          select_bytes <= entry_bytes[port][entry_read[port]];
+          select_last <= entry_last[port][entry_read[port]];
+          select_user <= entry_user[port][entry_read[port]];
+          select_dest <= 2'(port);
+          last_port <= 2'(port);
+        end
+      end
+
+      if (grant != 4'b0000) begin
+        select_valid <= 1'b1;
+      end else if (!skid_valid) begin
+        select_valid <= 1'b0;
+      end
+    end
+  end
+
+  // SKID AND OUTPUT REGISTER
+  // m_axis_tready only enables the output register, so the select stage never waits on the pin.
+  logic [255:0] skid_data;
+  logic [5:0]   skid_bytes;
+  logic         skid_last;
+  logic [1:0]   skid_user;
+  logic [1:0]   skid_dest;
+  logic         output_load;
+  logic [5:0]   output_bytes;
+  logic [31:0]  output_keep;
+
+  assign output_load = !m_axis_tvalid || m_axis_tready;
+  assign output_bytes = skid_valid ? skid_bytes : select_bytes;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      output_keep[i] = output_bytes > 6'(i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_data <= select_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      m_axis_tdata <= skid_valid ? skid_data : select_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      skid_bytes <= '0;
+      skid_last <= 1'b0;
+      skid_user <= '0;
+      skid_dest <= '0;
+      m_axis_tvalid <= 1'b0;
+      m_axis_tkeep <= '0;
+      m_axis_tlast <= 1'b0;
+      m_axis_tdest <= '0;
+      m_axis_tuser <= '0;
+    end else begin
+      if (!skid_valid) begin
+        skid_bytes <= select_bytes;
+        skid_last <= select_last;
+        skid_user <= select_user;
+        skid_dest <= select_dest;
+      end
+
+      if (output_load) begin
+        m_axis_tvalid <= skid_valid || select_valid;
+        m_axis_tkeep <= output_keep;
+        m_axis_tlast <= skid_valid ? skid_last : select_last;
+        m_axis_tdest <= skid_valid ? skid_dest : select_dest;
+        m_axis_tuser <= skid_valid ? skid_user : select_user;
+        skid_valid <= 1'b0;
+      end else if (select_valid) begin
+        skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  // DELIVERED PACKETS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_delivered <= '0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        packet_delivered[port] <= m_axis_tvalid && m_axis_tready && m_axis_tlast && (m_axis_tdest == 2'(port));
+      end
+    end
+  end
+
+endmodule
