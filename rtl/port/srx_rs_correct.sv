@@ -1,0 +1,254 @@
+// Reads decoded codewords back from the buffer, corrects them and passes their info symbols on.
+module srx_rs_correct #(
+  parameter int SYMBOLS_PER_CYCLE = 8,
+  parameter int ENTRIES = 8
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  input  logic                           entry_valid,
+  input  logic [1:0]                     entry_kind,
+  input  logic                           entry_packet_last,
+  input  logic                           entry_bad,
+  input  logic [1:0]                     entry_errors,
+  input  logic [7:0]                     entry_position1,
+  input  logic [7:0]                     entry_value1,
+  input  logic [7:0]                     entry_position2,
+  input  logic [7:0]                     entry_value2,
+  input  logic [5:0]                     entry_info_rows,
+  input  logic [3:0]                     entry_last_count,
+  input  logic [5:0]                     entry_total_rows,
+
+  output logic [6:0]                     release_pointer,
+  output logic                           entry_release,
+
+  output logic                           buffer_read,
+  output logic [5:0]                     buffer_address,
+  input  logic [SYMBOLS_PER_CYCLE*8-1:0] buffer_data,
+
+  output logic                           info_valid,
+  output logic [SYMBOLS_PER_CYCLE*8-1:0] info_data,
+  output logic [3:0]                     info_count,
+  output logic                           info_end,
+  output logic                           info_abort,
+  output logic                           info_bad,
+
+  output logic [1:0]                     stat_corrected,
+  output logic                           stat_uncorrectable
+);
+
+  localparam int P = SYMBOLS_PER_CYCLE;
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+
+  localparam logic [1:0] EVENT_ROW = 2'd0;
+  localparam logic [1:0] EVENT_END = 2'd1;
+  localparam logic [1:0] EVENT_ABORT = 2'd2;
+
+  // The packet stage needs two free cycles after an end or abort to flush its last word and beat.
+  localparam logic [1:0] END_GAP = 2'd2;
+
+  typedef struct packed {
+    logic [1:0] kind;
+    logic       packet_last;
+    logic       bad;
+    logic [1:0] errors;
+    logic [7:0] position1;
+    logic [7:0] value1;
+    logic [7:0] position2;
+    logic [7:0] value2;
+    logic [5:0] info_rows;
+    logic [3:0] last_count;
+    logic [5:0] total_rows;
+  } entry_t;
+
+  // RESULT QUEUE
+  // The segmenter holds back when ENTRIES results are in flight, so this queue never overflows.
+  entry_t                  queue [ENTRIES];
+  logic [INDEX_BITS-1:0]   queue_write;
+  logic [INDEX_BITS-1:0]   queue_read;
+  logic [INDEX_BITS:0]     queue_count;
+  entry_t                  incoming;
+  entry_t                  head;
+  logic                    take_head;
+
+  always_comb begin
+    incoming.kind = entry_kind;
+    incoming.packet_last = entry_packet_last;
+    incoming.bad = entry_bad;
+    incoming.errors = entry_errors;
+    incoming.position1 = entry_position1;
+    incoming.value1 = entry_value1;
+    incoming.position2 = entry_position2;
+    incoming.value2 = entry_value2;
+    incoming.info_rows = entry_info_rows;
+    incoming.last_count = entry_last_count;
+    incoming.total_rows = entry_total_rows;
+  end
+
+  assign head = queue[queue_read];
+
+  always_ff @(posedge clk) begin
+    if (entry_valid) begin
+      queue[queue_write] <= incoming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+    end else begin
+      if (entry_valid)
+        queue_write <= queue_write + 1'b1;
+      if (take_head)
+        queue_read <= queue_read + 1'b1;
+      queue_count <= queue_count + (INDEX_BITS+1)'(entry_valid) - (INDEX_BITS+1)'(take_head);
+    end
+  end
+
+  // READ CONTROL
+  entry_t       current;
+  logic         active;
+  logic [5:0]   row_index;
+  logic [6:0]   base;
+  logic [1:0]   gap;
+
+  entry_t       selected;
+  logic [5:0]   index;
+  logic         go;
+  logic         reads;
+  logic         last_row;
+  logic         done;
+  logic         item_end;
+  logic         item_abort;
+  logic         item_valid;
+  logic [3:0]   item_count;
+  logic [P-1:0] hit1;
+  logic [P-1:0] hit2;
+
+  always_comb begin
+    take_head = !active && gap == 2'd0 && queue_count != '0;
+    go = gap == 2'd0 && (active || queue_count != '0);
+    selected = active ? current : head;
+    index = active ? row_index : 6'd0;
+
+    reads = go && selected.kind == EVENT_ROW && selected.info_rows != 6'd0;
+    last_row = index == selected.info_rows - 6'd1;
+    done = go && (!reads || last_row);
+    item_end = done && (selected.kind == EVENT_END || (selected.kind == EVENT_ROW && selected.packet_last));
+    item_abort = done && selected.kind == EVENT_ABORT;
+    item_valid = reads || item_end || item_abort;
+    item_count = reads ? (last_row ? selected.last_count : 4'(P)) : 4'd0;
+
+    for (int s = 0; s < P; s++) begin
+      hit1[s] = selected.errors != 2'd0 && selected.position1 == 8'(index * P + s);
+      hit2[s] = selected.errors == 2'd2 && selected.position2 == 8'(index * P + s);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      row_index <= 6'd0;
+      base <= 7'd0;
+      gap <= 2'd0;
+      release_pointer <= 7'd0;
+      entry_release <= 1'b0;
+      stat_corrected <= 2'd0;
+      stat_uncorrectable <= 1'b0;
+    end else begin
+      entry_release <= take_head;
+      stat_corrected <= take_head ? head.errors : 2'd0;
+      stat_uncorrectable <= take_head && head.bad;
+
+      if (gap != 2'd0)
+        gap <= gap - 2'd1;
+      else if (item_end || item_abort)
+        gap <= END_GAP;
+
+      if (take_head)
+        current <= head;
+
+      if (done) begin
+        active <= 1'b0;
+        row_index <= 6'd0;
+      end else if (go) begin
+        active <= 1'b1;
+        row_index <= index + 6'd1;
+      end
+
+      // Rows are given back as their reads are issued, so the next codeword can be written behind them.
+      if (done && selected.kind == EVENT_ROW) begin
+        base <= base + 7'(selected.total_rows);
+        release_pointer <= base + 7'(selected.total_rows);
+      end else if (reads) begin
+        release_pointer <= base + 7'(index) + 7'd1;
+      end
+    end
+  end
+
+  // READ PIPELINE
+  // Read data is valid two cycles after the address is presented, so the row controls wait two stages.
+  logic [2:0]         stage_valid;
+  logic [2:0][3:0]    stage_count;
+  logic [2:0]         stage_end;
+  logic [2:0]         stage_abort;
+  logic [2:0]         stage_bad;
+  logic [2:0][P-1:0]  stage_hit1;
+  logic [2:0][P-1:0]  stage_hit2;
+  logic [2:0][7:0]    stage_value1;
+  logic [2:0][7:0]    stage_value2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_read <= 1'b0;
+      stage_valid <= '0;
+    end else begin
+      buffer_read <= reads;
+      stage_valid <= {stage_valid[1:0], item_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    buffer_address <= 6'(base + 7'(index));
+    stage_count <= {stage_count[1:0], item_count};
+    stage_end <= {stage_end[1:0], item_end};
+    stage_abort <= {stage_abort[1:0], item_abort};
+    stage_bad <= {stage_bad[1:0], selected.bad};
+    stage_hit1 <= {stage_hit1[1:0], hit1};
+    stage_hit2 <= {stage_hit2[1:0], hit2};
+    stage_value1 <= {stage_value1[1:0], selected.value1};
+    stage_value2 <= {stage_value2[1:0], selected.value2};
+  end
+
+  // CORRECTION
+  logic [P*8-1:0] corrected;
+
+  always_comb begin
+    for (int s = 0; s < P; s++) begin
+      corrected[s*8 +: 8] = buffer_data[s*8 +: 8]
+                            ^ (stage_value1[2] & {8{stage_hit1[2][s]}})
+                            ^ (stage_value2[2] & {8{stage_hit2[2][s]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      info_valid <= 1'b0;
+    end else begin
+      info_valid <= stage_valid[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[2]) begin
+      info_data <= corrected;
+      info_count <= stage_count[2];
+      info_end <= stage_end[2];
+      info_abort <= stage_abort[2];
+      info_bad <= stage_bad[2];
+    end
+  end
+
+endmodule

@@ -1,0 +1,376 @@
+// Cuts the row stream into codewords and repacks every codeword into buffer rows of its own.
+module srx_rs_segment #(
+  parameter int SYMBOLS_PER_CYCLE = 8,
+  parameter int ENTRIES = 8
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  input  logic                           row_valid,
+  output logic                           row_ready,
+  input  logic [1:0]                     row_kind,
+  input  logic [SYMBOLS_PER_CYCLE*8-1:0] row_data,
+  input  logic [SYMBOLS_PER_CYCLE-1:0]   row_slot_valid,
+  input  logic                           row_mismatch,
+  input  logic                           flush,
+  input  logic                           hold,
+  input  logic [8:0]                     cw_length,
+
+  input  logic [6:0]                     release_pointer,  // buffer rows given back by the reader
+  input  logic                           entry_release,
+
+  output logic                           event_valid,
+  output logic [1:0]                     event_kind,
+  output logic [SYMBOLS_PER_CYCLE*8-1:0] event_data,
+  output logic [3:0]                     event_count,
+  output logic                           event_first,
+  output logic                           event_last,
+  output logic                           event_packet_last,
+  output logic [8:0]                     event_length,
+
+  output logic                           buffer_write,
+  output logic [5:0]                     buffer_address,
+  output logic [SYMBOLS_PER_CYCLE*8-1:0] buffer_data
+);
+
+  import srx_pkg::*;
+
+  localparam int P = SYMBOLS_PER_CYCLE;
+
+  localparam logic [1:0] EVENT_ROW = 2'd0;
+  localparam logic [1:0] EVENT_END = 2'd1;
+  localparam logic [1:0] EVENT_ABORT = 2'd2;
+
+  // INPUT QUEUE
+  // Two entries, so that row_ready comes straight from a register.
+  logic                head_valid;
+  logic [1:0]          head_kind;
+  logic [P*8-1:0]      head_data;
+  logic [3:0]          head_count;
+  logic                head_mismatch;
+  logic                head_flush;     // apply a flush once this row is done
+  logic                tail_valid;
+  logic [1:0]          tail_kind;
+  logic [P*8-1:0]      tail_data;
+  logic [3:0]          tail_count;
+  logic                tail_mismatch;
+  logic                tail_flush;
+  logic                flush_now;
+
+  logic [3:0]          offered_count;
+  logic                push;
+  logic                pop;
+
+  always_comb begin
+    offered_count = 4'd0;
+    for (int s = 0; s < P; s++) begin
+      if (row_slot_valid[s])
+        offered_count = 4'(s + 1);
+    end
+  end
+
+  assign row_ready = !tail_valid;
+  assign push = row_valid && row_ready && !hold;
+
+  // SEGMENTER STATE
+  logic                in_packet;
+  logic [8:0]          length;         // n latched at the start row
+  logic [8:0]          remaining;      // symbols still to come in this codeword
+  logic [2:0]          fill;           // symbols waiting in the row under assembly
+  logic [2:0]          offset;         // symbols of the head row already taken
+  logic                row_first;
+  logic [P*8-1:0]      assembly;
+  logic [6:0]          write_pointer;
+  logic [6:0]          codeword_start;
+  logic                space_ok;
+  logic                credit_ok;
+  logic [$clog2(ENTRIES+1)-1:0] in_flight;
+
+  // TAKE AND CLOSE
+  logic [3:0]          left;
+  logic [3:0]          take;
+  logic [4:0]          total;
+  logic                closes;
+  logic                full_row;
+  logic [2:0]          rotation;
+  logic [P*8-1:0]      rotated;
+  logic [P*8-1:0]      merged;
+  logic                remaining_small;
+
+  always_comb begin
+    left = head_count - 4'(offset);
+    remaining_small = remaining <= 9'd8;
+    take = left;
+    closes = 1'b0;
+    if (remaining_small && remaining[3:0] <= left) begin
+      take = remaining[3:0];
+      closes = 1'b1;
+    end
+    total = 5'(fill) + 5'(take);
+    if (closes && total > 5'd8) begin
+      take = 4'd8 - 4'(fill);
+      closes = 1'b0;
+      total = 5'd8;
+    end
+    full_row = total >= 5'd8;
+  end
+
+  always_comb begin
+    rotation = offset - fill;
+    for (int t = 0; t < P; t++) begin
+      rotated[t*8 +: 8] = head_data[((t + int'(rotation)) % P)*8 +: 8];
+      merged[t*8 +: 8] = (t < int'(fill)) ? assembly[t*8 +: 8] : rotated[t*8 +: 8];
+    end
+  end
+
+  // STEP DECISION
+  logic                data_step;
+  logic                start_step;
+  logic                end_step;
+  logic                flush_step;
+  logic                abort;
+  logic                emit;
+  logic [1:0]          emit_kind;
+  logic [3:0]          emit_count;
+  logic                emit_last;
+  logic                emit_packet_last;
+  logic [8:0]          emit_length;
+  logic                can_step;
+  logic                partial_open;
+
+  always_comb begin
+    partial_open = remaining != length;
+    can_step = space_ok && credit_ok;
+    flush_step = flush_now && can_step;
+    data_step = 1'b0;
+    start_step = 1'b0;
+    end_step = 1'b0;
+    pop = 1'b0;
+    abort = 1'b0;
+    emit = 1'b0;
+    emit_kind = EVENT_ROW;
+    emit_count = 4'd0;
+    emit_last = 1'b0;
+    emit_packet_last = 1'b0;
+    emit_length = length;
+
+    if (flush_now) begin
+      abort = flush_step && in_packet;
+    end else if (head_valid && can_step) begin
+      case (head_kind)
+        ROW_DATA: begin
+          if (!in_packet || head_count == 4'd0) begin
+            pop = 1'b1;
+          end else begin
+            data_step = 1'b1;
+            pop = 4'(offset) + take == head_count;
+            emit = full_row || closes;
+            emit_count = closes ? total[3:0] : 4'd8;
+            emit_last = closes;
+          end
+        end
+        ROW_START: begin
+          pop = 1'b1;
+          start_step = !head_mismatch;
+          abort = in_packet;
+        end
+        ROW_END: begin
+          pop = 1'b1;
+          if (in_packet && head_mismatch) begin
+            abort = 1'b1;
+          end else if (in_packet) begin
+            end_step = 1'b1;
+            emit = 1'b1;
+            if (partial_open) begin
+              emit_count = 4'(fill);
+              emit_last = 1'b1;
+              emit_packet_last = 1'b1;
+              emit_length = length - remaining;
+            end else begin
+              emit_kind = EVENT_END;
+            end
+          end
+        end
+        default: begin
+          pop = 1'b1;
+        end
+      endcase
+    end
+
+    if (abort) begin
+      emit = 1'b1;
+      emit_kind = EVENT_ABORT;
+      emit_count = 4'd0;
+      emit_last = 1'b0;
+    end
+  end
+
+  // QUEUE UPDATE
+  logic after_head_valid;
+  logic after_tail_valid;
+
+  always_comb begin
+    after_head_valid = pop ? tail_valid : head_valid;
+    after_tail_valid = pop ? 1'b0 : tail_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+      head_flush <= 1'b0;
+      tail_flush <= 1'b0;
+      flush_now <= 1'b0;
+    end else begin
+      if (pop) begin
+        head_valid <= tail_valid;
+        head_kind <= tail_kind;
+        head_data <= tail_data;
+        head_count <= tail_count;
+        head_mismatch <= tail_mismatch;
+        head_flush <= tail_flush;
+        tail_valid <= 1'b0;
+        tail_flush <= 1'b0;
+      end
+
+      if (push && !after_head_valid) begin
+        head_valid <= 1'b1;
+        head_kind <= row_kind;
+        head_data <= row_data;
+        head_count <= offered_count;
+        head_mismatch <= row_mismatch;
+        head_flush <= 1'b0;
+      end else if (push) begin
+        tail_valid <= 1'b1;
+        tail_kind <= row_kind;
+        tail_data <= row_data;
+        tail_count <= offered_count;
+        tail_mismatch <= row_mismatch;
+        tail_flush <= 1'b0;
+      end
+
+      // A flush applies after the rows already taken and before the row taken with it.
+      if (flush && after_tail_valid) begin
+        tail_flush <= 1'b1;
+      end else if (flush && after_head_valid) begin
+        head_flush <= 1'b1;
+      end
+
+      if (flush_now) begin
+        flush_now <= !flush_step;
+      end else if (flush && !after_head_valid) begin
+        flush_now <= 1'b1;
+      end else if (pop && head_flush) begin
+        flush_now <= 1'b1;
+      end
+    end
+  end
+
+  // SEGMENTER UPDATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_packet <= 1'b0;
+      length <= 9'd256;
+      remaining <= 9'd256;
+      fill <= 3'd0;
+      offset <= 3'd0;
+      row_first <= 1'b1;
+      write_pointer <= 7'd0;
+      codeword_start <= 7'd0;
+    end else begin
+      if (pop) begin
+        offset <= 3'd0;
+      end else if (data_step) begin
+        offset <= offset + take[2:0];
+      end
+
+      if (abort) begin
+        write_pointer <= codeword_start;
+        in_packet <= 1'b0;
+      end
+
+      if (flush_step) begin
+        in_packet <= 1'b0;
+      end
+
+      if (start_step) begin
+        in_packet <= 1'b1;
+        length <= cw_length;
+        remaining <= cw_length;
+        fill <= 3'd0;
+        row_first <= 1'b1;
+      end
+
+      if (data_step) begin
+        assembly <= full_row ? rotated : merged;
+        if (closes) begin
+          fill <= 3'd0;
+          remaining <= length;
+          row_first <= 1'b1;
+          write_pointer <= write_pointer + 7'd1;
+          codeword_start <= write_pointer + 7'd1;
+        end else if (full_row) begin
+          fill <= 3'(total - 5'd8);
+          remaining <= remaining - 9'(take);
+          row_first <= 1'b0;
+          write_pointer <= write_pointer + 7'd1;
+        end else begin
+          fill <= total[2:0];
+          remaining <= remaining - 9'(take);
+        end
+      end
+
+      if (end_step) begin
+        in_packet <= 1'b0;
+        fill <= 3'd0;
+        write_pointer <= write_pointer + 7'(fill != 3'd0);
+        codeword_start <= write_pointer + 7'(fill != 3'd0);
+      end
+    end
+  end
+
+  // SPACE AND CREDITS
+  // Both flags lag by a cycle, so each keeps one row or entry in reserve for the step already under way.
+  logic creates_entry;
+
+  assign creates_entry = emit && (emit_kind != EVENT_ROW || emit_last);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+      space_ok <= 1'b0;
+      credit_ok <= 1'b0;
+    end else begin
+      in_flight <= in_flight + ($bits(in_flight))'(creates_entry) - ($bits(in_flight))'(entry_release);
+      space_ok <= 7'(write_pointer - release_pointer) < 7'd63;
+      credit_ok <= int'(in_flight) < ENTRIES - 1;
+    end
+  end
+
+  // EVENT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_valid <= 1'b0;
+      buffer_write <= 1'b0;
+    end else begin
+      event_valid <= emit;
+      buffer_write <= emit && emit_kind == EVENT_ROW && emit_count != 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      event_kind <= emit_kind;
+      event_data <= merged;
+      event_count <= emit_count;
+      event_first <= row_first;
+      event_last <= emit_last;
+      event_packet_last <= emit_packet_last;
+      event_length <= emit_length;
+      buffer_address <= write_pointer[5:0];
+    end
+  end
+
+  assign buffer_data = event_data;
+
+endmodule

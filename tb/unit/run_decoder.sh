@@ -1,0 +1,29 @@
+#!/bin/bash
+# Builds and runs the decoder and packet unit testbench with Verilator.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build/decoder/unit}
+mkdir -p "$build"
+
+sources=(
+  rtl/common/srx_pkg.sv
+  rtl/common/srx_ram_64x64.sv
+  models/fakeregfile_64x64.v
+  rtl/port/srx_gf_pkg.sv
+  rtl/port/srx_rs_segment.sv
+  rtl/port/srx_rs_syndrome.sv
+  rtl/port/srx_rs_keyeq.sv
+  rtl/port/srx_rs_correct.sv
+  rtl/port/srx_rs_decoder.sv
+  rtl/port/srx_packet.sv
+  tb/unit/srx_rs_decoder_tb.sv
+)
+
+cd "$root"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module srx_rs_decoder_tb --Mdir "$build/obj" -o srx_rs_decoder_tb "${sources[@]}" > "$build/build.log" 2>&1 \
+  || { tail -40 "$build/build.log"; echo "BENCH FAIL build"; exit 1; }
+
+"$build/obj/srx_rs_decoder_tb" "$@" | tee "$build/run.log"
+grep -q "^BENCH PASS$" "$build/run.log" && ! grep -q "BENCH FAIL" "$build/run.log"
