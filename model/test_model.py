@@ -326,9 +326,9 @@ class TopTest(unittest.TestCase):
                          [(0xFFFFFFFF, False, 0), (0x1, True, 1)])
 
     def test_drop_keeps_reserve(self):
-        packets = [(list(range(200)), False)] * 30
+        packets = [([byte & 0xFF for byte in range(600)], False)] * 12
         schedule = top.line_rate_schedule(packets, 8)
-        beats, merger = top.simulate([schedule, {}, {}, {}], lambda cycle: cycle > 2000, 3000)
+        beats, merger = top.simulate([schedule, {}, {}, {}], lambda cycle: cycle > 500, 2000)
         delivered = top.packets_by_port(beats)[0]
         fifo = merger.fifos[0]
         whole = [entry for entry in delivered if not entry[2]]
@@ -337,6 +337,7 @@ class TopTest(unittest.TestCase):
         self.assertTrue(truncated)
         self.assertTrue(all(entry[0] == packets[0][0] for entry in whole))
         self.assertTrue(all(entry[0] == packets[0][0][:len(entry[0])] for entry in truncated))
+        self.assertTrue(all(len(entry[0]) % top.ROW_BYTES == top.OUT_BYTES for entry in truncated))
         self.assertEqual(len(whole) + fifo.dropped, len(packets))
 
 

@@ -54,58 +54,51 @@ def out_beats(data, error, width=OUT_BYTES):
 
 
 class OutputFifo:
-    """Rows of 16 bytes with a descriptor per packet.
+    """Rows of 16 bytes (two out_ beats) with a descriptor per packet.
 
-    A row that is not the last of its packet is written only while more than one
-    row and more than one descriptor are free. Otherwise it is written into the
-    reserve as the packet's end (truncated) and the rest of the packet is dropped.
-    The last row of a packet needs one free row and one free descriptor. A packet
-    that finds the reserve in use is lost without an end, and is counted too."""
+    A packet is admitted at its first beat while fewer than 127 rows are in use and
+    a descriptor is free. Otherwise it is lost whole. A later row that can only get
+    the last free row becomes the end of the packet if its first beat is not the
+    packet's end: it holds that beat alone, the packet is marked truncated, and the
+    rest of it is dropped. Lost and truncated packets are both counted."""
 
     def __init__(self):
         self.rows = deque()  # (bytes, end, error, truncated)
         self.descriptors = 0
-        self.partial = []
-        self.dropping = False
+        self.half_row = None
+        self.open = False
         self.dropped = 0
         self.delivered = 0
 
-    def free_rows(self):
-        return ROWS - len(self.rows)
-
-    def free_descriptors(self):
-        return DESCRIPTORS - self.descriptors
+    def rows_used(self):
+        return len(self.rows) + (self.half_row is not None)
 
     def write_row(self, data, end, error, truncated):
         self.rows.append((data, end, error, truncated))
         if end:
             self.descriptors += 1
+            self.open = False
 
     def push(self, beat):
         if beat.start:
-            self.partial = []
-            self.dropping = False
-        if self.dropping:
-            return
-        self.partial.extend(beat.data)
-
-        while len(self.partial) > ROW_BYTES or (len(self.partial) == ROW_BYTES and not beat.end):
-            row, self.partial = self.partial[:ROW_BYTES], self.partial[ROW_BYTES:]
-            if self.free_rows() > 1 and self.free_descriptors() > 1:
-                self.write_row(row, False, False, False)
-                continue
-            if self.free_rows() >= 1 and self.free_descriptors() >= 1:
-                self.write_row(row, True, False, True)
-            self.dropped += 1
-            self.dropping = True
-            return
-
-        if beat.end:
-            if self.free_rows() >= 1 and self.free_descriptors() >= 1:
-                self.write_row(self.partial, True, beat.error, False)
-            else:
+            self.half_row = None
+            self.open = self.rows_used() < ROWS - 1 and self.descriptors < DESCRIPTORS
+            if not self.open:
                 self.dropped += 1
-            self.partial = []
+                return
+        elif not self.open:
+            return
+
+        if self.half_row is not None:
+            self.write_row(self.half_row + beat.data, beat.end, beat.error, False)
+            self.half_row = None
+        elif beat.end:
+            self.write_row(list(beat.data), True, beat.error, False)
+        elif not beat.start and self.rows_used() >= ROWS - 1:
+            self.write_row(list(beat.data), True, False, True)
+            self.dropped += 1
+        else:
+            self.half_row = list(beat.data)
 
     def beat_ready(self):
         if not self.rows:
