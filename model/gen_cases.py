@@ -11,7 +11,8 @@ lane<i>.hex, i = 0..7
     One token per cycle of lane i's clock, {3'b0, valid, data[19:0]}. data[9:0] is
     the earlier symbol and bit 0 the first bit on the wire. The first token is
     presented after the lane's start delay. The bit stream is cut at a different
-    bit offset on every lane, so the symbols do not start at bit 0. A lane that the
+    bit offset on every lane, so the symbols do not start at bit 0. Every active
+    lane carries 24 idle words before its first lane-sync code. A lane that the
     case does not use carries idle data with valid set, or valid 0 when it is dead.
     After the last token the testbench should hold valid low and keep the clock.
 
@@ -25,19 +26,19 @@ config.hex, tokens in this order
 
 expected.hex
     One token per delivered byte: [7:0] byte, [8] last byte of its packet, [9] on
-    the last byte, out_error expected. The file ends with FFF. Its second line gives
-    the counter values that the port registers must hold after the run. CORRECTED
-    counts an invalid 8b/10b code as a corrected symbol, which holds as long as the
-    decoder does not happen to return the sent byte for it.
+    the last byte, out_error expected. The file ends with FFF. The comment lines
+    give the port counters after the run, the codeword symbols of all packets and,
+    where it matters, the lane that carries an injected fault or syncs last.
+    CORRECTED counts an invalid 8b/10b code as one corrected symbol, which holds
+    unless the RTL decodes that invalid code to the byte that was sent.
 
 SATURATION
-port_saturate runs eight lanes at 1,730 ps, so they offer 8.22 symbols per
-888.88 ps core cycle. The decoder is then busy from the first Start row to the
-last End row. The testbench should measure from the first out_start to the last
-out_end and divide the codeword symbols given in expected.hex by the cycles of
-that window. A lane at 1,500 ps would fill its 32-word buffer after about 190
-words and lose data, so the period was raised until the backlog of the whole run
-stays near 10 words.
+port_saturate runs eight lanes at 1,730 ps, which offer 8.22 symbols per
+888.88 ps core cycle against the decoder's 8. The lane buffers therefore keep a
+backlog and the decoder never waits once the first packet is through. The rate
+should be measured from the end of the first packet to the end of the last. At
+1,500 ps a lane buffer would be full after about 190 words and lose data, so
+the period was raised until the backlog stays near 10 words over the 16 KB.
 
 TOP CASES
 top_workload has four ports at eight lanes, identity map and cw_length 256, which
@@ -45,7 +46,7 @@ are the reset values, so the testbench writes no register. In top_twolane port 2
 sends on physical lanes 0 and 1 only and its other lanes are dead. The port starts
 at eight lanes, the health monitor marks lanes 2 to 7 failed and proposes exactly
 the map of config_p2.hex, and software confirms it. Port 2 sends lane-sync codes
-every 64 words but no packet before 3.1 us, so every packet of expected_p2.hex
+every 64 words but no packet before 3.5 us, so every packet of expected_p2.hex
 starts after the remap. m_axis_tready stays high and no packet is dropped.
 """
 
@@ -220,10 +221,6 @@ def skewed_delays(rng, period, maximum_words, latest=None):
     return delays
 
 
-def sync_or_idle(sensor):
-    sensor.transmitter.sync_if_allowed()
-
-
 # PORT CASES
 def case_clean8():
     sensor = Sensor(101, IDENTITY, 256)
@@ -273,7 +270,7 @@ def case_errors8():
         sensor.send(info, [(1, position, value) for position, value in zip(positions, values)],
                     error=True, delivered=packet.delivered_bytes(damaged))
         sensor.transmitter.idle(2)
-        sync_or_idle(sensor)
+        sensor.transmitter.sync_if_allowed()
 
         # header and payload CRC errors
         sensor.send(sensor.info(sensor.payload(300), header_crc_error=0x0100), error=True)
@@ -288,7 +285,7 @@ def case_errors8():
         sent = sensor.send(sensor.info(payload))
         code_lane, code_index = sensor.lane_symbol(sent, 0, position)
         sensor.transmitter.idle(2)
-        sync_or_idle(sensor)
+        sensor.transmitter.sync_if_allowed()
 
         # single-bit false comma: Dx.3 ending 0011, then D21.5 with bit b flipped
         payload = sensor.payload(500)
@@ -333,7 +330,7 @@ def case_small(seed, lanes, cw_length, lengths, unused):
     sensor.transmitter.sync()
     for length in lengths:
         sensor.transmitter.idle(2)
-        sync_or_idle(sensor)
+        sensor.transmitter.sync_if_allowed()
         sensor.send_random(length)
     delays = skewed_delays(sensor.random, NOMINAL_PERIOD_PS, 8, latest=lanes[-1])
     return Case(sensor, delays=delays, unused=unused)
@@ -396,7 +393,7 @@ PORT_CASES = {
 TOP_WORDS = 600
 
 
-def top_port(seed, lanes=IDENTITY, quiet_words=0, unused="idle"):
+def top_port(seed, lanes=IDENTITY, quiet_words=0, unused="idle", longest=3000):
     sensor = Sensor(seed, lanes, 256)
     transmitter = sensor.transmitter
     transmitter.sync()
@@ -407,11 +404,11 @@ def top_port(seed, lanes=IDENTITY, quiet_words=0, unused="idle"):
 
     bytes_per_word = 4 * len(lanes)
     while True:
-        length = sensor.random.randrange(100, 3000)
+        length = sensor.random.randrange(100, longest)
         words = (length + 10) * 256 // 252 // bytes_per_word + 4
         if len(transmitter) + words > TOP_WORDS:
             break
-        sync_or_idle(sensor)
+        sensor.transmitter.sync_if_allowed()
         sensor.send_random(length, gap=sensor.random.randrange(1, 3))
     return Case(sensor, delays=skewed_delays(sensor.random, NOMINAL_PERIOD_PS, 16), unused=unused)
 
@@ -438,7 +435,7 @@ def top_workload():
 
 def top_twolane():
     cases = [top_port(701 + k) for k in range(4)]
-    cases[2] = top_port(703, lanes=(0, 1), quiet_words=360, unused="dead")
+    cases[2] = top_port(703, lanes=(0, 1), quiet_words=360, unused="dead", longest=500)
     return cases
 
 
