@@ -1,8 +1,6 @@
-# IEEE 802.3 clause 36 8b/10b code. A 10-bit symbol is an integer with bit a
-# in bit 0, which is also the first bit on the wire.
-
 # 5B/6B AND 3B/4B TABLES
-# Written abcdei and fghj (first bit left), running disparity negative first.
+# Written abcdei and fghj as in IEEE 802.3 clause 36, negative disparity first.
+# In the integer form of a symbol bit a is bit 0, the first bit on the wire.
 SIX_BIT = [
     ("100111", "011000"), ("011101", "100010"), ("101101", "010010"), ("110001", "110001"),
     ("110101", "001010"), ("101001", "101001"), ("011001", "011001"), ("111000", "000111"),

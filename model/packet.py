@@ -1,5 +1,3 @@
-# Sensor side of one port: packet bytes, codewords, striping and the lane bit streams.
-
 import line_code
 import reed_solomon
 

@@ -1,6 +1,3 @@
-# Receive side of one port, word by word: alignment, 8b/10b, deskew, remap,
-# Reed-Solomon decoder and packet checks. Cycle timing is not modelled.
-
 import line_code
 import packet
 import reed_solomon
@@ -256,7 +253,11 @@ class PortResult:
 
 
 def receive(lane_cycles, lane_code, lane_map, cw_length):
-    """lane_cycles: eight lists of (valid, data). Returns the packets delivered on out_."""
+    """lane_cycles: eight lists of (valid, data). Returns the packets delivered on out_.
+
+    Lanes are followed word by word, without time, so buffer overflow, no-word
+    events and the deskew hold timeout are not modelled. Every case must keep
+    the skew under 28 words and the buffers from filling."""
     lane_count = LANE_CODES[lane_code]
     lane_statistics = [LaneStatistics() for _ in range(LANES)]
     words = [lane_words(cycles, statistics) for cycles, statistics in zip(lane_cycles, lane_statistics)]

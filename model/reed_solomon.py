@@ -1,5 +1,3 @@
-# Singly extended Reed-Solomon code over GF(2^8), four parity symbols.
-
 # FIELD
 PRIMITIVE = 0x11D
 EXP = [0] * 512

@@ -1,7 +1,3 @@
-# Output FIFOs and stream merger of the top, cycle by cycle on clk_core.
-# Macro read latency and the register stages are not modelled, so beat order
-# between ports is indicative only. The packets of each port are exact.
-
 from collections import deque
 
 PORTS = 4
@@ -133,7 +129,10 @@ class Merger:
 
 
 def simulate(port_schedules, ready, cycles):
-    """port_schedules[k] maps a cycle to port k's out_ beat. ready(cycle) gives tready."""
+    """port_schedules[k] maps a cycle to port k's out_ beat. ready(cycle) gives tready.
+
+    Macro read latency and register stages are left out, so the order of beats
+    between ports is only indicative. The packets of each port are exact."""
     merger = Merger()
     beats = []
     for cycle in range(cycles):
