@@ -20,6 +20,7 @@ module srx_deskew #(
   output logic [LANES-1:0] rewind,
   output logic             common_read,
   output logic             pipeline_clear,
+  output logic             realign,        // deskew error or read timeout
   output logic             running,
   output logic [LANES-1:0] holding,
   output logic [LANES-1:0] word_taken,
@@ -48,13 +49,19 @@ module srx_deskew #(
   logic [4:0]       lane_total;
 
   // SEARCH AND HOLD
-  assign pipeline_clear = restart | sync_error;
+  assign pipeline_clear = restart | sync_error | (timeout & running);
+  assign realign = sync_error | (timeout & running);
   assign searching = active & ~draining & ~holding & {LANES{~running}};
   assign found = search_result & read_sync & searching;
   assign all_found = &(holding | ~active);
   assign aligned = running | all_found;
   assign waiting_ready = |(active & ~ready);
-  assign timeout = ~running & ~all_found & ~waiting_ready & |(active & holding & level_high);
+
+  // READ TIMEOUT
+  // A common read that waits on an empty lane while another active lane fills up is given up like a hold,
+  // because the full buffers would otherwise stop every write pointer and with it every no-word event.
+  assign timeout = running ? |(active & level_high) & |(active & ~nonempty)
+                           : ~all_found & ~waiting_ready & |(active & holding & level_high);
 
   // COMMON READ
   // The enable of every lane is its own register beside the buffer, fed by one AND of the lanes.
@@ -90,7 +97,7 @@ module srx_deskew #(
       search_read <= '0;
       search_wait <= '0;
       search_result <= '0;
-    end else if (pipeline_clear) begin
+    end else if (restart || sync_error) begin
       running <= 1'b0;
       holding <= '0;
       draining <= '0;
@@ -105,6 +112,7 @@ module srx_deskew #(
       search_wait <= '0;
       search_result <= '0;
     end else if (timeout) begin
+      running <= 1'b0;
       holding <= '0;
       draining <= active;
       search_read <= '0;
@@ -160,7 +168,7 @@ module srx_deskew #(
       noword <= '0;
       deskew_lanes <= '0;
     end else begin
-      noword <= timeout ? searching : '0;
+      noword <= !timeout ? '0 : running ? active & ~nonempty : searching;
       deskew_lanes <= sync_error ? blame : '0;
     end
   end

@@ -105,6 +105,7 @@ module srx_port #(
   logic [3*LANES-1:0]       lane_map;
   logic                     restart;
   logic                     pipeline_clear;
+  logic                     realign;
   logic                     common_read;
   logic                     read_allowed;
   logic                     running;
@@ -263,6 +264,7 @@ module srx_port #(
     .rewind         (rewind),
     .common_read    (common_read),
     .pipeline_clear (pipeline_clear),
+    .realign        (realign),
     .running        (running),
     .holding        (holding),
     .word_taken     (word_taken),
@@ -369,6 +371,7 @@ module srx_port #(
     .stat_crc_error     (stat_crc_error),
     .stat_packet        (stat_packet),
     .deskew_error       (sync_error),
+    .realign            (realign),
     .cw_length          (cw_length),
     .lane_reset         (lane_reset),
     .lane_code          (lane_code),

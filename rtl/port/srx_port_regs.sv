@@ -24,6 +24,7 @@ module srx_port_regs #(
   input  logic               stat_crc_error,
   input  logic               stat_packet,
   input  logic               deskew_error,
+  input  logic               realign,
   output logic [8:0]         cw_length,
   output logic [LANES-1:0]   lane_reset,
   output logic [1:0]         lane_code,
@@ -199,7 +200,7 @@ module srx_port_regs #(
     if (!rst_n) begin
       flush <= 1'b0;
     end else begin
-      flush <= restart | deskew_error | (hold & ~hold_last);
+      flush <= restart | realign | (hold & ~hold_last);
     end
   end
 
