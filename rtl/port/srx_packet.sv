@@ -67,8 +67,70 @@ module srx_packet #(
     return residue;
   endfunction
 
+  // XOR matrices: row i selects the inputs of output bit i, so every bit becomes one balanced XOR tree.
+  function automatic logic [31:0][31:0] state_matrix();
+    logic [31:0][31:0] matrix;
+    logic [31:0] column;
+    matrix = '0;
+    for (int j = 0; j < 32; j++) begin
+      column = crc32_update(32'(1) << j, '0);
+      for (int i = 0; i < 32; i++)
+        matrix[i][j] = column[i];
+    end
+    return matrix;
+  endfunction
+
+  function automatic logic [31:0][P*8-1:0] data_matrix();
+    logic [31:0][P*8-1:0] matrix;
+    logic [31:0] column;
+    matrix = '0;
+    for (int j = 0; j < P * 8; j++) begin
+      column = crc32_update(32'h0, (P*8)'(1) << j);
+      for (int i = 0; i < 32; i++)
+        matrix[i][j] = column[i];
+    end
+    return matrix;
+  endfunction
+
+  function automatic logic [15:0][47:0] header_matrix();
+    logic [15:0][47:0] matrix;
+    logic [15:0] column;
+    matrix = '0;
+    for (int j = 0; j < 48; j++) begin
+      column = crc16_update(16'h0, 48'(1) << j);
+      for (int i = 0; i < 16; i++)
+        matrix[i][j] = column[i];
+    end
+    return matrix;
+  endfunction
+
   localparam logic [P:0][31:0] PADDED_RESIDUE = padded_residues();
   localparam logic [31:0] FIRST_STATE = crc32_update(32'hFFFFFFFF, '0);
+  localparam logic [15:0] HEADER_INIT = crc16_update(16'hFFFF, '0);
+  localparam logic [31:0][31:0] STATE_MATRIX = state_matrix();
+  localparam logic [31:0][P*8-1:0] DATA_MATRIX = data_matrix();
+  localparam logic [15:0][47:0] HEADER_MATRIX = header_matrix();
+
+  function automatic logic [31:0] crc32_state_step(input logic [31:0] state);
+    logic [31:0] result;
+    for (int i = 0; i < 32; i++)
+      result[i] = ^(state & STATE_MATRIX[i]);
+    return result;
+  endfunction
+
+  function automatic logic [31:0] crc32_data_term(input logic [P*8-1:0] data);
+    logic [31:0] result;
+    for (int i = 0; i < 32; i++)
+      result[i] = ^(data & DATA_MATRIX[i]);
+    return result;
+  endfunction
+
+  function automatic logic [15:0] crc16_header(input logic [47:0] data);
+    logic [15:0] result;
+    for (int i = 0; i < 16; i++)
+      result[i] = HEADER_INIT[i] ^ (^(data & HEADER_MATRIX[i]));
+    return result;
+  endfunction
 
   // WORD ASSEMBLY
   // Info rows are packed into words of P bytes counted from the first byte of the packet.
@@ -205,7 +267,7 @@ module srx_packet #(
     for (int b = 0; b < P; b++) begin
       word_masked[b*8 +: 8] = (b < int'(word_count)) ? word_data[b*8 +: 8] : 8'h00;
     end
-    header_ok_now = word_count >= 4'd6 && crc16_update(16'hFFFF, word_masked[47:0]) == 16'h0000;
+    header_ok_now = word_count >= 4'd6 && crc16_header(word_masked[47:0]) == 16'h0000;
     header_ok_word = (word_index == 2'd0) ? header_ok_now : header_ok;
 
     beat_valid_now = 1'b0;
@@ -279,12 +341,17 @@ module srx_packet #(
   end
 
   // CRC-32 DATA TERM
+  // The residue test of a final word is moved onto the data term: next state == residue exactly when
+  // the stepped state equals the term XOR the residue, which keeps the compare off the state update.
   logic        crc_valid;
   logic [31:0] crc_term;
+  logic [31:0] crc_target;
   logic        crc_first;
   logic        crc_final;
   logic        crc_with_word;
-  logic [3:0]  crc_count;
+  logic [31:0] data_term;
+
+  assign data_term = crc32_data_term(word_masked);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -296,34 +363,29 @@ module srx_packet #(
 
   always_ff @(posedge clk) begin
     if (word_valid) begin
-      crc_term <= crc32_update(32'h0, word_masked);
+      crc_term <= data_term;
+      crc_target <= data_term ^ PADDED_RESIDUE[word_count];
       crc_first <= word_index == 2'd0;
       crc_final <= word_final;
       crc_with_word <= word_count != 4'd0;
-      crc_count <= word_count;
     end
   end
 
   // CRC-32 STATE
   // The residue of a message followed by its own CRC-32 is the constant 0xDEBB20E3.
   logic [31:0] crc_state;
-  logic [31:0] crc_next;
+  logic [31:0] crc_stepped;
   logic        crc_ok;
 
-  always_comb begin
-    if (crc_first)
-      crc_next = FIRST_STATE ^ crc_term;
-    else
-      crc_next = crc32_update(crc_state, '0) ^ crc_term;
-  end
+  assign crc_stepped = crc_first ? FIRST_STATE : crc32_state_step(crc_state);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       crc_ok <= 1'b0;
     end else if (crc_valid && crc_with_word) begin
-      crc_state <= crc_next;
+      crc_state <= crc_stepped ^ crc_term;
       if (crc_final)
-        crc_ok <= crc_next == PADDED_RESIDUE[crc_count];
+        crc_ok <= crc_stepped == crc_target;
     end else if (crc_valid && crc_final) begin
       crc_ok <= crc_state == PADDED_RESIDUE[P];
     end

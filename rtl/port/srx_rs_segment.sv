@@ -46,7 +46,6 @@ module srx_rs_segment #(
   logic                head_valid;
   logic [1:0]          head_kind;
   logic [P*8-1:0]      head_data;
-  logic [3:0]          head_count;
   logic                head_mismatch;
   logic                head_flush;     // apply a flush once this row is done
   logic                tail_valid;
@@ -74,10 +73,15 @@ module srx_rs_segment #(
 
   // SEGMENTER STATE
   logic                in_packet;
-  logic [8:0]          length;         // n latched at the start row
-  logic [8:0]          remaining;      // symbols still to come in this codeword
-  logic [2:0]          fill;           // symbols waiting in the row under assembly
-  logic [2:0]          offset;         // symbols of the head row already taken
+  logic [8:0]          length;           // n latched at the start row
+  logic                length_small;     // n = 8
+  logic [8:0]          remaining;        // symbols still to come in this codeword
+  logic                remaining_small;  // at most one row still to come
+  logic                codeword_open;
+  logic [2:0]          fill;             // symbols waiting in the row under assembly
+  logic [3:0]          room;             // P - fill
+  logic [2:0]          offset;           // symbols of the head row already taken
+  logic [3:0]          left;             // symbols of the head row still to take
   logic                row_first;
   logic [P*8-1:0]      assembly;
   logic [6:0]          write_pointer;
@@ -87,32 +91,37 @@ module srx_rs_segment #(
   logic [$clog2(ENTRIES+1)-1:0] in_flight;
 
   // TAKE AND CLOSE
-  logic [3:0]          left;
-  logic [3:0]          take;
-  logic [4:0]          total;
+  // Three cases: the codeword ends inside the row under assembly, the row fills first, or neither.
+  logic                close_possible;
+  logic                close_fits;
+  logic                left_fills;
   logic                closes;
+  logic                fills_first;
   logic                full_row;
+  logic [3:0]          take;
+  logic                take_all;
+  logic [8:0]          remaining_after_room;
+  logic [8:0]          remaining_after_left;
   logic [2:0]          rotation;
   logic [P*8-1:0]      rotated;
   logic [P*8-1:0]      merged;
-  logic                remaining_small;
 
   always_comb begin
-    left = head_count - 4'(offset);
-    remaining_small = remaining <= 9'd8;
-    take = left;
-    closes = 1'b0;
-    if (remaining_small && remaining[3:0] <= left) begin
+    close_possible = remaining_small && remaining[3:0] <= left;
+    close_fits = remaining[3:0] <= room;
+    left_fills = left >= room;
+    closes = close_possible && close_fits;
+    fills_first = close_possible && !close_fits;
+    full_row = fills_first || (!close_possible && left_fills);
+    take_all = closes ? remaining[3:0] == left : !fills_first;
+    if (closes)
       take = remaining[3:0];
-      closes = 1'b1;
-    end
-    total = 5'(fill) + 5'(take);
-    if (closes && total > 5'd8) begin
-      take = 4'd8 - 4'(fill);
-      closes = 1'b0;
-      total = 5'd8;
-    end
-    full_row = total >= 5'd8;
+    else if (fills_first)
+      take = room;
+    else
+      take = left;
+    remaining_after_room = remaining - 9'(room);
+    remaining_after_left = remaining - 9'(left);
   end
 
   always_comb begin
@@ -136,10 +145,8 @@ module srx_rs_segment #(
   logic                emit_packet_last;
   logic [8:0]          emit_length;
   logic                can_step;
-  logic                partial_open;
 
   always_comb begin
-    partial_open = remaining != length;
     can_step = space_ok && credit_ok;
     flush_step = flush_now && can_step;
     data_step = 1'b0;
@@ -159,13 +166,13 @@ module srx_rs_segment #(
     end else if (head_valid && can_step) begin
       case (head_kind)
         ROW_DATA: begin
-          if (!in_packet || head_count == 4'd0) begin
+          if (!in_packet || left == 4'd0) begin
             pop = 1'b1;
           end else begin
             data_step = 1'b1;
-            pop = 4'(offset) + take == head_count;
+            pop = take_all;
             emit = full_row || closes;
-            emit_count = closes ? total[3:0] : 4'd8;
+            emit_count = closes ? 4'(fill) + remaining[3:0] : 4'd8;
             emit_last = closes;
           end
         end
@@ -181,7 +188,7 @@ module srx_rs_segment #(
           end else if (in_packet) begin
             end_step = 1'b1;
             emit = 1'b1;
-            if (partial_open) begin
+            if (codeword_open) begin
               emit_count = 4'(fill);
               emit_last = 1'b1;
               emit_packet_last = 1'b1;
@@ -217,6 +224,7 @@ module srx_rs_segment #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
+      left <= 4'd0;
       tail_valid <= 1'b0;
       head_flush <= 1'b0;
       tail_flush <= 1'b0;
@@ -226,18 +234,20 @@ module srx_rs_segment #(
         head_valid <= tail_valid;
         head_kind <= tail_kind;
         head_data <= tail_data;
-        head_count <= tail_count;
+        left <= tail_count;
         head_mismatch <= tail_mismatch;
         head_flush <= tail_flush;
         tail_valid <= 1'b0;
         tail_flush <= 1'b0;
+      end else if (data_step) begin
+        left <= left - take;
       end
 
       if (push && !after_head_valid) begin
         head_valid <= 1'b1;
         head_kind <= row_kind;
         head_data <= row_data;
-        head_count <= offered_count;
+        left <= offered_count;
         head_mismatch <= row_mismatch;
         head_flush <= 1'b0;
       end else if (push) begin
@@ -271,8 +281,12 @@ module srx_rs_segment #(
     if (!rst_n) begin
       in_packet <= 1'b0;
       length <= 9'd256;
+      length_small <= 1'b0;
       remaining <= 9'd256;
+      remaining_small <= 1'b0;
+      codeword_open <= 1'b0;
       fill <= 3'd0;
+      room <= 4'd8;
       offset <= 3'd0;
       row_first <= 1'b1;
       write_pointer <= 7'd0;
@@ -296,8 +310,12 @@ module srx_rs_segment #(
       if (start_step) begin
         in_packet <= 1'b1;
         length <= cw_length;
+        length_small <= cw_length <= 9'd8;
         remaining <= cw_length;
+        remaining_small <= cw_length <= 9'd8;
+        codeword_open <= 1'b0;
         fill <= 3'd0;
+        room <= 4'd8;
         row_first <= 1'b1;
       end
 
@@ -305,24 +323,42 @@ module srx_rs_segment #(
         assembly <= full_row ? rotated : merged;
         if (closes) begin
           fill <= 3'd0;
+          room <= 4'd8;
           remaining <= length;
+          remaining_small <= length_small;
+          codeword_open <= 1'b0;
           row_first <= 1'b1;
           write_pointer <= write_pointer + 7'd1;
           codeword_start <= write_pointer + 7'd1;
+        end else if (fills_first) begin
+          fill <= 3'd0;
+          room <= 4'd8;
+          remaining <= remaining_after_room;
+          remaining_small <= remaining_after_room <= 9'd8;
+          codeword_open <= 1'b1;
+          row_first <= 1'b0;
+          write_pointer <= write_pointer + 7'd1;
         end else if (full_row) begin
-          fill <= 3'(total - 5'd8);
-          remaining <= remaining - 9'(take);
+          fill <= 3'(left - room);
+          room <= 4'd8 - (left - room);
+          remaining <= remaining_after_left;
+          remaining_small <= remaining_after_left <= 9'd8;
+          codeword_open <= 1'b1;
           row_first <= 1'b0;
           write_pointer <= write_pointer + 7'd1;
         end else begin
-          fill <= total[2:0];
-          remaining <= remaining - 9'(take);
+          fill <= fill + left[2:0];
+          room <= room - left;
+          remaining <= remaining_after_left;
+          remaining_small <= remaining_after_left <= 9'd8;
+          codeword_open <= 1'b1;
         end
       end
 
       if (end_step) begin
         in_packet <= 1'b0;
         fill <= 3'd0;
+        room <= 4'd8;
         write_pointer <= write_pointer + 7'(fill != 3'd0);
         codeword_start <= write_pointer + 7'(fill != 3'd0);
       end
