@@ -42,19 +42,28 @@ module srx_rs_segment #(
   localparam logic [1:0] EVENT_ABORT = 2'd2;
 
   // INPUT QUEUE
-  // Two entries, so that row_ready comes straight from a register.
+  // Two slots read in turn, so that a pop moves no data and row_ready depends on the queue state alone.
+  logic [1:0]          slot_valid;
+  logic [1:0][1:0]     slot_kind;
+  logic [1:0][P*8-1:0] slot_data;
+  logic [1:0][3:0]     slot_count;
+  logic [1:0]          slot_mismatch;
+  logic [1:0]          slot_flush;     // apply a flush once this row is done
+  logic                read_index;
+  logic                write_index;
+  logic                flush_now;
+
   logic                head_valid;
   logic [1:0]          head_kind;
   logic [P*8-1:0]      head_data;
   logic                head_mismatch;
-  logic                head_flush;     // apply a flush once this row is done
-  logic                tail_valid;
-  logic [1:0]          tail_kind;
-  logic [P*8-1:0]      tail_data;
-  logic [3:0]          tail_count;
-  logic                tail_mismatch;
-  logic                tail_flush;
-  logic                flush_now;
+  logic                head_flush;
+
+  assign head_valid = slot_valid[read_index];
+  assign head_kind = slot_kind[read_index];
+  assign head_data = slot_data[read_index];
+  assign head_mismatch = slot_mismatch[read_index];
+  assign head_flush = slot_flush[read_index];
 
   logic [3:0]          offered_count;
   logic                push;
@@ -68,7 +77,7 @@ module srx_rs_segment #(
     end
   end
 
-  assign row_ready = !tail_valid;
+  assign row_ready = !slot_valid[write_index];
   assign push = row_valid && row_ready && !hold;
 
   // SEGMENTER STATE
@@ -213,66 +222,51 @@ module srx_rs_segment #(
   end
 
   // QUEUE UPDATE
-  logic after_head_valid;
-  logic after_tail_valid;
+  // A flush applies after the rows already taken and before the row taken with it.
+  logic others_remain;
 
-  always_comb begin
-    after_head_valid = pop ? tail_valid : head_valid;
-    after_tail_valid = pop ? 1'b0 : tail_valid;
-  end
+  assign others_remain = pop ? slot_valid[!read_index] : head_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
+      slot_valid <= 2'b00;
+      slot_flush <= 2'b00;
+      read_index <= 1'b0;
+      write_index <= 1'b0;
       left <= 4'd0;
-      tail_valid <= 1'b0;
-      head_flush <= 1'b0;
-      tail_flush <= 1'b0;
       flush_now <= 1'b0;
     end else begin
       if (pop) begin
-        head_valid <= tail_valid;
-        head_kind <= tail_kind;
-        head_data <= tail_data;
-        left <= tail_count;
-        head_mismatch <= tail_mismatch;
-        head_flush <= tail_flush;
-        tail_valid <= 1'b0;
-        tail_flush <= 1'b0;
-      end else if (data_step) begin
-        left <= left - take;
+        slot_valid[read_index] <= 1'b0;
+        read_index <= !read_index;
       end
 
-      if (push && !after_head_valid) begin
-        head_valid <= 1'b1;
-        head_kind <= row_kind;
-        head_data <= row_data;
+      if (push) begin
+        slot_valid[write_index] <= 1'b1;
+        slot_kind[write_index] <= row_kind;
+        slot_data[write_index] <= row_data;
+        slot_count[write_index] <= offered_count;
+        slot_mismatch[write_index] <= row_mismatch;
+        slot_flush[write_index] <= 1'b0;
+        write_index <= !write_index;
+      end
+
+      if (pop && slot_valid[!read_index])
+        left <= slot_count[!read_index];
+      else if (pop || !head_valid)
         left <= offered_count;
-        head_mismatch <= row_mismatch;
-        head_flush <= 1'b0;
-      end else if (push) begin
-        tail_valid <= 1'b1;
-        tail_kind <= row_kind;
-        tail_data <= row_data;
-        tail_count <= offered_count;
-        tail_mismatch <= row_mismatch;
-        tail_flush <= 1'b0;
-      end
+      else if (data_step)
+        left <= left - take;
 
-      // A flush applies after the rows already taken and before the row taken with it.
-      if (flush && after_tail_valid) begin
-        tail_flush <= 1'b1;
-      end else if (flush && after_head_valid) begin
-        head_flush <= 1'b1;
-      end
+      if (flush && others_remain)
+        slot_flush[!write_index] <= 1'b1;
 
-      if (flush_now) begin
+      if (flush_now)
         flush_now <= !flush_step;
-      end else if (flush && !after_head_valid) begin
+      else if (flush && !others_remain)
         flush_now <= 1'b1;
-      end else if (pop && head_flush) begin
+      else if (pop && head_flush)
         flush_now <= 1'b1;
-      end
     end
   end
 
@@ -394,17 +388,16 @@ module srx_rs_segment #(
     end
   end
 
+  // Loaded every cycle and qualified by event_valid, which keeps the step decision off a wide enable.
   always_ff @(posedge clk) begin
-    if (emit) begin
-      event_kind <= emit_kind;
-      event_data <= merged;
-      event_count <= emit_count;
-      event_first <= row_first;
-      event_last <= emit_last;
-      event_packet_last <= emit_packet_last;
-      event_length <= emit_length;
-      buffer_address <= write_pointer[5:0];
-    end
+    event_kind <= emit_kind;
+    event_data <= merged;
+    event_count <= emit_count;
+    event_first <= row_first;
+    event_last <= emit_last;
+    event_packet_last <= emit_packet_last;
+    event_length <= emit_length;
+    buffer_address <= write_pointer[5:0];
   end
 
   assign buffer_data = event_data;
