@@ -57,6 +57,7 @@ module srx_rs_correct #(
     logic [7:0] position2;
     logic [7:0] value2;
     logic [5:0] info_rows;
+    logic [5:0] last_index;
     logic [3:0] last_count;
     logic [5:0] total_rows;
   } entry_t;
@@ -81,6 +82,7 @@ module srx_rs_correct #(
     incoming.position2 = entry_position2;
     incoming.value2 = entry_value2;
     incoming.info_rows = entry_info_rows;
+    incoming.last_index = entry_info_rows - 6'd1;
     incoming.last_count = entry_last_count;
     incoming.total_rows = entry_total_rows;
   end
@@ -134,7 +136,7 @@ module srx_rs_correct #(
     index = active ? row_index : 6'd0;
 
     reads = go && selected.kind == EVENT_ROW && selected.info_rows != 6'd0;
-    last_row = index == selected.info_rows - 6'd1;
+    last_row = index == selected.last_index;
     done = go && (!reads || last_row);
     item_end = done && (selected.kind == EVENT_END || (selected.kind == EVENT_ROW && selected.packet_last));
     item_abort = done && selected.kind == EVENT_ABORT;

@@ -360,10 +360,11 @@ module srx_rs_segment #(
   end
 
   // SPACE AND CREDITS
-  // Both flags lag by a cycle, so each keeps one row or entry in reserve for the step already under way.
+  // Both flags lag by a cycle and entries are counted from the event register, one cycle later still,
+  // so the flags hold back enough rows and entries for the steps already under way.
   logic creates_entry;
 
-  assign creates_entry = emit && (emit_kind != EVENT_ROW || emit_last);
+  assign creates_entry = event_valid && (event_kind != EVENT_ROW || event_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -373,7 +374,7 @@ module srx_rs_segment #(
     end else begin
       in_flight <= in_flight + ($bits(in_flight))'(creates_entry) - ($bits(in_flight))'(entry_release);
       space_ok <= 7'(write_pointer - release_pointer) < 7'd63;
-      credit_ok <= int'(in_flight) < ENTRIES - 1;
+      credit_ok <= int'(in_flight) < ENTRIES - 2;
     end
   end
 
