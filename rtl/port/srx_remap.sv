@@ -222,11 +222,20 @@ module srx_remap
   end
 
   always_ff @(posedge clk) begin
-    if (emit) begin
+    if (!rst_n) begin
+      row_kind <= ROW_DATA;
+      row_slot_valid <= '0;
+      row_mismatch <= 1'b0;
+    end else if (emit) begin
       row_kind <= control ? control_kind : ROW_DATA;
-      row_data <= slot_data;
       row_slot_valid <= control ? '0 : slot_valid;
       row_mismatch <= control & kind_mismatch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      row_data <= slot_data;
     end
   end
 
