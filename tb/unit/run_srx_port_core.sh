@@ -30,7 +30,7 @@ sources=(
   rtl/port/srx_rs_decoder.sv
   rtl/port/srx_packet.sv
   rtl/port/srx_port.sv
-  ${TB:-tb/unit/srx_port_core_tb.sv}
+  tb/unit/srx_port_core_tb.sv
 )
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
