@@ -313,17 +313,16 @@ module srx_lane_rx (
   assign full = wptr_gray_now == {~rptr_sync[5:4], rptr_sync[3:0]};
   assign write = word_done && !full;
 
+  // The word register loads every cycle because ram_wen alone qualifies it, which saves an enable per bit.
   always_ff @(posedge lane_clk) begin
-    if (write) begin
-      for (int index = 0; index < 4; index++) begin
-        ram_wdata[8 * index +: 8] <= word_symbols[index][DATA +: 8];
-        ram_wdata[srx_pkg::WORD_K + index] <= word_symbols[index][K_FLAG];
-        ram_wdata[srx_pkg::WORD_CODE_ERROR + index] <= word_symbols[index][CODE_ERROR];
-        ram_wdata[srx_pkg::WORD_DISP_ERROR + index] <= word_symbols[index][DISPARITY_ERROR];
-      end
-      ram_wdata[srx_pkg::WORD_SYNC] <= word_symbols[0][SYNC];
-      ram_wdata[srx_pkg::WORD_REALIGN] <= realign_pending;
+    for (int index = 0; index < 4; index++) begin
+      ram_wdata[8 * index +: 8] <= word_symbols[index][DATA +: 8];
+      ram_wdata[srx_pkg::WORD_K + index] <= word_symbols[index][K_FLAG];
+      ram_wdata[srx_pkg::WORD_CODE_ERROR + index] <= word_symbols[index][CODE_ERROR];
+      ram_wdata[srx_pkg::WORD_DISP_ERROR + index] <= word_symbols[index][DISPARITY_ERROR];
     end
+    ram_wdata[srx_pkg::WORD_SYNC] <= word_symbols[0][SYNC];
+    ram_wdata[srx_pkg::WORD_REALIGN] <= realign_pending;
   end
 
   // The Gray pointer follows the write by one cycle, when the macro has taken the word, so the core never

@@ -299,11 +299,11 @@ module srx_lane_rx_tb;
         expected = reference_decode(10'(symbol), rd[0]);
         if (check_code_error != expected.code_error || check_disparity_error != expected.disparity_error ||
             check_rd_out != expected.rd_out) begin
-          fail($sformatf("decoder flags for %b at rd %0d: code %b disparity %b rd %b", symbol, rd,
+          fail($sformatf("decoder flags for %b at rd %0d: code %b disparity %b rd %b", 10'(symbol), rd,
                          check_code_error, check_disparity_error, check_rd_out));
         end
         if (!expected.code_error && {check_k, check_data} != {expected.k, expected.data}) begin
-          fail($sformatf("decoder value for %b at rd %0d: %h k %b", symbol, rd, check_data, check_k));
+          fail($sformatf("decoder value for %b at rd %0d: %h k %b", 10'(symbol), rd, check_data, check_k));
         end
       end
     end
@@ -1039,10 +1039,12 @@ module srx_lane_rx_tb;
 
   // FULL BUFFER
   // The reader stops, frees 8 words, then follows the writer. The reference lane gives the words produced up to
-  // the end of each phase.
+  // the end of each phase. A move while the buffer is full drops the flagged word, so the flag must come out on
+  // the next word written.
   task automatic test_full();
     int phase_start;
     int produced [3];
+    int produced_full;
     int source;
     start_scenario(15);
     read_limit = 0;
@@ -1056,6 +1058,20 @@ module srx_lane_rx_tb;
     drive_stream(0);
     if (got_words.size() != 32 || overflow_count != produced[0] - 32) begin
       fail($sformatf("full: %0d written and %0d dropped of %0d", got_words.size(), overflow_count, produced[0]));
+    end
+
+    phase_start = stream.size();
+    insert_bits(3);
+    for (int index = 0; index < 3; index++) begin
+      send_sync();
+      send_data_words(2, 8'h60);
+    end
+    run_model();
+    produced_full = expected_words.size();
+    drive_stream(phase_start);
+    if (got_words.size() != 32 || overflow_count != produced_full - 32) begin
+      fail($sformatf("full: %0d written and %0d dropped of %0d after a move", got_words.size(), overflow_count,
+                     produced_full));
     end
 
     read_limit = 8;
@@ -1086,8 +1102,11 @@ module srx_lane_rx_tb;
                      produced[2]));
     end
     foreach (got_words[index]) begin
-      source = index < 32 ? index : (index < 40 ? produced[0] + index - 32 : produced[1] + index - 40);
-      if (got_words[index] != expected_words[source]) begin
+      source = index < 32 ? index : (index < 40 ? produced_full + index - 32 : produced[1] + index - 40);
+      if (got_words[index][45] != (index == 32)) begin
+        fail($sformatf("full: word %0d has re-alignment flag %b", index, got_words[index][45]));
+      end
+      if (got_words[index][44:0] != expected_words[source][44:0]) begin
         fail($sformatf("full: word %0d is %h, expected %h", index, got_words[index], expected_words[source]));
       end
     end
