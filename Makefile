@@ -1,0 +1,88 @@
+# Stages are keyed on the content of their inputs: a key file is rewritten only
+# when the hash of its inputs changes, and each stage depends on its key file.
+
+SHELL := /bin/bash -o pipefail
+PROJECT := $(CURDIR)
+FLOW := build/flow
+WORK := $(PROJECT)/$(FLOW)/orfs
+KEYS := $(FLOW)/keys
+NUM_CORES ?= 8
+LEVELS := srx_port tislit_srx
+
+# The platform sets DONT_USE_CELLS itself, so it is given here. DFFHQx4 and
+# DFFLQx4 have no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk \
+	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE)"
+results = $(WORK)/results/asap7/$(1)/base
+sources = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+update_key = sha1sum $(2) | sed 's/ .*//' | sha1sum > $(1).new; cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
+
+.PHONY: test bench mutants early floorplan-check signoff clean FORCE
+.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) global-place-$(level) place-$(level))
+
+# CI
+test: bench early floorplan-check
+
+bench:
+	for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml --only lock,design,bench --out $(FLOW)/signoff/$$level.bench || exit 1; \
+	done
+
+mutants:
+	for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml --only mutants --out $(FLOW)/signoff/$$level.mutants || exit 1; \
+	done
+
+early: $(call results,srx_port)/5_global_place.odb $(call results,tislit_srx)/1_2_yosys.v
+	signoff run signoff/srx_port.toml --early $(call results,srx_port)/5_global_place.odb
+	signoff run signoff/tislit_srx.toml --early $(call results,tislit_srx)/1_2_yosys.v
+
+FLOORPLAN_CHECK_DB ?= $(call results,srx_port)/5_global_place.odb
+floorplan-check: $(FLOORPLAN_CHECK_DB)
+	$(call orfs,srx_port) run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl \
+		CHECK_DB=$(FLOORPLAN_CHECK_DB) STAGE_SDC=$(PROJECT)/constraints/srx_port_func.sdc \
+		RUN_LOG_NAME_STEM=check_floorplan
+
+# SYNTHESIS
+$(KEYS)/%.synth: FORCE
+	@mkdir -p $(@D)
+	@$(call update_key,$@,$(call sources,$*) flow/$*/config.mk constraints/$*_func.sdc)
+
+$(WORK)/results/asap7/%/base/1_2_yosys.v: $(KEYS)/%.synth
+	rm -f $(@D)/1_* $(@D)/clock_period.txt
+	$(call orfs,$*) synth VERILOG_FILES="$(addprefix $(PROJECT)/,$(call sources,$*))"
+
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(call results,$(level))/1_2_yosys.v))
+
+# PARTITION STAGES
+# Each stage script reads the database of the stage before it.
+define stage
+$(KEYS)/srx_port.$(1): $(KEYS)/srx_port.$(2) FORCE
+	@$$(call update_key,$$@,$$< $(3) flow/scripts/load.tcl constraints/srx_port_func.sdc)
+
+$(call results,srx_port)/$(4): $(KEYS)/srx_port.$(1) $(call results,srx_port)/$(5)
+	$$(call orfs,srx_port) run RUN_SCRIPT=$(PROJECT)/$(3) \
+		STAGE_SDC=$(PROJECT)/constraints/srx_port_func.sdc RUN_LOG_NAME_STEM=$(basename $(4))
+endef
+
+$(eval $(call stage,floorplan,synth,flow/scripts/srx_port_floorplan.tcl,2_floorplan.odb,1_2_yosys.v))
+$(eval $(call stage,pdn,floorplan,flow/scripts/srx_port_pdn.tcl,3_pdn.odb,2_floorplan.odb))
+$(eval $(call stage,scan,pdn,flow/scripts/scan.tcl,4_scan.odb,3_pdn.odb))
+$(eval $(call stage,global_place,scan,flow/scripts/global_place.tcl,5_global_place.odb,4_scan.odb))
+$(eval $(call stage,detail_place,global_place,flow/scripts/detail_place.tcl,6_place.odb,5_global_place.odb))
+
+floorplan-srx_port: $(call results,srx_port)/3_pdn.odb
+global-place-srx_port: $(call results,srx_port)/5_global_place.odb
+place-srx_port: $(call results,srx_port)/6_place.odb
+
+# SIGN-OFF
+# Clock tree, routing and the hand-off views are not written yet, so the
+# full run stops after placement with the sign-off verdict of what exists.
+signoff: place-srx_port synth-tislit_srx
+	signoff run signoff/srx_port.toml
+	signoff run signoff/tislit_srx.toml
+
+clean:
+	rm -rf $(FLOW)/orfs $(KEYS)

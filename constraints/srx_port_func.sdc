@@ -1,0 +1,69 @@
+# CLOCKS
+create_clock -name clk_core -period 888.88 [get_ports clk_core]
+foreach lane {0 1 2 3 4 5 6 7} {
+    create_clock -name lane${lane}_clk -period 4340.3 [get_ports lane${lane}_clk]
+}
+
+set_clock_uncertainty -setup 25 [get_clocks clk_core]
+set_clock_uncertainty -setup 130 [get_clocks lane*_clk]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Functional mode: every clock mux passes its functional clock and no flop shifts.
+set_case_analysis 0 [get_ports scan_mode]
+# Scan enable is raised only in shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register file views are typical only, so their arcs carry a 10% derate.
+foreach macro {fakeregfile_32x46 fakeregfile_64x64} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# ENVIRONMENT
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PHY LANES
+# Lane data is timed against the lane clock at the pin and captured on its falling edge.
+foreach lane {0 1 2 3 4 5 6 7} {
+    set lane_inputs [get_ports [list lane${lane}_data* lane${lane}_valid]]
+    set_input_delay -clock lane${lane}_clk -max 1750 $lane_inputs
+    set_input_delay -clock lane${lane}_clk -min 150 $lane_inputs
+}
+
+# CORE PORTS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+
+set core_inputs [get_ports {reg_valid reg_write reg_addr* reg_wdata* remap_valid remap_lanes* remap_map* remap_hold}]
+set_input_delay {*}$core -max 400 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+
+set core_outputs [get_ports {reg_rvalid reg_rdata* health_* remap_ack out_*}]
+set_output_delay {*}$core -max 450 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# RESET
+# rst_n is asynchronous to every clock and reaches only reset synchronizers and
+# lane reset chains, so it is bounded like a crossing and has no hold check.
+set_max_delay -ignore_clock_latency 889 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# CROSSINGS
+# Lane to core: Gray write pointers, lane-ready bits, comma-aligned flags and
+# overflow toggles, each into a two-flop synchronizer. The bound is the Gray bus
+# delay limit, and hold across unrelated clocks is meaningless.
+set_max_delay -ignore_clock_latency 889 -from [get_clocks lane*_clk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks lane*_clk] -to [get_clocks clk_core]
+
+# Core to lane: Gray read pointers into two-flop synchronizers and the lane reset
+# requests into the asynchronous assert of each lane reset chain, bounded alike.
+set_max_delay -ignore_clock_latency 889 -from [get_clocks clk_core] -to [get_clocks lane*_clk]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks lane*_clk]

@@ -1,0 +1,14 @@
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+load_stage 4_scan.odb
+
+# GLOBAL PLACEMENT
+set_dont_use $::env(DONT_USE_CELLS)
+global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven \
+    -pad_left 1 -pad_right 1
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+
+save_stage 5_global_place.odb
