@@ -37,41 +37,42 @@ package srx_gf_pkg;
   endfunction
 
   // TABLES
-  function automatic logic [255:0][7:0] gf_inverse_table();
+  // Tables are flat vectors with entry x at [8x+7:8x], because some simulators take no packed-array parameters.
+  function automatic logic [2047:0] gf_inverse_table();
     logic [254:0][7:0] power;
-    logic [255:0][7:0] table_out;
+    logic [2047:0] table_out;
     table_out = '0;
     power[0] = 8'h01;
     for (int e = 1; e < 255; e++) begin
       power[e] = gf_times_alpha(power[e-1]);
     end
     for (int e = 0; e < 255; e++) begin
-      table_out[power[e]] = power[(255 - e) % 255];
+      table_out[power[e]*8 +: 8] = power[(255 - e) % 255];
     end
     return table_out;
   endfunction
 
   // Entry 0 is 0 and is never used, because a zero locator is decoded as the extension position.
-  function automatic logic [255:0][7:0] gf_log_table();
-    logic [255:0][7:0] table_out;
+  function automatic logic [2047:0] gf_log_table();
+    logic [2047:0] table_out;
     logic [7:0] power;
     table_out = '0;
     power = 8'h01;
     for (int e = 0; e < 255; e++) begin
-      table_out[power] = 8'(e);
+      table_out[power*8 +: 8] = 8'(e);
       power = gf_times_alpha(power);
     end
     return table_out;
   endfunction
 
   // One root z of z^2 + z = c, the one with bit 0 clear; the other is z + 1.
-  function automatic logic [255:0][7:0] gf_quadratic_table();
-    logic [255:0][7:0] table_out;
+  function automatic logic [2047:0] gf_quadratic_table();
+    logic [2047:0] table_out;
     logic [7:0] z;
     table_out = '0;
     for (int value = 0; value < 256; value += 2) begin
       z = 8'(value);
-      table_out[gf_square(z) ^ z] = z;
+      table_out[(gf_square(z) ^ z)*8 +: 8] = z;
     end
     return table_out;
   endfunction

@@ -52,8 +52,8 @@ module srx_packet #(
   endfunction
 
   // A word of k bytes is checked as if padded with P-k zero bytes, so the good residue is moved on by as many zeros.
-  function automatic logic [P:0][31:0] padded_residues();
-    logic [P:0][31:0] residue;
+  function automatic logic [32*(P+1)-1:0] padded_residues();
+    logic [32*(P+1)-1:0] residue;
     logic [31:0] crc;
     for (int k = 0; k <= P; k++) begin
       crc = 32'hDEBB20E3;
@@ -62,73 +62,74 @@ module srx_packet #(
           crc = {1'b0, crc[31:1]} ^ (32'hEDB88320 & {32{crc[0]}});
         end
       end
-      residue[k] = crc;
+      residue[k*32 +: 32] = crc;
     end
     return residue;
   endfunction
 
   // XOR matrices: row i selects the inputs of output bit i, so every bit becomes one balanced XOR tree.
-  function automatic logic [31:0][31:0] state_matrix();
-    logic [31:0][31:0] matrix;
+  // They are flat vectors, row i at [W(i+1)-1:Wi], because some simulators take no packed-array parameters.
+  function automatic logic [32*32-1:0] state_matrix();
+    logic [32*32-1:0] matrix;
     logic [31:0] column;
     matrix = '0;
     for (int j = 0; j < 32; j++) begin
       column = crc32_update(32'(1) << j, '0);
       for (int i = 0; i < 32; i++)
-        matrix[i][j] = column[i];
+        matrix[i*32 + j] = column[i];
     end
     return matrix;
   endfunction
 
-  function automatic logic [31:0][P*8-1:0] data_matrix();
-    logic [31:0][P*8-1:0] matrix;
+  function automatic logic [32*P*8-1:0] data_matrix();
+    logic [32*P*8-1:0] matrix;
     logic [31:0] column;
     matrix = '0;
     for (int j = 0; j < P * 8; j++) begin
       column = crc32_update(32'h0, (P*8)'(1) << j);
       for (int i = 0; i < 32; i++)
-        matrix[i][j] = column[i];
+        matrix[i*P*8 + j] = column[i];
     end
     return matrix;
   endfunction
 
-  function automatic logic [15:0][47:0] header_matrix();
-    logic [15:0][47:0] matrix;
+  function automatic logic [16*48-1:0] header_matrix();
+    logic [16*48-1:0] matrix;
     logic [15:0] column;
     matrix = '0;
     for (int j = 0; j < 48; j++) begin
       column = crc16_update(16'h0, 48'(1) << j);
       for (int i = 0; i < 16; i++)
-        matrix[i][j] = column[i];
+        matrix[i*48 + j] = column[i];
     end
     return matrix;
   endfunction
 
-  localparam logic [P:0][31:0] PADDED_RESIDUE = padded_residues();
+  localparam logic [32*(P+1)-1:0] PADDED_RESIDUE = padded_residues();
   localparam logic [31:0] FIRST_STATE = crc32_update(32'hFFFFFFFF, '0);
   localparam logic [15:0] HEADER_INIT = crc16_update(16'hFFFF, '0);
-  localparam logic [31:0][31:0] STATE_MATRIX = state_matrix();
-  localparam logic [31:0][P*8-1:0] DATA_MATRIX = data_matrix();
-  localparam logic [15:0][47:0] HEADER_MATRIX = header_matrix();
+  localparam logic [32*32-1:0] STATE_MATRIX = state_matrix();
+  localparam logic [32*P*8-1:0] DATA_MATRIX = data_matrix();
+  localparam logic [16*48-1:0] HEADER_MATRIX = header_matrix();
 
   function automatic logic [31:0] crc32_state_step(input logic [31:0] state);
     logic [31:0] result;
     for (int i = 0; i < 32; i++)
-      result[i] = ^(state & STATE_MATRIX[i]);
+      result[i] = ^(state & STATE_MATRIX[i*32 +: 32]);
     return result;
   endfunction
 
   function automatic logic [31:0] crc32_data_term(input logic [P*8-1:0] data);
     logic [31:0] result;
     for (int i = 0; i < 32; i++)
-      result[i] = ^(data & DATA_MATRIX[i]);
+      result[i] = ^(data & DATA_MATRIX[i*P*8 +: P*8]);
     return result;
   endfunction
 
   function automatic logic [15:0] crc16_header(input logic [47:0] data);
     logic [15:0] result;
     for (int i = 0; i < 16; i++)
-      result[i] = HEADER_INIT[i] ^ (^(data & HEADER_MATRIX[i]));
+      result[i] = HEADER_INIT[i] ^ (^(data & HEADER_MATRIX[i*48 +: 48]));
     return result;
   endfunction
 
@@ -364,7 +365,7 @@ module srx_packet #(
   always_ff @(posedge clk) begin
     if (word_valid) begin
       crc_term <= data_term;
-      crc_target <= data_term ^ PADDED_RESIDUE[word_count];
+      crc_target <= data_term ^ PADDED_RESIDUE[int'(word_count)*32 +: 32];
       crc_first <= word_index == 2'd0;
       crc_final <= word_final;
       crc_with_word <= word_count != 4'd0;
@@ -387,7 +388,7 @@ module srx_packet #(
       if (crc_final)
         crc_ok <= crc_stepped == crc_target;
     end else if (crc_valid && crc_final) begin
-      crc_ok <= crc_state == PADDED_RESIDUE[P];
+      crc_ok <= crc_state == PADDED_RESIDUE[P*32 +: 32];
     end
   end
 

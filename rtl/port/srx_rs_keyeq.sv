@@ -27,9 +27,9 @@ module srx_rs_keyeq (
 
   localparam logic [1:0] EVENT_ROW = 2'd0;
 
-  localparam logic [255:0][7:0] INVERSE = gf_inverse_table();
-  localparam logic [255:0][7:0] LOGARITHM = gf_log_table();
-  localparam logic [255:0][7:0] QUADRATIC = gf_quadratic_table();
+  localparam logic [2047:0] INVERSE = gf_inverse_table();
+  localparam logic [2047:0] LOGARITHM = gf_log_table();
+  localparam logic [2047:0] QUADRATIC = gf_quadratic_table();
   localparam logic [7:0] TRACE_MASK = gf_trace_mask();
 
   typedef struct packed {
@@ -120,8 +120,8 @@ module srx_rs_keyeq (
       stage2_sigma1_zero <= stage1_sigma1_top == 8'h00;
       stage2_discriminant <= stage1_discriminant;
       stage2_sigma1_top <= stage1_sigma1_top;
-      stage2_inverse <= INVERSE[double_now ? stage1_discriminant : stage1_syndrome[0]];
-      stage2_sigma1_top_inverse <= INVERSE[stage1_sigma1_top];
+      stage2_inverse <= INVERSE[(double_now ? stage1_discriminant : stage1_syndrome[0])*8 +: 8];
+      stage2_sigma1_top_inverse <= INVERSE[stage1_sigma1_top*8 +: 8];
       stage2_product <= gf_mul(stage1_sigma2_top, stage1_discriminant);
     end
   end
@@ -193,7 +193,7 @@ module srx_rs_keyeq (
       stage4_single_fits <= gf_mul(stage3_syndrome[1], stage3_locator) == stage3_syndrome[2]
                             && gf_mul(stage3_syndrome[2], stage3_locator) == stage3_syndrome[3];
       if (stage3_double)
-        stage4_root <= gf_mul(stage3_locator, QUADRATIC[stage3_constant]);
+        stage4_root <= gf_mul(stage3_locator, QUADRATIC[stage3_constant*8 +: 8]);
       else
         stage4_root <= stage3_locator;
       stage4_sigma1 <= stage3_locator;
@@ -239,8 +239,8 @@ module srx_rs_keyeq (
       stage5_single_fits <= stage4_single_fits;
       stage5_root1_zero <= stage4_root == 8'h00;
       stage5_root2_zero <= other_root == 8'h00;
-      stage5_exponent1 <= LOGARITHM[stage4_root];
-      stage5_exponent2 <= LOGARITHM[other_root];
+      stage5_exponent1 <= LOGARITHM[stage4_root*8 +: 8];
+      stage5_exponent2 <= LOGARITHM[other_root*8 +: 8];
       stage5_numerator <= stage4_syndrome1 ^ gf_mul(stage4_syndrome0, other_root);
       stage5_sigma1_inverse <= stage4_sigma1_inverse;
     end

@@ -28,38 +28,39 @@ module srx_rs_syndrome #(
   localparam logic [1:0] EVENT_ROW = 2'd0;
 
   // WEIGHTS
-  function automatic logic [3:0][P-1:0][7:0] slot_weights();
-    logic [3:0][P-1:0][7:0] weight;
+  // Weight of syndrome j and slot s at [8(jP+s)+7:8(jP+s)].
+  function automatic logic [32*P-1:0] slot_weights();
+    logic [32*P-1:0] weight;
     for (int j = 0; j < 4; j++) begin
       for (int s = 0; s < P; s++) begin
-        weight[j][s] = gf_alpha_power(j * (P - 1 - s));
+        weight[(j*P + s)*8 +: 8] = gf_alpha_power(j * (P - 1 - s));
       end
     end
     return weight;
   endfunction
 
   // Undoes the zero padding of a short last row (count k of P): alpha^(-j(P-k)).
-  function automatic logic [3:0][P:0][7:0] padding_weights();
-    logic [3:0][P:0][7:0] weight;
+  function automatic logic [32*(P+1)-1:0] padding_weights();
+    logic [32*(P+1)-1:0] weight;
     for (int j = 0; j < 4; j++) begin
       for (int k = 0; k <= P; k++) begin
-        weight[j][k] = gf_alpha_power(-j * (P - k));
+        weight[(j*(P+1) + k)*8 +: 8] = gf_alpha_power(-j * (P - k));
       end
     end
     return weight;
   endfunction
 
-  function automatic logic [3:0][7:0] row_shift_weights();
-    logic [3:0][7:0] weight;
+  function automatic logic [31:0] row_shift_weights();
+    logic [31:0] weight;
     for (int j = 0; j < 4; j++) begin
-      weight[j] = gf_alpha_power(j * P);
+      weight[j*8 +: 8] = gf_alpha_power(j * P);
     end
     return weight;
   endfunction
 
-  localparam logic [3:0][P-1:0][7:0] SLOT_WEIGHT = slot_weights();
-  localparam logic [3:0][7:0] ROW_SHIFT_WEIGHT = row_shift_weights();
-  localparam logic [3:0][P:0][7:0] PADDING_WEIGHT = padding_weights();
+  localparam logic [32*P-1:0] SLOT_WEIGHT = slot_weights();
+  localparam logic [31:0] ROW_SHIFT_WEIGHT = row_shift_weights();
+  localparam logic [32*(P+1)-1:0] PADDING_WEIGHT = padding_weights();
 
   // ROW TERMS
   // The extension symbol is slot 0 of the first row and enters S0 alone.
@@ -75,7 +76,7 @@ module srx_rs_syndrome #(
       row_term[0] = row_term[0] ^ masked[s];
       for (int j = 1; j < 4; j++) begin
         if (!(event_first && s == 0))
-          row_term[j] = row_term[j] ^ gf_mul(masked[s], SLOT_WEIGHT[j][s]);
+          row_term[j] = row_term[j] ^ gf_mul(masked[s], SLOT_WEIGHT[(j*P + s)*8 +: 8]);
       end
     end
   end
@@ -118,7 +119,7 @@ module srx_rs_syndrome #(
       if (term_first)
         next_accumulator[j] = term[j];
       else
-        next_accumulator[j] = gf_mul(accumulator[j], ROW_SHIFT_WEIGHT[j]) ^ term[j];
+        next_accumulator[j] = gf_mul(accumulator[j], ROW_SHIFT_WEIGHT[j*8 +: 8]) ^ term[j];
     end
   end
 
@@ -167,7 +168,7 @@ module srx_rs_syndrome #(
       result_kind <= final_kind;
       result_syndrome[0] <= final_sum[0];
       for (int j = 1; j < 4; j++) begin
-        result_syndrome[j] <= gf_mul(final_sum[j], PADDING_WEIGHT[j][final_count]);
+        result_syndrome[j] <= gf_mul(final_sum[j], PADDING_WEIGHT[(j*(P+1) + int'(final_count))*8 +: 8]);
       end
       result_length <= final_length;
       result_packet_last <= final_packet_last;
