@@ -52,6 +52,7 @@ module srx_lane_rx (
   logic [1:0]        decode_k;
   logic [1:0]        decode_code_error;
   logic [1:0]        decode_disparity_error;
+  logic [1:0]        decode_sync;
   logic [1:0][11:0]  decoded;
   logic              decoded_valid;
   logic              decoded_take;
@@ -214,14 +215,12 @@ module srx_lane_rx (
     .rd_out          (rd_last)
   );
 
+  assign decode_sync[0] = decode_k[0] && decode_data[0] == srx_pkg::K28_5 && !decode_code_error[0];
+  assign decode_sync[1] = decode_k[1] && decode_data[1] == srx_pkg::K28_5 && !decode_code_error[1];
+
   always_ff @(posedge lane_clk) begin
-    for (int index = 0; index < 2; index++) begin
-      decoded[index][DATA +: 8] <= decode_data[index];
-      decoded[index][K_FLAG] <= decode_k[index];
-      decoded[index][CODE_ERROR] <= decode_code_error[index];
-      decoded[index][DISPARITY_ERROR] <= decode_disparity_error[index];
-      decoded[index][SYNC] <= decode_k[index] && decode_data[index] == srx_pkg::K28_5 && !decode_code_error[index];
-    end
+    decoded[0] <= {decode_sync[0], decode_disparity_error[0], decode_code_error[0], decode_k[0], decode_data[0]};
+    decoded[1] <= {decode_sync[1], decode_disparity_error[1], decode_code_error[1], decode_k[1], decode_data[1]};
   end
 
   always_ff @(posedge lane_clk) begin
@@ -315,14 +314,15 @@ module srx_lane_rx (
 
   // The word register loads every cycle because ram_wen alone qualifies it, which saves an enable per bit.
   always_ff @(posedge lane_clk) begin
-    for (int index = 0; index < 4; index++) begin
-      ram_wdata[8 * index +: 8] <= word_symbols[index][DATA +: 8];
-      ram_wdata[srx_pkg::WORD_K + index] <= word_symbols[index][K_FLAG];
-      ram_wdata[srx_pkg::WORD_CODE_ERROR + index] <= word_symbols[index][CODE_ERROR];
-      ram_wdata[srx_pkg::WORD_DISP_ERROR + index] <= word_symbols[index][DISPARITY_ERROR];
-    end
-    ram_wdata[srx_pkg::WORD_SYNC] <= word_symbols[0][SYNC];
-    ram_wdata[srx_pkg::WORD_REALIGN] <= realign_pending;
+    ram_wdata <= {realign_pending,
+                  word_symbols[0][SYNC],
+                  word_symbols[3][DISPARITY_ERROR], word_symbols[2][DISPARITY_ERROR],
+                  word_symbols[1][DISPARITY_ERROR], word_symbols[0][DISPARITY_ERROR],
+                  word_symbols[3][CODE_ERROR], word_symbols[2][CODE_ERROR],
+                  word_symbols[1][CODE_ERROR], word_symbols[0][CODE_ERROR],
+                  word_symbols[3][K_FLAG], word_symbols[2][K_FLAG], word_symbols[1][K_FLAG], word_symbols[0][K_FLAG],
+                  word_symbols[3][DATA +: 8], word_symbols[2][DATA +: 8],
+                  word_symbols[1][DATA +: 8], word_symbols[0][DATA +: 8]};
   end
 
   // The Gray pointer follows the write by one cycle, when the macro has taken the word, so the core never

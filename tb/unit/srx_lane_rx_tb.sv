@@ -177,13 +177,23 @@ module srx_lane_rx_tb;
     endcase
   endfunction
 
+  // Turns the low width bits around, between reading order (a leftmost) and bit a in bit 0.
+  function automatic logic [9:0] reverse(input logic [9:0] value, input int width);
+    logic [9:0] result;
+    result = '0;
+    for (int index = 0; index < width; index++) begin
+      result[index] = value[width - 1 - index];
+    end
+    return result;
+  endfunction
+
   // Sub-block rule of the running disparity, on a symbol with bit a in bit 0.
   function automatic bit next_disparity(input logic [9:0] symbol, input bit rd);
     logic [5:0] six;
     logic [3:0] four;
     bit result;
-    six = {<<{symbol[5:0]}};
-    four = {<<{symbol[9:6]}};
+    six = 6'(reverse(10'(symbol[5:0]), 6));
+    four = 4'(reverse(10'(symbol[9:6]), 4));
     result = rd;
     if ($countones(six) > 3 || six == 6'b000111) begin
       result = 1'b1;
@@ -225,7 +235,7 @@ module srx_lane_rx_tb;
         four = ~four;
       end
     end
-    return {<<{six, four}};
+    return reverse({six, four}, 10);
   endfunction
 
   // REFERENCE DECODER
@@ -282,8 +292,8 @@ module srx_lane_rx_tb;
     actual[6] = encode(8'hEB, 1'b0, 1'b1);
     actual[7] = encode(K23_7, 1'b1, 1'b0);
     foreach (expected[index]) begin
-      if (actual[index] != {<<{expected[index]}}) begin
-        fail($sformatf("encoder case %0d gives %b", index, {<<{actual[index]}}));
+      if (actual[index] != reverse(expected[index], 10)) begin
+        fail($sformatf("encoder case %0d gives %b", index, reverse(actual[index], 10)));
       end
     end
   endtask
