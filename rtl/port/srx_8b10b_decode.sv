@@ -34,6 +34,7 @@ module srx_8b10b_decode (
   logic       rd_six;
 
   // SUB-BLOCKS
+  // Both blocks are turned around so that the case items read a first, as the code tables do.
   assign abcdei = {symbol[0], symbol[1], symbol[2], symbol[3], symbol[4], symbol[5]};
   assign fghj = {symbol[6], symbol[7], symbol[8], symbol[9]};
 

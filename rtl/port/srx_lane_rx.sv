@@ -72,6 +72,8 @@ module srx_lane_rx (
   logic              write;
 
   // FALLING-EDGE CAPTURE
+  // The PHY data is valid from 0.15 ns after the rising edge, so a rising-edge flop behind the lane clock tree
+  // would miss hold. The falling edge leaves about 2 ns of hold and half a period to the first rising stage.
   always_ff @(negedge lane_clk) begin
     capture_data <= lane_data;
   end
