@@ -282,6 +282,9 @@ module srx_rs_decoder_tb;
   int inject_position [$];
   int inject_value [$];
 
+  // The next packet has no end row, so the start row after it must close it.
+  bit omit_end;
+
   function automatic void fail(string reason);
     if (failures == 0)
       failure_reason = reason;
@@ -449,7 +452,13 @@ module srx_rs_decoder_tb;
         push_op(OP_FLUSH, 0);
       end
     end
-    push_row(3, {8{8'hFD}}, 0);
+    if (omit_end && !cut) begin
+      cut = 1'b1;
+      if (stream.size() - (codeword_end.size() > 1 ? codeword_end[codeword_end.size() - 2] : 0) != n)
+        symbols_sent = codeword_end.size() > 1 ? codeword_end[codeword_end.size() - 2] : 0;
+    end else
+      push_row(3, {8{8'hFD}}, 0);
+    omit_end = 1'b0;
     if (with_hold && cut)
       push_op(OP_RELEASE, 0);
 
@@ -632,7 +641,7 @@ module srx_rs_decoder_tb;
       fail($sformatf("%s: CRC errors %0d, expected %0d", name, seen_crc_errors, expect_crc_errors));
     if (seen_packets != expect_packets)
       fail($sformatf("%s: packets %0d, expected %0d", name, seen_packets, expect_packets));
-    $display("%0t cycle %0d %-28s packets %0d corrected %0d uncorrectable %0d header %0d crc %0d failures %0d", $time, cycle, name,
+    $display("%0t cycle %0d beats %0d %-28s packets %0d corrected %0d uncorrectable %0d header %0d crc %0d failures %0d", $time, cycle, beats_seen, name,
              seen_packets, seen_corrected, seen_uncorrectable, seen_header_errors, seen_crc_errors, failures);
   endtask
 
@@ -748,6 +757,12 @@ module srx_rs_decoder_tb;
     add_packet(600, 256, 8, 40, 0, 0, 0);
     add_packet(600, 256, 8, 64, 1, 0, 0);
     add_packet(30, 256, 8, -1, 0, 0, 0);
+    set_length(37);
+    omit_end = 1'b1;
+    add_packet(100, 37, 8, -1, 0, 0, 0);
+    omit_end = 1'b1;
+    add_packet(2 * 33 - 10, 37, 8, -1, 0, 0, 0);
+    add_packet(30, 37, 8, -1, 0, 0, 0);
     run("flush and hold");
 
     // back-to-back short packets
