@@ -1,0 +1,1021 @@
+// Self-checking testbench of one receiver port.
+`timescale 1ns / 1ps
+
+module srx_port_tb;
+
+  import srx_tb_pkg::*;
+
+  localparam int P = 8;
+
+  // REGISTER OFFSETS
+  localparam logic [4:0] CW_LENGTH = 5'h00;
+  localparam logic [4:0] LANE_RESET = 5'h01;
+  localparam logic [4:0] STATUS = 5'h02;
+  localparam logic [4:0] MAP = 5'h03;
+  localparam logic [4:0] CORRECTED = 5'h04;
+  localparam logic [4:0] UNCORRECTABLE = 5'h05;
+  localparam logic [4:0] HEADER_ERRORS = 5'h06;
+  localparam logic [4:0] CRC_ERRORS = 5'h07;
+  localparam logic [4:0] PACKETS = 5'h08;
+  localparam logic [4:0] DESKEW_ERRORS = 5'h09;
+
+  // DUT SIGNALS
+  logic           clk_core = 1'b0;
+  logic           rst_n = 1'b0;
+  logic           scan_clk = 1'b0;
+  logic           scan_mode = 1'b0;
+  logic           scan_en = 1'b0;
+  logic [7:0]     scan_in = '0;
+  logic [7:0]     scan_out;
+  logic [7:0]     lane_clk;
+  logic [159:0]   lane_data;
+  logic [7:0]     lane_valid;
+  logic           reg_valid = 1'b0;
+  logic           reg_write = 1'b0;
+  logic [4:0]     reg_addr = '0;
+  logic [31:0]    reg_wdata = '0;
+  logic           reg_rvalid;
+  logic [31:0]    reg_rdata;
+  logic [7:0]     health_code;
+  logic [7:0]     health_disparity;
+  logic [7:0]     health_realign;
+  logic [7:0]     health_overflow;
+  logic [7:0]     health_noword;
+  logic [7:0]     health_deskew;
+  logic           remap_valid = 1'b0;
+  logic [1:0]     remap_lanes = '0;
+  logic [23:0]    remap_map = '0;
+  logic           remap_hold = 1'b0;
+  logic           remap_ack;
+  logic           out_valid;
+  logic [P*8-1:0] out_data;
+  logic [P-1:0]   out_keep;
+  logic           out_start;
+  logic           out_end;
+  logic           out_error;
+
+  // BENCH STATE
+  string test_name = "clean8";
+  int unsigned seed = 1;
+  real period_ns = 0.8889;
+  real scan_period_ns = 5.0;
+  bit scan_clock_on;
+  int failures;
+  longint cycle;
+  srx_tb_scoreboard board;
+
+  // CLOCKS
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = !clk_core;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+  end
+
+  initial begin
+    forever begin
+      wait (scan_clock_on);
+      #(scan_period_ns / 2.0);
+      scan_clk = !scan_clk;
+    end
+  end
+
+  // SENSOR
+  srx_tb_sensor u_sensor (
+    .lane_clk   (lane_clk),
+    .lane_data  (lane_data),
+    .lane_valid (lane_valid)
+  );
+
+  // DUT
+  srx_port dut (
+    .clk_core         (clk_core),
+    .rst_n            (rst_n),
+    .scan_clk         (scan_clk),
+    .scan_mode        (scan_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .lane0_clk        (lane_clk[0]),
+    .lane0_data       (lane_data[19:0]),
+    .lane0_valid      (lane_valid[0]),
+    .lane1_clk        (lane_clk[1]),
+    .lane1_data       (lane_data[39:20]),
+    .lane1_valid      (lane_valid[1]),
+    .lane2_clk        (lane_clk[2]),
+    .lane2_data       (lane_data[59:40]),
+    .lane2_valid      (lane_valid[2]),
+    .lane3_clk        (lane_clk[3]),
+    .lane3_data       (lane_data[79:60]),
+    .lane3_valid      (lane_valid[3]),
+    .lane4_clk        (lane_clk[4]),
+    .lane4_data       (lane_data[99:80]),
+    .lane4_valid      (lane_valid[4]),
+    .lane5_clk        (lane_clk[5]),
+    .lane5_data       (lane_data[119:100]),
+    .lane5_valid      (lane_valid[5]),
+    .lane6_clk        (lane_clk[6]),
+    .lane6_data       (lane_data[139:120]),
+    .lane6_valid      (lane_valid[6]),
+    .lane7_clk        (lane_clk[7]),
+    .lane7_data       (lane_data[159:140]),
+    .lane7_valid      (lane_valid[7]),
+    .reg_valid        (reg_valid),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_rvalid       (reg_rvalid),
+    .reg_rdata        (reg_rdata),
+    .health_code      (health_code),
+    .health_disparity (health_disparity),
+    .health_realign   (health_realign),
+    .health_overflow  (health_overflow),
+    .health_noword    (health_noword),
+    .health_deskew    (health_deskew),
+    .remap_valid      (remap_valid),
+    .remap_lanes      (remap_lanes),
+    .remap_map        (remap_map),
+    .remap_hold       (remap_hold),
+    .remap_ack        (remap_ack),
+    .out_valid        (out_valid),
+    .out_data         (out_data),
+    .out_keep         (out_keep),
+    .out_start        (out_start),
+    .out_end          (out_end),
+    .out_error        (out_error)
+  );
+
+  // WATCHDOG
+  initial begin
+    int limit_us = 200;
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL watchdog: %0d us of simulated time passed", limit_us);
+    $finish;
+  end
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 30) begin
+      $display("BENCH FAIL %0t %s: %s", $time, test_name, message);
+    end
+  endfunction
+
+  // OUTPUT MONITOR
+  // Sampled on the falling edge, so every value is the one registered by the rising edge before it.
+  byte unsigned packet_bytes[$];
+  bit in_packet;
+  int packets_seen;
+  int error_packets;
+  longint end_cycles[$];
+  int end_sizes[$];
+  longint first_start_cycle;
+  realtime first_start_time;
+  realtime start_times[$];
+  longint hold_cycles;
+  longint reset_cycles;
+
+  always @(negedge clk_core) begin
+    hold_cycles = remap_hold ? hold_cycles + 1 : 0;
+    reset_cycles = !rst_n ? reset_cycles + 1 : 0;
+
+    if (!rst_n) begin
+      in_packet = 1'b0;
+      packet_bytes.delete();
+      if (reset_cycles > 4 && out_valid) begin
+        fail("out_valid asserted during reset");
+      end
+    end else if (out_valid) begin
+      if (out_keep == '0 || ((out_keep + 1'b1) & out_keep) != '0) begin
+        fail($sformatf("out_keep %b is not contiguous from byte 0", out_keep));
+      end
+      if (!out_end && out_keep != '1) begin
+        fail($sformatf("out_keep %b on a beat that is not the end", out_keep));
+      end
+      if (out_start) begin
+        if (in_packet) begin
+          fail("out_start inside an open packet");
+        end
+        in_packet = 1'b1;
+        packet_bytes.delete();
+        start_times.push_back($realtime);
+        if (hold_cycles > 16) begin
+          fail("packet started while remap_hold was asserted");
+        end
+      end else if (!in_packet) begin
+        fail("out_valid beat outside a packet");
+      end
+      for (int i = 0; i < P; i++) begin
+        if (out_keep[i]) begin
+          packet_bytes.push_back(out_data[8 * i +: 8]);
+        end
+      end
+      if (out_end && in_packet) begin
+        in_packet = 1'b0;
+        packets_seen++;
+        error_packets += int'(out_error);
+        end_cycles.push_back(cycle);
+        end_sizes.push_back(packet_bytes.size());
+        if ($test$plusargs("verbose")) begin
+          $display("%0t out: %0d bytes, line %0d, error %0d", $time, packet_bytes.size(),
+                   board.line_of(packet_bytes), out_error);
+        end
+        board.check(packet_bytes, out_error, 1'b0);
+      end
+    end
+  end
+
+  // HEALTH EVENTS
+  int count_code [8];
+  int count_disparity [8];
+  int count_realign [8];
+  int count_overflow [8];
+  int count_noword [8];
+  int count_deskew [8];
+
+  always @(negedge clk_core) begin
+    for (int i = 0; i < 8; i++) begin
+      count_code[i] += int'(health_code[i]);
+      count_disparity[i] += int'(health_disparity[i]);
+      count_realign[i] += int'(health_realign[i]);
+      count_overflow[i] += int'(health_overflow[i]);
+      count_noword[i] += int'(health_noword[i]);
+      if (health_noword[i] && $test$plusargs("verbose")) begin
+        $display("%0t no-word event on lane %0d", $time, i);
+      end
+      count_deskew[i] += int'(health_deskew[i]);
+    end
+  end
+
+  function automatic void clear_health();
+    for (int i = 0; i < 8; i++) begin
+      count_code[i] = 0;
+      count_disparity[i] = 0;
+      count_realign[i] = 0;
+      count_overflow[i] = 0;
+      count_noword[i] = 0;
+      count_deskew[i] = 0;
+    end
+  endfunction
+
+  // REGISTER ACCESS
+  // The response must come exactly 3 cycles after the request, for writes as for reads.
+  task automatic reg_access(input bit write, input logic [4:0] address, input logic [31:0] data,
+                            output logic [31:0] result);
+    @(posedge clk_core);
+    #0.05;
+    reg_valid = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    @(negedge clk_core);
+    if (reg_rvalid) begin
+      fail("reg_rvalid in the cycle of the request");
+    end
+    @(posedge clk_core);
+    #0.05;
+    reg_valid = 1'b0;
+    reg_write = 1'b0;
+    result = '0;
+    for (int k = 1; k <= 4; k++) begin
+      @(negedge clk_core);
+      if (k == 3) begin
+        result = reg_rdata;
+        if (!reg_rvalid) begin
+          fail($sformatf("no reg_rvalid 3 cycles after the request to offset 0x%02h", 4 * address));
+        end
+        if (write && reg_rdata != '0) begin
+          fail($sformatf("reg_rdata 0x%08h on a write response", reg_rdata));
+        end
+      end else if (reg_rvalid) begin
+        fail($sformatf("reg_rvalid %0d cycles after the request to offset 0x%02h", k, 4 * address));
+      end
+    end
+  endtask
+
+  // Request without waiting for the response, for resets that land in mid-transfer.
+  task automatic reg_request(input bit write, input logic [4:0] address, input logic [31:0] data);
+    @(posedge clk_core);
+    #0.05;
+    reg_valid = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    @(posedge clk_core);
+    #0.05;
+    reg_valid = 1'b0;
+    reg_write = 1'b0;
+  endtask
+
+  task automatic reg_write_word(input logic [4:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [4:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, '0, data);
+  endtask
+
+  task automatic reg_expect(input logic [4:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                            input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (expected & mask)) begin
+      fail($sformatf("%s: offset 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, 4 * address,
+                     data, expected, mask));
+    end
+  endtask
+
+  // RESET AND SET-UP
+  // The reset synchronizer has two flops, so the first cycle after a reset ends is the third after rst_n rises.
+  task automatic pulse_reset(input int cycles);
+    @(posedge clk_core);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk_core);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    repeat (1) @(posedge clk_core);
+  endtask
+
+  task automatic apply_remap(input int lanes_code, input logic [23:0] map);
+    int acks = 0;
+    int first = -1;
+    @(posedge clk_core);
+    #0.05;
+    remap_valid = 1'b1;
+    remap_lanes = 2'(lanes_code);
+    remap_map = map;
+    @(posedge clk_core);
+    #0.05;
+    remap_valid = 1'b0;
+    for (int k = 0; k < 64; k++) begin
+      @(negedge clk_core);
+      if (remap_ack) begin
+        acks++;
+        if (first < 0) begin
+          first = k;
+        end
+      end
+    end
+    if (acks != 1) begin
+      fail($sformatf("remap_valid gave %0d remap_ack cycles in 64, expected one", acks));
+    end
+    reg_expect(MAP, 32'h03FF_FFFF, {6'b0, 2'(lanes_code), map}, "map after remap");
+  endtask
+
+  task automatic wait_packets(input int count, input real timeout_us);
+    realtime limit = $realtime + timeout_us * 1000.0;
+    while (packets_seen < count && $realtime < limit) begin
+      @(negedge clk_core);
+    end
+    if (packets_seen < count) begin
+      fail($sformatf("%0d packets after %0.1f us, expected %0d", packets_seen, timeout_us, count));
+    end
+  endtask
+
+  // Waits until the port delivers `count` more packets exactly as sent.
+  task automatic wait_exact(input int count, input real timeout_us, input string what);
+    int target = board.exact + count;
+    realtime limit = $realtime + timeout_us * 1000.0;
+    while (board.exact < target && $realtime < limit) begin
+      @(negedge clk_core);
+    end
+    if (board.exact < target) begin
+      fail($sformatf("%s: no %0d clean packets within %0.1f us", what, count, timeout_us));
+    end
+  endtask
+
+  task automatic wait_sensor_idle();
+    while (!u_sensor.idle()) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  function automatic logic [23:0] random_map();
+    int order[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    logic [23:0] map;
+    order.shuffle();
+    for (int j = 0; j < 8; j++) begin
+      map[3 * j +: 3] = 3'(order[j]);
+    end
+    return map;
+  endfunction
+
+  function automatic void queue_traffic(int count, int shortest, int longest);
+    for (int n = 0; n < count; n++) begin
+      u_sensor.send(u_sensor.make_packet($urandom_range(longest, shortest)));
+    end
+  endfunction
+
+  // FILE CASES
+  task automatic run_file_case(input string name, output bit found);
+    string directory = {"tests/cases/port_", name};
+    real span_us;
+
+    pulse_reset(16);
+    packets_seen = 0;
+    end_cycles.delete();
+    end_sizes.delete();
+    start_times.delete();
+    found = u_sensor.load_case(directory, "");
+    if (!found) begin
+      fail($sformatf("vector case %s is missing", directory));
+      return;
+    end
+    reg_write_word(CW_LENGTH, 32'(u_sensor.cw_length));
+    reg_expect(CW_LENGTH, 32'h1FF, 32'(u_sensor.cw_length), "codeword length");
+    apply_remap(u_sensor.n_code, u_sensor.lane_map);
+    u_sensor.start();
+    span_us = real'(u_sensor.lane_cycles + 16) * u_sensor.period_ns[0] / 1000.0 + 3.0;
+    wait_packets(u_sensor.expected_packets, span_us);
+    repeat (50) @(negedge clk_core);
+    if (packets_seen != u_sensor.expected_packets) begin
+      fail($sformatf("%s: %0d packets delivered, %0d expected", name, packets_seen, u_sensor.expected_packets));
+    end
+    reg_expect(PACKETS, 32'hFFFF_FFFF, 32'(packets_seen), "packet counter");
+    $display("case %s: %0d packets, %0d with error, %0d bytes", name, packets_seen, error_packets,
+             board.delivered_bytes);
+    u_sensor.stop();
+  endtask
+
+  // GENERATED TRAFFIC
+  int max_skew = 20;
+
+  task automatic start_generator(input int lanes_code, input logic [23:0] map, input int length);
+    pulse_reset(16);
+    u_sensor.setup_generator(4.3403, lanes_code, map, length, max_skew);
+    reg_write_word(CW_LENGTH, 32'(length));
+    apply_remap(lanes_code, map);
+    u_sensor.start();
+  endtask
+
+  // SATURATION
+  // The decoder input rate is taken from the ends of packets at out_, because the decoder's own input cannot be
+  // seen. Over the burst the lanes supply more than P symbols per cycle, so the buffers stay full and the decoder
+  // never waits. The window runs from the end of the first packet to the end of the last, and the rate is the
+  // codeword symbols of the packets that ended inside it over its cycles.
+  task automatic measure_saturation(input int cw_length);
+    int first;
+    int last;
+    longint symbols = 0;
+    real rate;
+    if (end_cycles.size() < 3) begin
+      fail($sformatf("saturation needs at least 3 packets, %0d arrived", end_cycles.size()));
+      return;
+    end
+    first = 0;
+    last = end_cycles.size() - 1;
+    for (int n = first + 1; n <= last; n++) begin
+      symbols += stream_symbols(end_sizes[n] + 6, cw_length);
+    end
+    rate = real'(symbols) / real'(end_cycles[last] - end_cycles[first]);
+    $display("FIGURE decode_syms_per_cycle %0.3f", rate);
+    $display("FIGURE decode_width %0d", P);
+    $display("FIGURE decode_gbps %0.3f", rate * 1.125);
+  endtask
+
+  task automatic test_saturate();
+    bit found;
+    real supply = 0.0;
+    string directory = "tests/cases/port_saturate";
+    if ($test$plusargs("own")) begin
+      pulse_reset(16);
+      u_sensor.setup_generator(1.6, 3, 24'hFAC688, 256, 4);
+      u_sensor.sync_gap = 4000;
+      reg_write_word(CW_LENGTH, 32'd256);
+      u_sensor.start();
+      queue_traffic(10, 1500, 2500);
+      wait_packets(10, 20.0);
+    end else begin
+      run_file_case("saturate", found);
+      if (!found) begin
+        return;
+      end
+    end
+    for (int j = 0; j < (1 << u_sensor.n_code); j++) begin
+      supply += 2.0 / u_sensor.period_ns[u_sensor.physical_lane(j)] * period_ns;
+    end
+    $display("lanes supply %0.2f symbols per core cycle", supply);
+    if (supply <= real'(P)) begin
+      fail($sformatf("the saturation traffic supplies %0.2f symbols per cycle, not above %0d", supply, P));
+    end
+    measure_saturation(u_sensor.cw_length);
+  endtask
+
+  // DESKEW LATENCY
+  // The sync flags and the decoder input are inside the port. We measure from the last active lane's sync word
+  // at the pins to the start of the packet right behind it, against the same figure for a steady packet, and
+  // fail when the deskew adds more than the 7-cycle limit to the pin-to-output time.
+  task automatic test_latency();
+    int codes [4] = '{3, 2, 1, 0};
+    bit found;
+    foreach (codes[n]) begin
+      run_file_case($sformatf("latency%0d", 1 << codes[n]), found);
+    end
+    foreach (codes[n]) begin
+      realtime sync_last = 0.0;
+      realtime start_last = 0.0;
+      real first_cycles;
+      real steady_cycles;
+      int seen;
+
+      start_generator(codes[n], random_map(), 256);
+      u_sensor.sync_gap = 400;
+      u_sensor.send(u_sensor.make_packet(200));
+      start_times.delete();
+      wait_exact(1, 8.0, "first packet after deskew");
+      for (int j = 0; j < (1 << codes[n]); j++) begin
+        if (u_sensor.sync_time[u_sensor.physical_lane(j)] > sync_last) begin
+          sync_last = u_sensor.sync_time[u_sensor.physical_lane(j)];
+        end
+      end
+      if (start_times.size() == 0) begin
+        logic [31:0] status;
+        reg_read(STATUS, status);
+        fail($sformatf("no packet after deskew, STATUS 0x%08h", status));
+        u_sensor.stop();
+        continue;
+      end
+      first_cycles = (start_times[0] - sync_last) / period_ns;
+
+      repeat (200) @(negedge clk_core);
+      seen = start_times.size();
+      u_sensor.send(u_sensor.make_packet(200));
+      wait_exact(1, 8.0, "steady packet");
+      for (int j = 0; j < (1 << codes[n]); j++) begin
+        if (u_sensor.start_code_time[u_sensor.physical_lane(j)] > start_last) begin
+          start_last = u_sensor.start_code_time[u_sensor.physical_lane(j)];
+        end
+      end
+      if (start_times.size() <= seen) begin
+        u_sensor.stop();
+        continue;
+      end
+      steady_cycles = (start_times[seen] - start_last) / period_ns;
+      $display("FIGURE deskew_pin_to_out_cycles_n%0d %0.1f", 1 << codes[n], first_cycles);
+      $display("FIGURE steady_pin_to_out_cycles_n%0d %0.1f", 1 << codes[n], steady_cycles);
+      if (first_cycles - 2.0 * u_sensor.period_ns[0] / period_ns > steady_cycles + 7.0) begin
+        fail($sformatf("N=%0d: the first packet after deskew took %0.1f cycles from the sync, the steady one %0.1f",
+                       1 << codes[n], first_cycles, steady_cycles));
+      end
+      u_sensor.stop();
+    end
+  endtask
+
+  // RESETS
+  // Every reset lasts its minimum, 16 core cycles, and starts at a random point of the traffic.
+  task automatic test_resets();
+    logic [31:0] data;
+    int delay;
+
+    start_generator(3, 24'hFAC688, 256);
+    u_sensor.sync_gap = 64;
+    queue_traffic(400, 20, 300);
+    wait_exact(3, 10.0, "start-up");
+
+    // port reset in mid-traffic, then a read in the first cycle after it ends
+    repeat ($urandom_range(200, 20)) @(negedge clk_core);
+    u_sensor.disturb_begin();
+    pulse_reset(16);
+    @(posedge clk_core);
+    #0.05;
+    reg_valid = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = CW_LENGTH;
+    @(posedge clk_core);
+    #0.05;
+    reg_valid = 1'b0;
+    repeat (2) @(negedge clk_core);
+    @(negedge clk_core);
+    if (!reg_rvalid || reg_rdata[8:0] != 9'd256) begin
+      fail($sformatf("read in the first cycle after rst_n: rvalid %0d data 0x%08h", reg_rvalid, reg_rdata));
+    end
+    repeat (2) @(negedge clk_core);
+    reg_expect(STATUS, 32'h0007_0000, 32'h0006_0000, "status after reset");
+    u_sensor.disturb_end();
+    wait_exact(3, 12.0, "after port reset");
+
+    // each lane alone, then all together, each one starting in a different core cycle of a lane word time
+    for (int lane = 0; lane <= 8; lane++) begin
+      logic [7:0] mask = (lane == 8) ? 8'hFF : 8'(1 << lane);
+      repeat ($urandom_range(300, 10)) @(negedge clk_core);
+      delay = lane % 10;
+      @(posedge lane_clk[lane % 8]);
+      repeat (delay) @(posedge clk_core);
+      u_sensor.disturb_begin();
+      reg_write_word(LANE_RESET, {24'h0, mask});
+      reg_read(LANE_RESET, data);
+      if ((data[7:0] & mask) != mask) begin
+        fail($sformatf("LANE_RESET reads 0x%02h just after resetting 0x%02h", data[7:0], mask));
+      end
+      for (int k = 0; k < 40 && (data[7:0] & mask) != 0; k++) begin
+        reg_read(LANE_RESET, data);
+      end
+      if ((data[7:0] & mask) != 0) begin
+        fail($sformatf("lanes 0x%02h still in reset after 160 cycles", mask));
+      end
+      reg_expect(CW_LENGTH, 32'h1FF, 32'd256, "read right after a lane reset");
+      u_sensor.disturb_end();
+      wait_exact(2, 12.0, $sformatf("after lane reset 0x%02h", mask));
+    end
+
+    // port and lane resets together
+    repeat ($urandom_range(300, 10)) @(negedge clk_core);
+    u_sensor.disturb_begin();
+    reg_request(1'b1, LANE_RESET, 32'hFF);
+    pulse_reset(16);
+    @(posedge clk_core);
+    reg_expect(CW_LENGTH, 32'h1FF, 32'd256, "read after both resets");
+    u_sensor.disturb_end();
+    wait_exact(3, 12.0, "after port and lane resets together");
+
+    // port reset in each cycle of a register transfer: the response is lost or complete, never late
+    u_sensor.disturb_begin();
+    for (int offset = 0; offset < 4; offset++) begin
+      int responses = 0;
+      reg_request(1'b1, CW_LENGTH, 32'd77);
+      fork
+        begin
+          repeat (offset) @(posedge clk_core);
+          pulse_reset(16);
+        end
+        begin
+          for (int k = 0; k < 30; k++) begin
+            @(negedge clk_core);
+            if (reg_rvalid) begin
+              responses++;
+              if (k + 1 != 3) begin
+                fail($sformatf("register response %0d cycles after a request cut by reset", k + 1));
+              end
+            end
+          end
+        end
+      join
+      @(posedge clk_core);
+      reg_expect(CW_LENGTH, 32'h1FF, 32'd256, $sformatf("length after a reset %0d cycles into a write", offset));
+    end
+    u_sensor.disturb_end();
+    wait_exact(3, 12.0, "after resets inside register transfers");
+    reg_read(DESKEW_ERRORS, data);
+    u_sensor.requests.delete();
+    wait_sensor_idle();
+    repeat (400) @(negedge clk_core);
+  endtask
+
+  // LANE FAILURES
+  task automatic check_fault(input int lane, input string what);
+    if (count_noword[lane] == 0) begin
+      fail($sformatf("%s on lane %0d raised no health_noword", what, lane));
+    end
+    for (int i = 0; i < 8; i++) begin
+      // A deskew hold that times out charges every lane still searching, so a healthy lane may see one event
+      // when the dead lane empties the buffers. The timer itself must only charge the dead lane.
+      if (i != lane && (count_noword[i] > 1 || count_noword[i] * 4 > count_noword[lane])) begin
+        fail($sformatf("%s on lane %0d raised %0d health_noword events on healthy lane %0d", what, lane,
+                       count_noword[i], i));
+      end
+      if (i != lane && count_overflow[i] != 0) begin
+        fail($sformatf("%s on lane %0d raised health_overflow on healthy lane %0d", what, lane, i));
+      end
+    end
+    $display("%s on lane %0d: %0d no-word events", what, lane, count_noword[lane]);
+  endtask
+
+  task automatic recover_lane(input int lane, input string what);
+    logic [31:0] data;
+    reg_write_word(LANE_RESET, 32'(1 << lane));
+    repeat (40) @(negedge clk_core);
+    u_sensor.disturb_end();
+    wait_exact(2, 12.0, $sformatf("after %s on lane %0d", what, lane));
+  endtask
+
+  task automatic test_lane_failures();
+    int lane;
+
+    // The healthy buffers fill while the read waits. With skew, the fullest one stops first and sees the others
+    // move for more than 160 cycles, which is a true no-word event, so the skew stays at 4 words here.
+    max_skew = 4;
+    start_generator(3, random_map(), 256);
+    queue_traffic(300, 100, 600);
+    wait_exact(3, 10.0, "start-up");
+
+    // valid dropped in mid-packet
+    lane = $urandom_range(7);
+    while (!u_sensor.in_packet) begin
+      @(negedge clk_core);
+    end
+    repeat ($urandom_range(40, 1)) @(negedge clk_core);
+    u_sensor.disturb_begin();
+    clear_health();
+    u_sensor.valid_enable[lane] = 1'b0;
+    repeat (1200) @(negedge clk_core);
+    check_fault(lane, "valid dropped");
+    u_sensor.valid_enable[lane] = 1'b1;
+    recover_lane(lane, "valid dropped");
+
+    // clock stopped in mid-packet
+    lane = (lane + 1 + $urandom_range(6)) % 8;
+    while (!u_sensor.in_packet) begin
+      @(negedge clk_core);
+    end
+    repeat ($urandom_range(40, 1)) @(negedge clk_core);
+    u_sensor.disturb_begin();
+    clear_health();
+    u_sensor.clock_enable[lane] = 1'b0;
+    repeat (1200) @(negedge clk_core);
+    check_fault(lane, "clock stopped");
+    u_sensor.clock_enable[lane] = 1'b1;
+    recover_lane(lane, "clock stopped");
+    u_sensor.requests.delete();
+    wait_sensor_idle();
+    repeat (400) @(negedge clk_core);
+  endtask
+
+  // REMAPS AND DESKEW ERRORS
+  task automatic test_remaps();
+    int codes [5] = '{2, 1, 0, 3, 2};
+    logic [23:0] map;
+    logic [31:0] deskew_before;
+    logic [31:0] deskew_after;
+    int lane;
+
+    start_generator(3, random_map(), 256);
+    queue_traffic(400, 40, 700);
+    wait_exact(3, 10.0, "start-up");
+
+    foreach (codes[n]) begin
+      while (!u_sensor.in_packet) begin
+        @(negedge clk_core);
+      end
+      repeat ($urandom_range(60)) @(negedge clk_core);
+      u_sensor.disturb_begin();
+      @(posedge clk_core);
+      #0.05;
+      remap_hold = 1'b1;
+      map = random_map();
+      u_sensor.change_lanes(codes[n], map);
+      while (u_sensor.config_pending) begin
+        @(negedge clk_core);
+      end
+      // Old-format words still queued in the lanes could carry a sync into the new map, so the remap waits until
+      // they have reached the port (30 words of skew and backlog at most).
+      #(30 * 2.0 * u_sensor.period_ns[0]);
+      repeat ($urandom_range(100, 10)) @(negedge clk_core);
+      apply_remap(codes[n], map);
+      @(posedge clk_core);
+      #0.05;
+      remap_hold = 1'b0;
+      u_sensor.disturb_end();
+      wait_exact(2, 12.0, $sformatf("after remap to %0d lanes", 1 << codes[n]));
+    end
+
+    // one lane slips a word, so the next sync leaves the lanes in different reads
+    reg_read(DESKEW_ERRORS, deskew_before);
+    clear_health();
+    lane = u_sensor.physical_lane($urandom_range((1 << u_sensor.n_code) - 1));
+    while (!u_sensor.in_packet) begin
+      @(negedge clk_core);
+    end
+    repeat ($urandom_range(30)) @(negedge clk_core);
+    u_sensor.disturb_begin();
+    repeat (4) u_sensor.symbols[lane].push_front(IDLE);
+    begin
+      int syncs = u_sensor.syncs_sent;
+      while (u_sensor.syncs_sent == syncs) begin
+        @(negedge clk_core);
+      end
+    end
+    u_sensor.disturb_end();
+    wait_exact(2, 14.0, "after a deskew error");
+    reg_read(DESKEW_ERRORS, deskew_after);
+    if (deskew_after <= deskew_before) begin
+      fail($sformatf("DESKEW_ERRORS stayed at %0d after a lane slipped a word", deskew_after));
+    end
+    if (count_deskew.sum() == 0) begin
+      fail("no health_deskew pulse after a lane slipped a word");
+    end
+    u_sensor.requests.delete();
+    wait_sensor_idle();
+    repeat (400) @(negedge clk_core);
+  endtask
+
+  // GENERATED PACKETS WITH SYMBOL ERRORS
+  int corrected_total;
+  int uncorrectable_total;
+  int header_bad;
+  int crc_bad;
+
+  function automatic void queue_error_mix(int length);
+    srx_tb_packet packet;
+    int payload;
+    for (int n = 0; n < 12; n++) begin
+      payload = (n < 4) ? 1 + n : $urandom_range(700, 20);
+      packet = u_sensor.make_packet(payload);
+      case (n % 6)
+        1: packet.add_errors(0, 1, 1'b1, length, $urandom);
+        2: packet.add_errors(0, 2, 1'b0, length, $urandom);
+        3: packet.add_errors(packet.symbols / length, 2, 1'b1, length, $urandom);
+        4: packet.add_errors(packet.symbols / length, 3, 1'b0, length, $urandom);
+        5: packet.spoil_checksum(n % 4 == 1, length);
+        default: ;
+      endcase
+      if (n % 6 == 5) begin
+        header_bad += int'(n % 4 == 1);
+        crc_bad += int'(n % 4 != 1);
+      end
+      corrected_total += packet.corrected;
+      uncorrectable_total += packet.uncorrectable;
+      u_sensor.send(packet);
+    end
+  endfunction
+
+  task automatic check_counters();
+    logic [31:0] data;
+    reg_expect(CORRECTED, 32'hFFFF_FFFF, 32'(corrected_total), "corrected symbols");
+    reg_expect(UNCORRECTABLE, 32'hFFFF_FFFF, 32'(uncorrectable_total), "uncorrectable codewords");
+    reg_expect(HEADER_ERRORS, 32'hFFFF_FFFF, 32'(header_bad), "header errors");
+    reg_read(CRC_ERRORS, data);
+    if (data < 32'(crc_bad) || data > 32'(crc_bad + uncorrectable_total)) begin
+      fail($sformatf("CRC_ERRORS %0d, expected %0d to %0d", data, crc_bad, crc_bad + uncorrectable_total));
+    end
+    reg_expect(PACKETS, 32'hFFFF_FFFF, 32'(packets_seen), "packet counter");
+  endtask
+
+  task automatic test_generated();
+    int lengths [3] = '{256, 8, 37};
+    foreach (lengths[n]) begin
+      corrected_total = 0;
+      uncorrectable_total = 0;
+      header_bad = 0;
+      crc_bad = 0;
+      packets_seen = 0;
+      clear_health();
+      start_generator(n == 1 ? 2 : 3, random_map(), lengths[n]);
+      queue_error_mix(lengths[n]);
+      wait_packets(12, 25.0);
+      repeat (20) @(negedge clk_core);
+      check_counters();
+      if ($test$plusargs("verbose")) begin
+        $display("code %p disparity %p realign %p overflow %p noword %p deskew %p", count_code, count_disparity,
+                 count_realign, count_overflow, count_noword, count_deskew);
+      end
+      u_sensor.stop();
+    end
+  endtask
+
+  // REGISTER WINDOW
+  task automatic test_registers();
+    logic [31:0] data;
+
+    pulse_reset(16);
+    reg_expect(CW_LENGTH, 32'hFFFF_FFFF, 32'd256, "reset value");
+    reg_expect(LANE_RESET, 32'h0000_00FF, 32'h0, "reset value");
+    reg_expect(MAP, 32'hFFFF_FFFF, 32'h03FA_C688, "reset value");
+    for (int a = CORRECTED; a <= DESKEW_ERRORS; a++) begin
+      reg_expect(5'(a), 32'hFFFF_FFFF, 32'h0, "reset value");
+    end
+    reg_read(STATUS, data);
+    if (data[19:16] != 4'b0110) begin
+      fail($sformatf("STATUS 0x%08h after reset: expected N code 3, no hold, not deskewed", data));
+    end
+
+    // codeword length limits
+    reg_write_word(CW_LENGTH, 32'd100);
+    reg_expect(CW_LENGTH, 32'hFFFF_FFFF, 32'd100, "written length");
+    reg_write_word(CW_LENGTH, 32'd3);
+    reg_expect(CW_LENGTH, 32'hFFFF_FFFF, 32'd8, "length below 8");
+    reg_write_word(CW_LENGTH, 32'd300);
+    reg_expect(CW_LENGTH, 32'hFFFF_FFFF, 32'd256, "length above 256");
+    reg_write_word(CW_LENGTH, 32'd8);
+    reg_expect(CW_LENGTH, 32'hFFFF_FFFF, 32'd8, "length 8");
+
+    // read-only and unmapped offsets
+    reg_write_word(MAP, 32'h0000_0000);
+    reg_expect(MAP, 32'hFFFF_FFFF, 32'h03FA_C688, "MAP after a write");
+    for (int a = 10; a < 32; a++) begin
+      reg_write_word(5'(a), 32'hFFFF_FFFF);
+      reg_expect(5'(a), 32'hFFFF_FFFF, 32'h0, "unmapped offset");
+    end
+    reg_expect(CW_LENGTH, 32'hFFFF_FFFF, 32'd8, "length after unmapped writes");
+
+    // hold and remap seen in STATUS and MAP
+    @(posedge clk_core);
+    #0.05;
+    remap_hold = 1'b1;
+    repeat (3) @(posedge clk_core);
+    reg_read(STATUS, data);
+    if (!data[19]) begin
+      fail($sformatf("STATUS 0x%08h does not show remap_hold", data));
+    end
+    apply_remap(1, 24'h000_02B);
+    #0.05;
+    remap_hold = 1'b0;
+    repeat (3) @(posedge clk_core);
+    reg_read(STATUS, data);
+    if (data[19] || data[18:17] != 2'd1) begin
+      fail($sformatf("STATUS 0x%08h after the remap to 2 lanes", data));
+    end
+
+    // counters count traffic, and a write clears them
+    corrected_total = 0;
+    uncorrectable_total = 0;
+    header_bad = 0;
+    crc_bad = 0;
+    packets_seen = 0;
+    start_generator(3, 24'hFAC688, 64);
+    reg_read(STATUS, data);
+    queue_error_mix(64);
+    wait_packets(12, 25.0);
+    repeat (20) @(negedge clk_core);
+    reg_read(STATUS, data);
+    if (data[7:0] != 8'hFF || data[15:8] != 8'hFF || !data[16]) begin
+      fail($sformatf("STATUS 0x%08h with eight lanes running: expected ready, aligned and deskewed", data));
+    end
+    check_counters();
+    for (int a = CORRECTED; a <= DESKEW_ERRORS; a++) begin
+      reg_write_word(5'(a), 32'h0);
+      reg_expect(5'(a), 32'hFFFF_FFFF, 32'h0, "counter after its clearing write");
+    end
+    u_sensor.stop();
+
+    // scan mode capture on the scan clock
+    scan_clock_on = 1'b1;
+    scan_mode = 1'b1;
+    rst_n = 1'b0;
+    repeat (3) @(posedge scan_clk);
+    #1.0;
+    rst_n = 1'b1;
+    repeat (3) @(posedge scan_clk);
+    #1.0;
+    reg_valid = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = CW_LENGTH;
+    @(posedge scan_clk);
+    #1.0;
+    reg_valid = 1'b0;
+    repeat (2) @(negedge scan_clk);
+    @(negedge scan_clk);
+    if (!reg_rvalid || reg_rdata != 32'd256) begin
+      fail($sformatf("register read on the scan clock: rvalid %0d data 0x%08h", reg_rvalid, reg_rdata));
+    end
+    scan_mode = 1'b0;
+    scan_clock_on = 1'b0;
+    pulse_reset(16);
+  endtask
+
+  // RUN
+  initial begin
+    bit found;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_skew=%d", max_skew));
+    void'($urandom(seed));
+    board = u_sensor.board;
+    board.name = test_name;
+    if (self_test() != 0) begin
+      fail("line code, checksum or Reed-Solomon self test");
+    end
+    repeat (4) @(posedge clk_core);
+
+    case (test_name)
+      "clean8", "errors8", "lanes4", "lanes2", "lanes1": begin
+        run_file_case(test_name, found);
+      end
+      "lanes": begin
+        run_file_case("lanes4", found);
+        run_file_case("lanes2", found);
+        run_file_case("lanes1", found);
+      end
+      "saturate": test_saturate();
+      "latency": test_latency();
+      "resets": test_resets();
+      "lanefail": test_lane_failures();
+      "remap": test_remaps();
+      "generated": test_generated();
+      "registers": test_registers();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    board.finish();
+    failures += board.failures;
+    $display("%s: %0d packets checked, %0d exact, %0d lost, %0d closed early, %0d disturbances", test_name,
+             board.received, board.exact, board.lost, board.closed_early, board.disturbances);
+    if (u_sensor.underflows != 0) begin
+      $display("note: the sensor ran dry %0d times", u_sensor.underflows);
+    end
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed", failures);
+    end
+    $finish;
+  end
+
+endmodule
