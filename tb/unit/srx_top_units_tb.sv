@@ -580,7 +580,9 @@ module srx_top_units_tb;
   int          lengths[$] = '{5, 6, 7, 8, 9, 15, 16, 17, 23, 24, 25, 31, 32, 33, 40, 47, 48, 49, 63, 64, 65, 100, 129, 255};
 
   initial begin
-    int reset_time;
+    int  reset_time;
+    real start_time;
+    real stream_rate;
 
     // RESET
     // awready must stay low until both domains have left reset.
@@ -789,6 +791,29 @@ module srx_top_units_tb;
       check_equal($sformatf("port %0d drops after the stall", port), truncated[port] + vanished[port], 0);
       expect_read(port_block(port, 'h14), 32'd10, "DELIVERED after the stall");
     end
+
+    // FULL RATE
+    // Four ports sending a beat every cycle fill the stream, one beat per cycle, without a drop.
+    send_rate_percent = 100;
+    beats_taken = 0;
+    for (int port = 0; port < 4; port++) begin
+      truncated[port] = 0;
+      vanished[port] = 0;
+      for (int count = 0; count < 8; count++) begin
+        to_send[port].push_back(make_packet(port, 2000, 1'b0));
+      end
+    end
+    start_time = $realtime;
+    wait_drained(100000);
+    stream_rate = beats_taken / (($realtime - start_time) / period_ns - 300.0);
+    $display("full-rate stream: %0d beats, %0.3f beats per cycle", beats_taken, stream_rate);
+    if (stream_rate < 0.95) begin
+      fail($sformatf("stream carries %0.3f beats per cycle with four full ports", stream_rate));
+    end
+    for (int port = 0; port < 4; port++) begin
+      check_equal($sformatf("port %0d drops at full rate", port), truncated[port] + vanished[port], 0);
+    end
+    send_rate_percent = 40;
 
     // HEALTH MONITOR
     // The 100-cycle window and threshold of 4 apply once the reset window of 65536 cycles has run out.
