@@ -180,7 +180,7 @@ module srx_rs_correct #(
         row_index <= index + 6'd1;
       end
 
-      // Rows are given back as their reads are issued, so the next codeword can be written behind them.
+      // Rows are given back as their reads are presented, so the next codeword can be written behind them.
       if (done && selected.kind == EVENT_ROW) begin
         base <= base + 7'(selected.total_rows);
         release_pointer <= base + 7'(selected.total_rows);

@@ -87,7 +87,7 @@ module srx_rs_keyeq (
   end
 
   // STAGE 2: INVERSES
-  // A zero discriminant means at most one error, and the shared inverse then serves S0.
+  // A zero discriminant means at most one error, and the one inverse table then serves S0.
   logic            stage2_valid;
   descriptor_t     stage2_descriptor;
   logic [3:0][7:0] stage2_syndrome;

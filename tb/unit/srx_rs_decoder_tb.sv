@@ -179,7 +179,7 @@ module srx_rs_decoder_tb;
   function automatic void encode(byte unsigned info [$], ref byte unsigned codeword [$]);
     int m;
     int remainder [];
-    int lead;
+    int coefficient;
     m = info.size() + 4;
     remainder = new[m];
     for (int d = 0; d < m; d++)
@@ -187,10 +187,10 @@ module srx_rs_decoder_tb;
     for (int i = 1; i <= m - 5; i++)
       remainder[m - 1 - i] = info[i];
     for (int d = m - 2; d >= 4; d--) begin
-      lead = remainder[d];
-      if (lead != 0) begin
+      coefficient = remainder[d];
+      if (coefficient != 0) begin
         for (int t = 0; t <= 4; t++)
-          remainder[d - 4 + t] = remainder[d - 4 + t] ^ gmul(lead, generator[t]);
+          remainder[d - 4 + t] = remainder[d - 4 + t] ^ gmul(coefficient, generator[t]);
       end
     end
     codeword = info;
