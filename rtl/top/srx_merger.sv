@@ -24,65 +24,73 @@ module srx_merger (
 
   // BEAT BUFFERS
   // Two beats per port, matching the two credits that each FIFO starts with.
-  logic [3:0][1:0][255:0] entry_data;
-  logic [3:0][1:0][5:0]   entry_bytes;
-  logic [3:0][1:0]        entry_last;
-  logic [3:0][1:0][1:0]   entry_user;
-  logic [3:0][1:0]        entry_valid;
-  logic [3:0]             entry_write;
-  logic [3:0]             entry_read;
-  logic [3:0]             grant;
+  logic [3:0][255:0] head_data;
+  logic [3:0][5:0]   head_bytes;
+  logic [3:0]        head_last;
+  logic [3:0][1:0]   head_user;
+  logic [3:0]        beat_ready;
+  logic [3:0]        grant;
 
   for (genvar port = 0; port < 4; port++) begin : g_port
+    logic [127:0] entry_low [2];
+    logic [127:0] entry_high [2];
+    logic [5:0]   entry_bytes [2];
+    logic         entry_last [2];
+    logic [1:0]   entry_user [2];
+    logic [1:0]   entry_valid;
+    logic         entry_write;
+    logic         entry_read;
+
     always_ff @(posedge clk) begin
-      if (row_valid[port]) begin
-        if (row_second[port]) begin
-          entry_data[port][entry_write[port]][255:128] <= row_data[port];
-        end else begin
-          entry_data[port][entry_write[port]][127:0] <= row_data[port];
-        end
+      if (row_valid[port] && !row_second[port]) begin
+        entry_low[entry_write] <= row_data[port];
+      end
+      if (row_valid[port] && row_second[port]) begin
+        entry_high[entry_write] <= row_data[port];
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        entry_bytes[port] <= '0;
-        entry_last[port] <= '0;
-        entry_user[port] <= '0;
-        entry_valid[port] <= '0;
-        entry_write[port] <= 1'b0;
-        entry_read[port] <= 1'b0;
+        entry_bytes[0] <= '0;
+        entry_bytes[1] <= '0;
+        entry_last[0] <= 1'b0;
+        entry_last[1] <= 1'b0;
+        entry_user[0] <= '0;
+        entry_user[1] <= '0;
+        entry_valid <= '0;
+        entry_write <= 1'b0;
+        entry_read <= 1'b0;
       end else begin
         if (row_valid[port] && row_beat_end[port]) begin
-          entry_bytes[port][entry_write[port]] <= row_bytes[port];
-          entry_last[port][entry_write[port]] <= row_last[port];
-          entry_user[port][entry_write[port]] <= row_user[port];
-          entry_valid[port][entry_write[port]] <= 1'b1;
-          entry_write[port] <= !entry_write[port];
+          entry_bytes[entry_write] <= row_bytes[port];
+          entry_last[entry_write] <= row_last[port];
+          entry_user[entry_write] <= row_user[port];
+          entry_valid[entry_write] <= 1'b1;
+          entry_write <= !entry_write;
         end
 
         if (grant[port]) begin
-          entry_valid[port][entry_read[port]] <= 1'b0;
-          entry_read[port] <= !entry_read[port];
+          entry_valid[entry_read] <= 1'b0;
+          entry_read <= !entry_read;
         end
       end
     end
+
+    assign head_data[port] = {entry_high[entry_read], entry_low[entry_read]};
+    assign head_bytes[port] = entry_bytes[entry_read];
+    assign head_last[port] = entry_last[entry_read];
+    assign head_user[port] = entry_user[entry_read];
+    assign beat_ready[port] = entry_valid[entry_read];
   end
 
   // ROUND ROBIN
-  logic [3:0] beat_ready;
   logic [1:0] last_port;
   logic       select_valid;
   logic       skid_valid;
   logic       select_free;
 
   assign select_free = !select_valid || !skid_valid;
-
-  always_comb begin
-    for (int port = 0; port < 4; port++) begin
-      beat_ready[port] = entry_valid[port][entry_read[port]];
-    end
-  end
 
   always_comb begin
     grant = 4'b0000;
@@ -107,7 +115,7 @@ module srx_merger (
   always_comb begin
     granted_data = '0;
     for (int port = 0; port < 4; port++) begin
-      granted_data = granted_data | ({256{grant[port]}} & entry_data[port][entry_read[port]]);
+      granted_data = granted_data | ({256{grant[port]}} & head_data[port]);
     end
   end
 
@@ -130,9 +138,9 @@ module srx_merger (
       credit_return <= grant;
       for (int port = 0; port < 4; port++) begin
         if (grant[port]) begin
-          select_bytes <= entry_bytes[port][entry_read[port]];
-          select_last <= entry_last[port][entry_read[port]];
-          select_user <= entry_user[port][entry_read[port]];
+          select_bytes <= head_bytes[port];
+          select_last <= head_last[port];
+          select_user <= head_user[port];
           select_dest <= 2'(port);
           last_port <= 2'(port);
         end
