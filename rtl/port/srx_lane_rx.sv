@@ -161,14 +161,7 @@ module srx_lane_rx (
   end
 
   // SYMBOL SELECT
-  always_comb begin
-    symbol_pair = window[19:0];
-    for (int offset = 1; offset < 10; offset++) begin
-      if (select_offset == 4'(offset)) begin
-        symbol_pair = window[offset +: 20];
-      end
-    end
-  end
+  assign symbol_pair = 20'(window[28:0] >> select_offset);
 
   always_ff @(posedge lane_clk) begin
     symbols <= symbol_pair;
