@@ -1,5 +1,4 @@
 #!/bin/sh
-# Builds and runs the top-units testbench with Verilator from the project root.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${WORK:-$root/build/top/unit_bench}
