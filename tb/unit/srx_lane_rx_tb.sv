@@ -387,6 +387,7 @@ module srx_lane_rx_tb;
     record_words = saved;
   endtask
 
+  // Bit slip of the line, which moves every later symbol by count bits.
   task automatic insert_bits(input int count);
     bit last;
     last = stream[stream.size() - 1];
@@ -652,15 +653,14 @@ module srx_lane_rx_tb;
   endtask
 
   // Words from first on must be the recorded words in order, with no error flag.
-  task automatic compare_sent(input string name, input int first, input int sent_first);
-    for (int index = 0; index < sent_words.size() - sent_first; index++) begin
+  task automatic compare_sent(input string name, input int first);
+    foreach (sent_words[index]) begin
       if (first + index >= got_words.size()) begin
         fail($sformatf("%s: only %0d words written", name, got_words.size()));
       end
-      if (got_words[first + index][35:0] != sent_words[sent_first + index] ||
-          got_words[first + index][43:36] != '0) begin
+      if (got_words[first + index][35:0] != sent_words[index] || got_words[first + index][43:36] != '0) begin
         fail($sformatf("%s: word %0d is %h, sent %h", name, first + index, got_words[first + index],
-                       sent_words[sent_first + index]));
+                       sent_words[index]));
       end
     end
   endtask
@@ -748,7 +748,7 @@ module srx_lane_rx_tb;
       check_commas("alignment");
       drive_stream(0);
       compare_model("alignment");
-      compare_sent("alignment", 0, 0);
+      compare_sent("alignment", 0);
       if (!aligned || u_dut.align_offset != 4'(bus_bit % 10)) begin
         fail($sformatf("alignment: bus bit %0d aligned %b at offset %0d", bus_bit, aligned, u_dut.align_offset));
       end
@@ -923,7 +923,7 @@ module srx_lane_rx_tb;
         check_commas("re-phase");
         drive_stream(0);
         compare_model("re-phase");
-        compare_sent("re-phase", 0, 0);
+        compare_sent("re-phase", 0);
       end
     end
     $display("re-phase: partial words of 1 to 3 symbols dropped at a K28.5, both bus phases");
@@ -947,7 +947,6 @@ module srx_lane_rx_tb;
 
   task automatic test_false_comma();
     int bad_bytes;
-    int first_bad;
     start_scenario(0);
     send_preamble(4, 5);
     record_words = 1'b1;
@@ -981,12 +980,15 @@ module srx_lane_rx_tb;
       for (int byte_index = 0; byte_index < 4; byte_index++) begin
         if (got_words[index][8 * byte_index +: 8] != sent_words[index][8 * byte_index +: 8] ||
             got_words[index][36 + byte_index] || got_words[index][40 + byte_index]) begin
+          if (byte_index != 1 || !(got_words[index][36 + byte_index] || got_words[index][40 + byte_index])) begin
+            fail($sformatf("false comma: word %0d byte %0d is %h, sent %h", index, byte_index,
+                           got_words[index], sent_words[index]));
+          end
           bad_bytes++;
-          first_bad = byte_index;
         end
       end
     end
-    if (bad_bytes != 3 || first_bad != 1) begin
+    if (bad_bytes != 3) begin
       fail($sformatf("false comma: %0d bytes corrupted by 3 single bit errors", bad_bytes));
     end
     $display("false comma: 3 single bit errors forming K28.5 at offset +6 each cost one byte, no move");
@@ -1039,7 +1041,7 @@ module srx_lane_rx_tb;
       if (flagged < 0) begin
         fail("re-align: no word flagged");
       end
-      compare_sent("re-align", flagged, 0);
+      compare_sent("re-align", flagged);
       if (u_dut.align_offset != 4'((2 * round + 1 + shift) % 10)) begin
         fail($sformatf("re-align: offset %0d after a shift of %0d", u_dut.align_offset, shift));
       end
