@@ -50,9 +50,10 @@ $(KEYS)/%.synth: FORCE
 	@mkdir -p $(@D)
 	@$(call update_key,$@,$(call sources,$*) flow/$*/config.mk constraints/$*_func.sdc)
 
+# The top stops at the netlist until the partition's abstract exists.
 $(WORK)/results/asap7/%/base/1_2_yosys.v: $(KEYS)/%.synth
 	rm -f $(@D)/1_* $(@D)/clock_period.txt
-	$(call orfs,$*) synth VERILOG_FILES="$(addprefix $(PROJECT)/,$(call sources,$*))"
+	$(call orfs,$*) $(if $(filter srx_port,$*),synth,$@) VERILOG_FILES="$(addprefix $(PROJECT)/,$(call sources,$*))"
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(call results,$(level))/1_2_yosys.v))
 

@@ -198,7 +198,7 @@ foreach band $bands {
 }
 set widest_gap [expr {max($widest_gap, [$die_box yMax] - $previous)}]
 set share [expr {100.0 * $reserved / [$die_box dy]}]
-verdict [expr {$share >= 32.0 && [microns $widest_gap] <= 4.0}] "M6 reservation" \
+verdict [expr {$share >= 32.0 && [microns $widest_gap] <= 3.84 + 0.01}] "M6 reservation" \
     [format "%d stripes, %.1f%% of the height, widest gap %.2f um" [llength $bands] $share [microns $widest_gap]]
 
 set crossing 0

@@ -18,6 +18,9 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffe
 detailed_placement
 check_placement -verbose
 
+# Buffers from repair have no supply connections until this.
+global_connect
+
 # REPORTS
 estimate_parasitics -placement
 report_design_area

@@ -6,6 +6,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven \
     -pad_left 1 -pad_right 1
 
+global_connect
+
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max

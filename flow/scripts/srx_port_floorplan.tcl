@@ -88,8 +88,9 @@ set stripe_period [expr {90 * $m6_pitch}]
 set stripe_height [expr {30 * $m6_pitch}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-for {set y $margin} {$y + $stripe_height <= $die_height} {set y [expr {$y + $stripe_period}]} {
-    odb::dbObstruction_create $block $m6 0 [dbu $y] [dbu $die_width] [dbu [expr {$y + $stripe_height}]]
+for {set y $margin} {$y < $die_height} {set y [expr {$y + $stripe_period}]} {
+    set top [expr {min($y + $stripe_height, $die_height)}]
+    odb::dbObstruction_create $block $m6 0 [dbu $y] [dbu $die_width] [dbu $top]
 }
 
 # PINS

@@ -1,0 +1,76 @@
+# CLOCKS
+create_clock -name clk_core -period 888.88 [get_ports clk_core]
+
+# clk_reg is defined on the cell inside the register clock buffer, after the
+# divider flop, because the tree builder stops on a clock defined on a flop output.
+create_generated_clock -name clk_reg -source [get_ports clk_core] -divide_by 2 \
+    [get_pins -of_objects [get_cells u_clock_root.u_reg_buffer.*] -filter "direction == output"]
+
+# s_axil_aclk is clk_reg forwarded to the register interface, which is timed from that pin.
+create_generated_clock -name s_axil_aclk -source [get_pins -of_objects [get_cells u_clock_root.u_reg_buffer.*] -filter "direction == output"] \
+    -master_clock clk_reg -divide_by 1 [get_ports s_axil_aclk]
+
+foreach port {0 1 2 3} {
+    foreach lane {0 1 2 3 4 5 6 7} {
+        create_clock -name p${port}_lane${lane}_clk -period 4340.3 [get_ports p${port}_lane${lane}_clk]
+    }
+}
+
+set_clock_uncertainty -setup 25 [get_clocks clk_core]
+set_clock_uncertainty -setup 50 [get_clocks {clk_reg s_axil_aclk}]
+set_clock_uncertainty -setup 130 [get_clocks p*_lane*_clk]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Functional mode: every clock mux passes its functional clock and no flop shifts.
+set_case_analysis 0 [get_ports scan_mode]
+# Scan enable is raised only in shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The output FIFO views are typical only, so their arcs carry a 10% derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# ENVIRONMENT
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports m_axis_*]
+
+# PHY LANES
+# Lane data passes straight to the partition pins and is timed against the lane clock at the pin.
+foreach port {0 1 2 3} {
+    foreach lane {0 1 2 3 4 5 6 7} {
+        set lane_inputs [get_ports [list p${port}_lane${lane}_data* p${port}_lane${lane}_valid]]
+        set_input_delay -clock p${port}_lane${lane}_clk -max 1750 $lane_inputs
+        set_input_delay -clock p${port}_lane${lane}_clk -min 150 $lane_inputs
+    }
+}
+
+# ISP STREAM
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set_input_delay {*}$core -max 445 [get_ports m_axis_tready]
+set_input_delay {*}$core -min 0 [get_ports m_axis_tready]
+set_output_delay {*}$core -max 445 [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tdest* m_axis_tuser*}]
+set_output_delay {*}$core -min 0 [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tdest* m_axis_tuser*}]
+
+# REGISTER INTERFACE
+set register [at_mean_arrival s_axil_aclk]
+set axil_inputs [get_ports {s_axil_awvalid s_axil_awaddr* s_axil_wvalid s_axil_wdata* s_axil_wstrb* s_axil_bready s_axil_arvalid s_axil_araddr* s_axil_rready}]
+set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp* s_axil_arready s_axil_rvalid s_axil_rdata* s_axil_rresp* irq}]
+set_input_delay {*}$register -max 800 $axil_inputs
+set_input_delay {*}$register -min 0 $axil_inputs
+set_output_delay {*}$register -max 800 $axil_outputs
+set_output_delay {*}$register -min 0 $axil_outputs
+
+# RESET
+# rst_n is asynchronous to every clock and reaches only reset synchronizers,
+# here and in the partitions, so it is bounded like a crossing and has no hold check.
+set_max_delay -ignore_clock_latency 889 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
