@@ -977,6 +977,9 @@ module srx_port_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_skew=%d", max_skew));
     void'($urandom(seed));
+
+    // the sensors build their scoreboards at time 0
+    #0.1;
     board = u_sensor.board;
     board.name = test_name;
     if (self_test() != 0) begin
