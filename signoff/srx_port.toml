@@ -14,6 +14,35 @@ sdc = ["constraints/srx_port_func.sdc"]
 name = "shift"
 sdc = ["constraints/srx_port_shift.sdc"]
 
+# PORT BUDGETS
+# The partition's share of each boundary path; the top keeps the rest of the period.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["lane*_data*", "lane*_valid"]
+modes = ["func"]
+input_ns = [0.15, 1.75]          # PHY window after the lane clock rises at the pin
+against = "pin"
+
+[[timing.port]]
+name = ["reg_valid", "reg_write", "reg_addr*", "reg_wdata*", "remap_valid", "remap_lanes*", "remap_map*", "remap_hold"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["reg_rvalid", "reg_rdata*", "health_*", "remap_ack", "out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["rst_n", "scan_in*", "lane*_data*", "lane*_valid", "reg_*", "remap_*", "health_*", "out_*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
 # MACROS
 # The register files ship one typical view, used at every corner under a 10% derate.
 [[macro]]
