@@ -1,9 +1,12 @@
-// Named point on a derived clock net, where its generated clock is defined.
+// Kit buffer on a derived clock net, the pin that carries its generated clock.
 module srx_clock_buffer (
   input  logic clk_in,
   output logic clk_out
 );
 
-  assign clk_out = clk_in;
+  BUFx4_ASAP7_75t_R u_buffer (
+    .A (clk_in),
+    .Y (clk_out)
+  );
 
 endmodule
