@@ -896,6 +896,7 @@ module srx_lane_rx_tb;
   endtask
 
   // RE-PHASING ON K28.5
+  // Each partial word is closed by K28.5 K28.5, so the first K28.5 opens a word that the second drops.
   task automatic test_rephase();
     for (int extra = 1; extra < 4; extra++) begin
       for (int phase = 0; phase < 2; phase++) begin
@@ -908,6 +909,7 @@ module srx_lane_rx_tb;
         for (int index = 0; index < extra; index++) begin
           send_symbol(8'h77, 1'b0);
         end
+        send_symbol(K28_5, 1'b1);
         record_words = 1'b1;
         send_sync();
         send_data_words(4, 8'h20);
@@ -926,7 +928,7 @@ module srx_lane_rx_tb;
         compare_sent("re-phase", 0);
       end
     end
-    $display("re-phase: partial words of 1 to 3 symbols dropped at a K28.5, both bus phases");
+    $display("re-phase: partial words of 1 to 3 symbols and a lone K28.5 dropped, both bus phases");
   endtask
 
   // FALSE COMMA FROM ONE BIT ERROR
@@ -1049,6 +1051,38 @@ module srx_lane_rx_tb;
     $display("re-align: move on the third comma at a new offset, count restarted by a comma at the old offset");
   endtask
 
+  // LANE RESET IN TRAFFIC
+  // The bus keeps delivering through the reset and in the first lane cycle after it. The lane must write
+  // nothing until it aligns again on the next K28.5, and from there deliver every word.
+  task automatic test_reset_in_traffic();
+    start_scenario(0);
+    send_preamble(3, 4);
+    send_sync();
+    send_data_words(30, 8'h70);
+    record_words = 1'b1;
+    send_sync();
+    send_data_words(8, 8'h71);
+    finish_stream();
+    for (int index = 0; index < stream.size(); index++) begin
+      drive_bits.push_back(stream[index]);
+    end
+    repeat (12) @(posedge lane_clk);
+    if (got_words.size() == 0) begin
+      fail("reset in traffic: no word before the reset");
+    end
+    reset_lane();
+    got_words.delete();
+    while (drive_bits.size() >= 20) begin
+      @(posedge lane_clk);
+    end
+    repeat (20) @(posedge lane_clk);
+    if (!got_words[0][44]) begin
+      fail("reset in traffic: first word after the reset is not a sync word");
+    end
+    compare_sent("reset in traffic", 0);
+    $display("reset in traffic: lane re-aligned on the next K28.5 with data present from the first cycle");
+  endtask
+
   // FULL BUFFER
   // The reader stops, frees 8 words, then follows the writer. The reference lane gives the words produced up to
   // the end of each phase. A move while the buffer is full drops the flagged word, so the flag must come out on
@@ -1138,6 +1172,7 @@ module srx_lane_rx_tb;
     test_rephase();
     test_false_comma();
     test_realign();
+    test_reset_in_traffic();
     test_full();
     if (!failed) begin
       $display("BENCH PASS");
