@@ -343,7 +343,7 @@ module srx_packet #(
 
   // CRC-32 DATA TERM
   // The residue test of a final word is moved onto the data term: next state == residue exactly when
-  // the stepped state equals the term XOR the residue, which keeps the compare off the state update.
+  // the stepped state equals the term XOR the residue.
   logic        crc_valid;
   logic [31:0] crc_term;
   logic [31:0] crc_target;
@@ -374,22 +374,31 @@ module srx_packet #(
 
   // CRC-32 STATE
   // The residue of a message followed by its own CRC-32 is the constant 0xDEBB20E3.
+  // The final compare is registered as eight nibble misses and reduced in front of out_error, so the
+  // state loop carries no 32-bit compare and the end beat keeps its cycle.
+  // An end without a word tests the stepped state against PADDED_RESIDUE[0], the residue stepped by
+  // P zero bytes, which holds exactly when the state equals the residue.
   logic [31:0] crc_state;
   logic [31:0] crc_stepped;
-  logic        crc_ok;
+  logic [31:0] crc_difference;
+  logic [7:0]  crc_miss;
 
   assign crc_stepped = crc_first ? FIRST_STATE : crc32_state_step(crc_state);
+  assign crc_difference = crc_stepped ^ crc_target;
 
+  // An empty packet makes no end beat, so it must not overwrite the result an extra beat still waits for.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      crc_ok <= 1'b0;
-    end else if (crc_valid && crc_with_word) begin
-      crc_state <= crc_stepped ^ crc_term;
-      if (crc_final)
-        crc_ok <= crc_stepped == crc_target;
-    end else if (crc_valid && crc_final) begin
-      crc_ok <= crc_state == PADDED_RESIDUE[P*32 +: 32];
+      crc_miss <= '1;
+    end else if (crc_valid && crc_final && (crc_with_word || !crc_first)) begin
+      for (int nibble = 0; nibble < 8; nibble++)
+        crc_miss[nibble] <= |crc_difference[nibble*4 +: 4];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (crc_valid && crc_with_word)
+      crc_state <= crc_stepped ^ crc_term;
   end
 
   // BEAT PIPELINE
@@ -444,7 +453,7 @@ module srx_packet #(
   // OUTPUT REGISTERS
   logic crc_bad;
 
-  assign crc_bad = delay_checked && !crc_ok;
+  assign crc_bad = delay_checked && |crc_miss;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
