@@ -67,6 +67,9 @@ The comma is the first seven bits of K28.5 (0011111 or 1100000). The front end l
 offsets of the 30-bit window made of the previous and the current bus word.
 
 * An unaligned lane aligns on the first comma.
+* After a reset the first bus word has no previous word, so only a comma that starts in that word is taken.
+* The K28.5 that aligns a lane opens the first word written to its buffer, so the lane can deskew on that sync
+  code.
 * An aligned lane ignores a comma at another offset. It moves only after 3 commas in succession at the same new
   offset, with no comma at the current offset between them.
 * The first word after a move carries the re-alignment flag (word bit 45).

@@ -24,6 +24,8 @@ module srx_lane_rx (
   logic              capture_valid;
   logic [29:0]       window;           // [9:0] older half word, [29:10] newest bus word
   logic              window_valid;
+  logic              window_started;   // a bus word captured since reset
+  logic              window_full;      // older half holds captured bits
   logic [19:0]       comma_at;
   logic [9:0]        comma_offsets;
   logic              comma_found;
@@ -91,10 +93,14 @@ module srx_lane_rx (
     if (!lane_rst_n) begin
       window <= '0;
       window_valid <= 1'b0;
+      window_started <= 1'b0;
+      window_full <= 1'b0;
     end else begin
       window_valid <= capture_valid;
       if (capture_valid) begin
         window <= {capture_data, window[29:20]};
+        window_started <= 1'b1;
+        window_full <= window_started;
       end
     end
   end
@@ -107,7 +113,9 @@ module srx_lane_rx (
     end
   end
 
-  assign comma_offsets = window_valid ? (comma_at[9:0] | comma_at[19:10]) : '0;
+  // Offsets that start in the older half are ignored until a second bus word has been captured after reset,
+  // because that half is cleared and its zeros ahead of a data run of five ones read as a comma (0011111).
+  assign comma_offsets = window_valid ? ((comma_at[9:0] & {10{window_full}}) | comma_at[19:10]) : '0;
   assign comma_found = |comma_offsets;
 
   always_comb begin
