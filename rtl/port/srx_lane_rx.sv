@@ -124,7 +124,7 @@ module srx_lane_rx (
     for (int offset = 9; offset >= 0; offset--) begin
       if (comma_offsets[offset]) begin
         first_offset = 4'(offset);
-        first_in_symbol0 = comma_at[offset];
+        first_in_symbol0 = comma_at[offset] && window_full;
       end
     end
   end

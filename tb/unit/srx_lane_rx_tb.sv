@@ -508,16 +508,17 @@ module srx_lane_rx_tb;
       first = -1;
       first_in_symbol0 = 1'b0;
       here = 1'b0;
-      for (int position = 0; position < 20; position++) begin
+      // The older half of the first window holds no received bits, so no symbol starts there.
+      for (int position = word_index == 0 ? 10 : 0; position < 20; position++) begin
         if (is_comma(window[position +: 7])) begin
           model_commas.push_back(20 * word_index - 10 + position);
         end
       end
       for (int candidate_offset = 0; candidate_offset < 10; candidate_offset++) begin
-        if (is_comma(window[candidate_offset +: 7]) || is_comma(window[candidate_offset + 10 +: 7])) begin
+        if ((word_index > 0 && is_comma(window[candidate_offset +: 7])) || is_comma(window[candidate_offset + 10 +: 7])) begin
           if (first < 0) begin
             first = candidate_offset;
-            first_in_symbol0 = is_comma(window[candidate_offset +: 7]);
+            first_in_symbol0 = word_index > 0 && is_comma(window[candidate_offset +: 7]);
           end
           here |= candidate_offset == offset;
         end
@@ -768,6 +769,32 @@ module srx_lane_rx_tb;
       end
     end
     $display("alignment: 10 offsets, both symbol phases of K28.5, with and without valid gaps");
+  endtask
+
+  // LINE STARTING WITH ONES
+  // D17.7 at negative disparity ends in 0111 and D3.0 starts with 110001. Cut 3 bits before the end of D17.7,
+  // the first bus word starts with five ones, which after the cleared window would read as a comma.
+  task automatic test_start_ones();
+    start_scenario(0);
+    tx_rd = 1'b0;
+    send_symbol(8'hF1, 1'b0);
+    send_symbol(8'h03, 1'b0);
+    repeat (7) begin
+      void'(stream.pop_front());
+    end
+    record_words = 1'b1;
+    send_sync();
+    send_data_words(4, 8'h80);
+    finish_stream();
+    run_model();
+    check_commas("start with ones");
+    drive_stream(0);
+    compare_model("start with ones");
+    compare_sent("start with ones", 0);
+    if (u_dut.align_offset != 4'd3) begin
+      fail($sformatf("start with ones: aligned at offset %0d", u_dut.align_offset));
+    end
+    $display("start with ones: no comma taken from the cleared half of the first window");
   endtask
 
   // EVERY BYTE AND CONTROL CODE AT BOTH DISPARITIES
@@ -1167,6 +1194,7 @@ module srx_lane_rx_tb;
     test_decoder();
     test_lane_reset();
     test_alignment();
+    test_start_ones();
     test_all_codes();
     test_errors();
     test_rephase();
