@@ -122,8 +122,9 @@ A word is classified by its byte 0 alone (K28.5 sync, K27.7 start, K29.7 end). A
 bytes 1 to 3 still counts as that code. A K byte in a data position other than K23.7 is a code error. Idle words
 are data words outside a packet and are ignored.
 
-Sync codes are sent only outside packets, at least 64 and at most 4096 words apart, with at least one before the
-first packet. The lane skew at the receiver is at most 28 words.
+Sync codes are sent only outside packets, at least 64 and at most 512 words apart, with at least one before the
+first packet. The upper bound lets the lane-health monitor see a lane that is missing during a deskew search
+(see Events). The lane skew at the receiver is at most 28 words.
 
 Striping
 ~~~~~~~~
@@ -282,9 +283,9 @@ Events
    * - event
      - raised
    * - no-word
-     - an active lane whose write pointer, seen on the core side, has not moved for 160 core cycles (16.4 word
-       times) while another active lane's has moved, again every 160 cycles while it lasts, and at a restart for
-       each lane still searching
+     - while the common read runs, an active lane whose write pointer, seen on the core side, has not moved for
+       160 core cycles (16.4 word times) while another active lane's has moved, again every 160 cycles while it
+       lasts; during a deskew search, at each restart, for each lane still searching
    * - overflow
      - a word dropped at a full buffer, except while the common read or the deskew waits for another lane that
        is empty
@@ -295,6 +296,12 @@ Events
      - per word read by the common read that carries the flag
 
 Each event is a one-cycle pulse on the lane's ``health_`` output, by physical lane.
+
+The no-word timer is stopped during a deskew search because a lane that misses the first sync code after a reset
+is silent until the next one, which is normal. A lane that stays missing is charged once per sync code instead,
+when the others hold and the search restarts. At the largest sync spacing of 512 words, eight such events take
+4,096 word times (about 40,100 core cycles), so the default window of 65,536 cycles and threshold of 8 still mark
+the lane failed.
 
 Lane reset and remap
 ~~~~~~~~~~~~~~~~~~~~

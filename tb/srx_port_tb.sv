@@ -487,7 +487,7 @@ module srx_port_tb;
     if ($test$plusargs("own")) begin
       pulse_reset(16);
       u_sensor.setup_generator(1.6, 3, 24'hFAC688, 256, 4);
-      u_sensor.sync_gap = 4000;
+      u_sensor.sync_gap = 500;
       reg_write_word(CW_LENGTH, 32'd256);
       u_sensor.start();
       queue_traffic(10, 1500, 2500);
@@ -675,8 +675,9 @@ module srx_port_tb;
     end
     for (int i = 0; i < 8; i++) begin
       // A deskew hold that times out charges every lane still searching, so a healthy lane may see one event
-      // when the dead lane empties the buffers. The timer itself must only charge the dead lane.
-      if (i != lane && (count_noword[i] > 1 || count_noword[i] * 4 > count_noword[lane])) begin
+      // when the dead lane empties the buffers. The timer runs only while the common read runs, so the dead
+      // lane collects a few events here, but always more than any healthy lane.
+      if (i != lane && (count_noword[i] > 1 || count_noword[i] >= count_noword[lane])) begin
         fail($sformatf("%s on lane %0d raised %0d health_noword events on healthy lane %0d", what, lane,
                        count_noword[i], i));
       end
