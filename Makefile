@@ -39,7 +39,8 @@ early: $(call results,srx_port)/5_global_place.odb $(call results,tislit_srx)/1_
 	signoff run signoff/srx_port.toml --early $(call results,srx_port)/5_global_place.odb
 	signoff run signoff/tislit_srx.toml --early $(call results,tislit_srx)/1_2_yosys.v
 
-FLOORPLAN_CHECK_DB ?= $(call results,srx_port)/5_global_place.odb
+# Keep-outs are judged after legalization, since global placement ignores the blockages.
+FLOORPLAN_CHECK_DB ?= $(call results,srx_port)/6_place.odb
 floorplan-check: $(FLOORPLAN_CHECK_DB)
 	$(call orfs,srx_port) run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl \
 		CHECK_DB=$(FLOORPLAN_CHECK_DB) STAGE_SDC=$(PROJECT)/constraints/srx_port_func.sdc \
