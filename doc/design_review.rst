@@ -1,25 +1,28 @@
 Tislit-SRX design review
 ========================
 
-This is the result of the design review of the plan (R1 to R11) and of a second reading of the fixed plan
-(S1 to S5). Each row gives a failing case that the plan had, the fix now in the specification, and the test or
-run that covers it.
+This is the result of the design review of the plan (R1 to R11), of a second reading of the fixed plan (S1 to
+S5), and of two faults that the benches found in the RTL (S6 and S7). Each row gives a failing case, the fix now
+in the specification, the test or run that covers it, and whether that test exists and passes.
 
-Bench runs are named by their plusargs. None of the benches or project scripts below is built yet, and no row is
-closed until its test has run and passed.
+Bench runs are named by their plusargs. Both sign-off benches pass every run listed in
+``designs/srx_port.json`` and ``designs/tislit_srx.json`` at commit ad835ee. A row marked "not built" has no test
+yet and stays open. The project scripts named in the specification (deskew-latency, Gray-bus, hierarchy clock,
+SLVT and scan shift) are not built, and the ``signoff`` timing and IR runs wait for routed designs.
 
 Review of the plan
 ------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 8 32 30 26
+   :widths: 4 7 25 25 27 12
 
    * - id
      - severity
      - failing case
      - fix
      - test or run
+     - status
    * - R1
      - high
      - N = 1 at P = 8 gives 4 symbols per read, and a full row of 8 needs the next word 9.8 core cycles later.
@@ -27,39 +30,49 @@ Review of the plan
        N = 2
      - the gearbox passes each read on at once as rows with a valid bit per slot, and the sync word is the first
        aligned row
-     - deskew-latency script at N = 8, 4, 2 and 1 for the chosen P, each lane in turn the last to sync.
-       srx_port bench run ``test=skew``
+     - srx_port bench run ``test=latency``: vector cases at N = 8, 4, 2 and 1 with a chosen lane syncing last,
+       then generated traffic at each N, failing if the deskew adds more than 7 cycles to the pin-to-output time.
+       The port core unit testbench measured exactly 6 cycles at each N. Deskew-latency script
+     - bench run passes. Script not built
    * - R2
      - high
      - two 128x64 macros give 16 data bytes per row and nothing else, so the end, byte count and error of a
        21-byte packet are lost. A truncated packet has no row for its end
      - a descriptor FIFO in flops per port, and one row kept free for the end of a truncated packet
-     - tislit_srx bench run ``test=stall``: packet lengths of 1 to 64 bytes and longer, ``m_axis_tready`` low for
-       more than 555 ns on each port, ``tlast``, ``tkeep``, ``tuser`` and ``DROPPED`` checked per packet
+     - tislit_srx bench runs ``test=stalls`` (``m_axis_tready`` low for 1000 ns on each port in turn, with
+       truncation, ``DROPPED``, ``IRQ_STATUS[4+k]`` and ``irq`` checked) and ``test=lengths`` (payloads of 1 to
+       64 bytes and 100 to 4,000 bytes, some with CRC or symbol errors, every packet checked)
+     - passes
    * - R3
      - high
      - a decoder capped at 255 symbols frames every codeword after a 256-symbol one a symbol off, and every
        packet fails its CRC
      - the singly extended code of length 256, shortened to 8 to 256. The extension symbol enters S_0 alone and
-       the root search covers locator 0
-     - srx_port bench run ``test=codeword``: 256-symbol codewords with 0, 1 and 2 errors, one on the extension
-       symbol
+       the root search covers locator 0. The RTL solves for the roots directly instead of a Chien search, and a
+       root 0 is the extension position, so the coverage is the same
+     - srx_port bench runs ``test=errors8`` (256-symbol codewords with errors on the extension symbol, in data
+       and in parity, and one codeword of 3 errors) and ``test=generated`` (n = 256, 8 and 37 with 1, 2 and 3
+       errors and bad CRCs, counters checked)
+     - passes
    * - R4
      - medium
      - ``irq`` from a ``clk_core`` register in the monitor has 64 ps left after the 800 ps output delay, and 39 ps
        from a ``clk_reg`` register on the odd edge
      - the monitor sets the status, and ``irq`` leaves a ``clk_reg`` register at the west edge (928 ps left)
-     - ``signoff`` timing of tislit_srx. tislit_srx bench run ``test=monitor`` checks that ``irq`` rises after a
-       forced lane failure
+     - ``signoff`` timing of tislit_srx. tislit_srx bench runs ``test=health`` and ``test=stalls`` check that
+       ``irq`` rises and falls with the enabled status bits
+     - bench runs pass. Timing not run
    * - R5
      - high
      - a lane loses valid or its clock mid-packet. The common read waits for ever, no sync word and no event
        follows, and the other buffers overflow without a report. A sensor with fewer than eight lanes fails the
        same way from its first packet
      - lanes in use set by software, no-word events (160 core cycles, or a hold past 28 words), overflow events
-       at a full buffer
-     - srx_port bench run ``test=lane_loss`` (valid dropped, then clock stopped, on one lane mid-packet).
-       tislit_srx bench run ``test=two_lane``
+       at a full buffer, and a read timeout that restarts the deskew
+     - srx_port bench run ``test=lanefail`` (valid dropped, then clock stopped, on one lane mid-packet, then a
+       lane reset). tislit_srx bench run ``test=twolane`` (software sets port 2 to two lanes while its other six
+       are dead, and every packet arrives)
+     - passes
    * - R6
      - high
      - ``rst_n`` is released before a lane's CDR locks. The core samples a write pointer that was never reset,
@@ -67,17 +80,21 @@ Review of the plan
        reset alone
      - a reset per lane domain with a ready bit that the core side waits for, a lane reset from the core side,
        and a minimum length for each reset
-     - four-state reset simulation with lane clocks off during ``rst_n`` and started at random times.
-       srx_port bench run ``test=reset`` (lane clock stopped and glitched mid-frame, access in the first cycle
-       after each reset)
+     - srx_port bench run ``test=resets`` with seeds 1 and 9 (port reset in mid-traffic with a read in the first
+       cycle after it, each lane alone and all eight, port and lane resets together, a reset in each cycle of a
+       register transfer). tislit_srx bench run ``test=resets``. Four-state reset simulation with lane clocks off
+       during ``rst_n``
+     - bench runs pass. No run starts a lane clock late or glitches it. Four-state run not built
    * - R7
      - medium
      - a remap after byte 1,000 of a 4,000-byte packet drops symbols to the next start code, so the open packet
        never ends and the next one is merged into it
      - on a remap or deskew error the port closes the open packet with an error, discards the partial codeword
        and starts again at the next start code
-     - srx_port bench run ``test=remap``: remaps and forced deskew errors at the first and last row of a packet
-       and inside a codeword, exactly one start and one end per packet
+     - srx_port bench run ``test=remap``: five remaps at random points inside packets under ``remap_hold``, then
+       a lane that slips a word and forces a deskew error, with ``DESKEW_ERRORS``, ``health_deskew`` and every
+       packet checked
+     - passes. The first and last row of a packet are not targeted
    * - R8
      - high
      - the 64x64 buffer under a north band without M6 drops about 33 mV (5.2%) against a partition share of 1%.
@@ -85,6 +102,7 @@ Review of the plan
      - the M6 reservation becomes stripes over the whole height. The split is 0.8% in the partition and 2.2% at
        the top, with bumps assumed on a 40 um pitch and checked by the first top-level IR run
      - ``signoff`` IR of srx_port and tislit_srx at SS with the macro powers and the stated bumps
+     - not run
    * - R9
      - medium
      - a rising-edge capture behind a lane tree of 350 ps misses hold by about 160 ps against the 0.15 ns PHY
@@ -92,6 +110,7 @@ Review of the plan
      - capture on the falling lane clock edge (at least 290 ps of setup before the flop, about 2 ns of hold)
      - ``signoff`` timing of srx_port at SS and FF with the PHY ports against the pin, and no hold buffer on a
        lane data net in the run record
+     - not run. The first placement, before the tree, shows 220 ps or more on the capture paths
    * - R10
      - medium
      - every macro input needs 50 ps of hold, about five buffers each: 2,700 buffers in a partition and 3,200 at
@@ -99,6 +118,7 @@ Review of the plan
      - falling-edge launch of every macro input inside the wrappers, a placed-cell line in the size table, and P
        chosen on the placed count
      - hold-buffer and cell counts after the first tree and hold repair at both levels, recorded in ``runs/``
+     - not run. The flow ends at detailed placement
    * - R11
      - medium
      - 300 + 250 ps of core insertion is 578 ps with the 5% derate, 22 ps under the target. In ``shift``,
@@ -106,19 +126,21 @@ Review of the plan
      - 270 ps of top trunk and 230 ps in the partition (525 ps derated), with ``scan_clk`` entering beside
        ``clk_core``
      - hierarchy clock script on the routed netlists at SS, in ``func`` and ``shift``
+     - not built
 
 Second reading
 --------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 8 32 30 26
+   :widths: 4 7 25 25 27 12
 
    * - id
      - severity
      - failing case
      - fix
      - test or run
+     - status
    * - S1
      - high
      - lane 3 of an eight-lane port dies. The common read waits on it, the other seven buffers fill in 278 ns and
@@ -126,31 +148,36 @@ Second reading
        and no healthy lane is left to remap to
      - overflow is not counted while the read or the deskew waits for another lane, and the no-word event is
        charged to the lane waited for
-     - srx_port bench run ``test=lane_loss`` checks events on the dead lane only. tislit_srx bench run
-       ``test=monitor`` checks that only that lane is marked
+     - srx_port bench run ``test=lanefail`` fails on any overflow event of a healthy lane and on more than one
+       no-word event of one. tislit_srx bench run ``test=health`` checks that only the faulty lane is marked
+     - passes
    * - S2
      - medium
      - one bit error next to a data symbol forms the comma pattern at another offset. A lane that moves on any
        comma mis-frames every word until the next K28.5 and raises a deskew error
      - an aligned lane moves only after 3 commas in succession at the new offset, with none at the current
        offset between them
-     - srx_port bench run ``test=sync_loss`` with single bit errors that form a comma at another offset
+     - srx_port bench run ``test=errors8`` carries a single bit error that forms a comma at another offset
+     - passes
    * - S3
      - high
      - the monitor remaps to N = 4 on its own while the sensor still stripes over eight lanes. Every packet after
        the remap is garbled until software notices
      - the monitor's order stops the port with ``remap_hold`` and publishes the map with an interrupt. Software
        reprograms the sensor and writes ``REMAP_CONFIRM``, which applies the map and starts the deskew
-     - tislit_srx bench run ``test=monitor``: nothing delivered between the proposal and ``REMAP_CONFIRM``, and
-       correct packets after it
+     - tislit_srx bench run ``test=health``: the proposal and interrupt are checked, at most the packet already
+       in the port is delivered before ``REMAP_CONFIRM``, and the packets after it are correct
+     - passes
    * - S4
      - high
      - lane 5 is in use but has no clock at reset. With active lanes taken as in use and ready, the port deskews
        and reads seven lanes while the sensor stripes over eight. Lane 5 is never read, so it raises no event and
        the monitor never acts
-     - active means in the current map, ready or not. A not-ready active lane blocks the read and raises no-word
-       events, and any lane reset forces a new deskew
-     - srx_port bench run ``test=lane_loss`` with an active lane whose clock starts late
+     - active means in the current map, ready or not, and any lane reset forces a new deskew. The plan also had a
+       not-ready active lane raise no-word events. As built, the port empties the active buffers and waits
+       without an event, so the lane shows only in ``STATUS[7:0]`` and the monitor does not act
+     - a run with an active lane whose clock starts late
+     - not built. Open, because no event reaches the monitor
    * - S5
      - high
      - a bit error hides sync i on lane 2 only. The other lanes hold sync i, lane 2 reads ahead to sync i+1, and
@@ -158,4 +185,40 @@ Second reading
        wrongly
      - a hold that passes 28 waiting words empties all active buffers and restarts the search. Sync codes are at
        least 64 words apart, so every lane finds the same next sync code
-     - srx_port bench run ``test=sync_loss`` with one corrupted sync word at skews of 0 to 28 words
+     - a run with one corrupted sync word at skews of 0 to 28 words
+     - not built
+
+Found by the benches
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 25 25 27 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - S6
+     - high
+     - a lane that misses the first sync code after a reset is silent until the next one. With the no-word timer
+       running during the search, it collected a no-word event every 160 cycles, and the monitor failed a healthy
+       lane and held the port (tislit_srx bench run ``test=resets``, seed 1)
+     - the no-word timer runs only while the common read runs. A missing lane is charged once per restart, and
+       sync codes are at most 512 words apart so that a lane that stays missing still fails
+     - tislit_srx bench run ``test=resets`` with seed 1
+     - passes
+   * - S7
+     - high
+     - after a lane reset the 30-bit comma window starts with zeros. A first bus word that began with five ones
+       formed a false comma with them, so the lane aligned at a wrong offset and, by the rule of 3 in
+       succession, lost the next two sync codes (srx_port bench run ``test=resets``, seed 9)
+     - commas that start in the cleared half of the window are ignored until a second bus word has been captured
+     - srx_port bench run ``test=resets`` with seed 9
+     - passes
+
+The port core unit testbench (``tb/unit/run_srx_port_core.sh``) is not part of sign-off. It still measures a
+deskew latency of exactly 6 cycles, but it now fails its stopped-lane check (4 no-word events in 2,000 cycles,
+where it asks for 5). The check predates the timer change of S6, which charges a stopped lane less often.

@@ -42,9 +42,10 @@ estimate.
 Placement and pins
 ------------------
 
-The first estimate of the block is 670 x 100 um. The four partitions (157 x 52 um each) sit in a row along the
-south edge, port 0 at the west end, with channels of 12 um. Port k then starts about 3 + 169 k um from the west
-edge. These positions are set again from synthesis, and the LEF of the build is the reference.
+The first placement of the partition came out at 209.1 x 71.3 um. The four partitions sit in a row along the
+south edge, port 0 at the west end, with channels of 12 um, which makes the block about 877 x 120 um. Port k
+then starts about 2 + 221 k um from the west edge. The top floorplan has not been run yet, so these positions
+are estimates, and the LEF of the build is the reference.
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +64,8 @@ edge. These positions are set again from synthesis, and the LEF of the build is 
      - none
 
 The PHY lanes must be connected in this order. Along the south edge each partition has eight lane columns of
-about 19.6 um in lane order, lane 0 at the west end, and the 22 pins of a lane sit at its column centre. The
-centre of lane i of port k is therefore about 3 + 169 k + 19.6 i + 9.8 um from the west edge. The PHY of
+about 25.9 um in lane order, lane 0 at the west end, and the 22 pins of a lane sit at its column centre. The
+centre of lane i of port k is therefore about 16 + 221 k + 25.9 i um from the west edge. The PHY of
 port k drives lane i of its sensor onto ``p<k>_lane<i>_*``. The map after reset is the identity with N = 8, and
 any other order needs a remap.
 
@@ -93,7 +94,8 @@ Clocks
      - west edge, output
      - ``clk_reg`` (core divided by two) forwarded, the clock of the AXI4-Lite master
 
-The AXI4-Lite master must run on ``s_axil_aclk``. The block has no input for a register clock.
+The AXI4-Lite master must run on ``s_axil_aclk``. The block has no input for a register clock. Note that
+``s_axil_aclk`` stops while ``rst_n`` holds the core domain in reset and starts again after it.
 
 The core insertion delay through the block is budgeted at 525 ps (derated) against a target of 600 ps. The chip
 clock tree should balance its other ``clk_core`` leaves to the measured insertion, which is to be measured by the
@@ -111,7 +113,7 @@ In function mode ``scan_mode`` and ``scan_en`` must be tied or driven to 0. In `
 domain runs on ``scan_clk``. ``scan_mode`` is static and must not change while a clock runs.
 
 * There are 12 chains. Chain i (0 to 7) runs through chain i of ``u_port0`` to ``u_port3`` in series, and
-  chains 8 to 11 are the top's own.
+  chains 8 to 11 are the top's own. Until the chains are inserted, ``scan_out`` is 0 in the RTL.
 * The scan flops have an inverting output, so a chain inverts the shifted data once per flop. The length and the
   inversion count of every chain are to be measured and are reported by the scan shift script.
 * The reset synchronizers are bypassed by ``rst_n`` in ``scan_mode``, so ``rst_n`` must be held high while
@@ -126,7 +128,8 @@ The block has one supply and one ground. M8 and M9 carry the top meshes, fed fro
 * VDD at (20 + 40 i, 20 + 40 j) um, 17 columns by 2 rows.
 * VSS at (40 + 40 i, 40 + 40 j) um, 16 columns by 2 rows.
 
-These positions are an assumption of the block, to be checked by the first top-level IR run. The block's share
+These positions were set for the first estimate of 670 x 100 um. They are an assumption of the block, to be
+set again for the top floorplan and checked by the first top-level IR run. The block's share
 of the 3% static drop is 0.8% inside each partition and 2.2% at its top, both at SS. The chip grid above the
 bumps is not part of this budget.
 

@@ -174,13 +174,13 @@ Partition ports
      - in
      - 1
      - ``clk_core``
-     - level that stops delivery and closes an open packet with an error
+     - level that stops delivery and closes an open packet with an error. Data already accepted still drains
      -
    * - ``remap_ack``
      - out
      - 1
      - ``clk_core``
-     - one-cycle pulse when a ``remap_valid`` has been applied
+     - one-cycle pulse 2 cycles after ``remap_valid``, when the map has been applied
      -
    * - ``out_valid``
      - out
@@ -216,12 +216,16 @@ Partition ports
      - out
      - 1
      - ``clk_core``
-     - on the end beat: bad header CRC, bad payload CRC, uncorrectable codeword or early close
+     - on the end beat: bad header CRC, packet too short, bad payload CRC, uncorrectable codeword or early close
      -
 
 The ``reg_`` bus is pipelined. A request can be presented in every cycle, and the responses come back in order.
+The top takes each reply at a fixed 6 core cycles after sending the request and reads 0 if none comes.
 
-The top sends a new ``remap_valid`` only after the ``remap_ack`` of the previous one.
+An end beat always carries at least one byte. A packet that is closed before any of its bytes reached the
+packet stage gives nothing on ``out_``.
+
+The top lowers ``remap_hold`` in the cycle of ``remap_valid`` and does not use ``remap_ack``.
 
 Top ports
 ---------
@@ -258,7 +262,8 @@ Top ports
      - in, out
      - 12
      - ``scan_clk``
-     - chains 0 to 7 through chain i of ``u_port0`` to ``u_port3`` in series, chains 8 to 11 the top's own
+     - chains 0 to 7 through chain i of ``u_port0`` to ``u_port3`` in series, chains 8 to 11 the top's own,
+       ``scan_out[11:8]`` 0 in RTL
      -
    * - ``p<k>_lane<i>_clk``
      - in
@@ -431,7 +436,7 @@ The port window holds 32 words. ``reg_addr`` is the word address, and the byte o
      - ``HEADER_ERRORS``
      - R, write clears
      - 0
-     - packets with a header CRC error
+     - packets with a header CRC error, or too short for a payload (fewer than 11 bytes)
    * - 0x1C
      - ``CRC_ERRORS``
      - R, write clears
@@ -441,15 +446,15 @@ The port window holds 32 words. ``reg_addr`` is the word address, and the byte o
      - ``PACKETS``
      - R, write clears
      - 0
-     - packets delivered on ``out_``, with or without error
+     - end beats on ``out_``, error and closed packets included
    * - 0x24
      - ``DESKEW_ERRORS``
      - R, write clears
      - 0
      - deskew errors
 
-* ``CW_LENGTH``: a write below 8 stores 8 and a write above 256 stores 256. The decoder takes the value at each
-  start code, so software changes it while no packet is in flight.
+* ``CW_LENGTH``: a write below 8 stores 8 and a write above 256 stores 256. The decoder latches the value at each
+  start row, so software changes it while no packet is in flight.
 * ``LANE_RESET``: a write holds the lanes with a 1 in reset for 16 core cycles. Bits of 0 do nothing. A new
   write to a lane already in reset starts its 16 cycles again.
 * ``STATUS`` and ``MAP`` ignore writes. ``MAP`` changes only on ``remap_valid`` and on ``rst_n``.
@@ -551,7 +556,7 @@ Remap sequence
 #. Software reads ``REMAP_MAP``, reprograms the sensor to that map (or writes its own map), and writes
    ``REMAP_CONFIRM``.
 #. The top pulses ``remap_valid`` with ``REMAP_MAP`` and releases ``remap_hold`` in the same cycle. The port
-   applies the map, deskews and answers with ``remap_ack``.
+   applies the map and deskews. Its ``remap_ack`` is not used by the top.
 
 Software can also remap at any time by writing ``REMAP_MAP`` and ``REMAP_CONFIRM``.
 
@@ -614,11 +619,13 @@ cuts is lost.
      - ports while it is asserted, and after
    * - ``rst_n``
      - 16 ``clk_core`` cycles (14.2 ns)
-     - ``s_axil_awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid`` and ``irq`` are 0 until both the
-       register and the core domain have left reset. An access presented in the first ``clk_reg`` cycle after that
-       is taken and returns reset values. ``m_axis_tvalid``, ``out_valid``, ``reg_rvalid``, ``remap_ack`` and the
-       ``health_`` outputs are 0, and ``reg_valid`` and ``remap_valid`` are ignored. Lane data is ignored until
-       the lane is ready. A lane whose clock is absent stays not ready until its clock runs
+     - ``clk_reg`` and ``s_axil_aclk`` stop while the core domain is in reset. ``s_axil_awready``, ``wready``,
+       ``arready``, ``bvalid``, ``rvalid`` and ``irq`` are 0 until both the register and the core domain have left
+       reset, and the register domain is reset on the first two ``clk_reg`` edges after the core domain. An access
+       presented in the first ``clk_reg`` cycle after that is taken and returns reset values. ``m_axis_tvalid``,
+       ``out_valid``, ``reg_rvalid``, ``remap_ack`` and the ``health_`` outputs are 0, and ``reg_valid`` and
+       ``remap_valid`` are ignored. Lane data is ignored until the lane is ready. A lane whose clock is absent stays
+       not ready until its clock runs
    * - lane reset
      - held 16 ``clk_core`` cycles by the port, then at least 2 lane clocks in the lane
      - that lane's data is ignored and its buffer is emptied. The port ends an open packet with an error and

@@ -7,8 +7,9 @@ placed four times (``u_port0`` to ``u_port3``). The top ``tislit_srx`` holds the
 AXI4-Lite register block, the output FIFOs with their eight macros, and the merger. The requirement is the
 Statement of work: Tislit-SRX. Ports and registers are specified in the Tislit-SRX interface notes.
 
-We size the decoder with the parameter ``SYMBOLS_PER_CYCLE`` (P). P = 8 is planned, and 4 and 16 are legal.
-Figures below are for P = 8 unless stated.
+The decoder width is the parameter ``SYMBOLS_PER_CYCLE`` (P). The RTL is built for P = 8 only, because the
+64-bit rows of the codeword buffer and the byte mapping of the packet header assume it. The reasons for keeping
+8 are given under Size.
 
 Figures
 -------
@@ -44,8 +45,8 @@ Figures
      - 41%
      - 14.75 of 36 GB/s
 
-The decoder has 2.4 times the payload rate of a full port. At P = 4 it still has 4.5 GB/s. The stream load is an
-upper bound, because the delivered bytes leave out sync, start, end, parity and CRC symbols.
+The decoder has 2.4 times the payload rate of a full port. The stream load is an upper bound, because the
+delivered bytes leave out sync, start, end, parity and CRC symbols.
 
 Link layer
 ----------
@@ -67,7 +68,8 @@ The comma is the first seven bits of K28.5 (0011111 or 1100000). The front end l
 offsets of the 30-bit window made of the previous and the current bus word.
 
 * An unaligned lane aligns on the first comma.
-* After a reset the first bus word has no previous word, so only a comma that starts in that word is taken.
+* After a reset the older half of the window is cleared. A comma that starts in that half is ignored until a
+  second bus word has been captured, because the cleared zeros ahead of a data run of five ones read as 0011111.
 * The K28.5 that aligns a lane opens the first word written to its buffer, so the lane can deskew on that sync
   code.
 * An aligned lane ignores a comma at another offset. It moves only after 3 commas in succession at the same new
@@ -221,9 +223,13 @@ Decoding corrects up to two symbol errors, the extension position included. With
   two distinct roots of x^2 + sigma_1 x + sigma_2, and each must be a locator inside the codeword. A root 0
   (sigma_2 = 0) is the extension position. The value at X, with X' the other root, is
   Y = (S_1 + S_0 X') / (X + X').
-* Anything else is uncorrectable. The codeword passes uncorrected and the packet ends with ``out_error``.
+* Anything else is uncorrectable, and so is a codeword of fewer than 5 symbols, which only a damaged stream can
+  give. The codeword passes uncorrected and the packet ends with ``out_error``.
 
-The root search covers the 255 nonzero locators and 0.
+We find the roots directly and not by a search. With x = sigma_1 z the quadratic becomes
+z^2 + z = sigma_2 / sigma_1^2, which has roots only when the trace of the right side is 0. A table gives one root
+z, and the other is z + 1. A log table turns a nonzero root alpha^e into position m-1-e, which must be at least 1.
+A root 0 is the extension position. Every one of the 255 nonzero locators and 0 is therefore covered.
 
 Port data path
 --------------
@@ -258,16 +264,23 @@ discarded, and raise no health event.
   holds it.
 * When the registered sync flags of all active lanes are set, the common read enable is registered one core
   cycle later beside each buffer.
-* From then on all active buffers are read together whenever all are non-empty and the gearbox can take the
-  read.
+* From then on all active buffers are read together whenever all are non-empty and no earlier read is still on
+  its way to the transport register.
 * Every later sync word must leave every active lane in the same common read. Otherwise the port raises a deskew
   error, closes any open packet with an error and deskews again from the next sync code.
-* An active lane that is not ready keeps its buffer empty, blocks the common read and can raise no-word events.
+* While any active lane is not ready, every active buffer is emptied as it fills and the deskew waits, so the
+  port deskews once, after the last lane is ready. A lane that is not ready raises no health event and is seen
+  only in ``STATUS[7:0]``.
 
 The search restarts when the holding lane that has waited longest has more than 28 words behind its sync word
 (29, or a core-side level of 30 with the sync word). The lanes still searching then get a no-word event each, and
 all active buffers are emptied. At 28 words of skew the last sync word is found a few core cycles after the 28th
 waiting word arrives, and the limit of 29 keeps a full word time between the two.
+
+A common read that waits on an empty active lane while another active lane has 30 words is given up in the
+same way (read timeout). Each empty active lane gets a no-word event, the port flushes the decoder, the active
+buffers are emptied and the deskew starts again. Without it the full buffers would stop every write pointer, and
+with them every no-word event.
 
 The limit works with the sync spacing as follows. When the search restarts, the oldest lane is at most 30 words
 past its sync word, and every other lane has passed the same sync word, because the skew is at most 28 words.
@@ -285,15 +298,16 @@ Events
    * - no-word
      - while the common read runs, an active lane whose write pointer, seen on the core side, has not moved for
        160 core cycles (16.4 word times) while another active lane's has moved, again every 160 cycles while it
-       lasts; during a deskew search, at each restart, for each lane still searching
+       lasts; at a read timeout, for each empty active lane; during a deskew search, at each restart, for each
+       lane still searching
    * - overflow
-     - a word dropped at a full buffer, except while the common read or the deskew waits for another lane that
-       is empty
+     - a word dropped at a full buffer of an active lane, except while the common read or the deskew waits for
+       another lane that is empty
    * - deskew error
      - a sync word that does not leave every active lane in the same read, charged to the lanes that disagree
        with the majority, or to every active lane on a tie
    * - code, disparity, re-alignment
-     - per word read by the common read that carries the flag
+     - per word taken by a common read that carries the flag, and never for words discarded by the search
 
 Each event is a one-cycle pulse on the lane's ``health_`` output, by physical lane.
 
@@ -309,49 +323,39 @@ Lane reset and remap
 A lane reset from the ``LANE_RESET`` register holds that lane in reset for 16 core cycles. The lane's buffer is
 emptied, the port deskews again, and any open packet ends with an error.
 
-``remap_hold`` stops delivery while it is asserted. An open packet is closed with an error and everything is
-dropped until the hold is released. ``remap_valid`` applies the new N and map, restarts the deskew and is
-answered by ``remap_ack``.
+``remap_hold`` stops delivery while it is asserted. Rows are dropped at the decoder input and the open packet is
+closed with an error. Data that the decoder had already accepted still drains on ``out_``, the error end beat of
+the closed packet included, which takes at most about 100 cycles. ``remap_valid`` applies the new N and map,
+restarts the deskew and is answered by ``remap_ack`` 2 cycles later.
 
-After a remap, a deskew error or a lane reset, the decoder discards its partial codeword and drops symbols up to
-the next start code, which gives the codeword boundary again.
+The port flushes the decoder one cycle after a remap, the start of a lane reset, a deskew error, a read timeout or
+the rise of ``remap_hold``. On a flush:
+
+* the complete codewords already accepted are delivered, and the partial one is discarded;
+* the open packet ends with ``out_error``, and a packet of which no byte has reached the packet stage produces
+  nothing on ``out_``, so there is never an end beat with ``out_keep`` = 0;
+* rows are dropped up to the next start row, which gives the codeword boundary again.
 
 Crossbar, gearbox and deskew latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The crossbar takes the 8 x 32 read bits and rebuilds the byte order of the N logical lanes from any physical
 lanes. The gearbox passes each common read on at once as rows of P symbol slots with a valid bit per slot. A
-read gives 4N symbols in ceil(4N/P) rows. Pad symbols are invalid slots. A sync, start or end word gives one row
-of its kind with no data slots, and the sync row is the first aligned row.
+read gives 4N symbols in ceil(4N/P) rows, which at P = 8 is 4 rows at N = 8, 2 at N = 4 and one at N = 2 and
+N = 1 (4 valid slots at N = 1). Pad symbols are invalid slots. A sync, start or end word gives one row of its
+kind with no data slots, and the sync row is the first aligned row.
 
-.. list-table::
-   :header-rows: 1
+A read whose active lanes carry different kinds of word becomes one control row with ``row_mismatch`` set. Its
+kind is end if any lane carries end, otherwise start. A read in which only some active lanes carry sync gives no
+row and raises a deskew error.
 
-   * - N
-     - rows at P = 4
-     - rows at P = 8
-     - rows at P = 16
-   * - 8
-     - 8
-     - 4
-     - 2
-   * - 4
-     - 4
-     - 2
-     - 1
-   * - 2
-     - 2
-     - 1
-     - 1
-   * - 1
-     - 1
-     - 1 (4 valid slots)
-     - 1 (4 valid slots)
-
-The common read waits while the gearbox still has rows of the previous read or the decoder is not ready.
+At most one common read is in flight. The read data register beside each buffer holds the word until the
+transport register is free, so the common read does not wait on ``row_ready`` and no row is lost when the decoder
+stalls. This allows one read every 4 cycles, which at N = 8 matches the 4 rows of a read.
 
 Deskew latency is counted from the edge that registers the last active lane's sync flag to the edge that
-registers the sync row at the decoder input. It is 6 core cycles for every N and P, against the limit of 7.
+registers the sync row at the decoder input. The port core unit testbench measured exactly 6 core cycles at
+N = 8, 4, 2 and 1, against the limit of 7.
 
 .. list-table::
    :header-rows: 1
@@ -374,13 +378,26 @@ registers the sync row at the decoder input. It is 6 core cycles for every N and
 Decoder and packet stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The decoder takes P slots per cycle. Syndromes are computed as rows arrive, and the rows are written into the
-``fakeregfile_64x64`` codeword buffer (64 rows of 8 symbols, two 256-symbol codewords at P = 8). The key equation
-is solved directly in a short pipeline, and correction is applied to rows read back from the buffer.
+The decoder takes P slots per cycle. A segmenter cuts the rows into codewords and writes every codeword into
+rows of its own in the ``fakeregfile_64x64`` codeword buffer (64 rows of 8 symbols). Syndromes are computed as
+the rows pass. A short pipeline solves the key equation and finds the positions from the roots, as described
+above, so the verdict on a codeword is known before it is read back. Correction is an XOR on the rows as they
+leave the buffer, and an uncorrectable codeword passes uncorrected.
+
+The decoder latches ``CW_LENGTH`` at each start row and frames packets by the control rows:
+
+* A start row inside an open packet closes that packet with an error and opens a new one.
+* A start or end row with ``row_mismatch`` set closes an open packet with an error, and rows are then dropped
+  until the next start row.
+* Data rows outside a packet are dropped.
+* After every end or abort the decoder leaves 2 idle cycles, which the packet stage needs to send its last word
+  and beat.
 
 The packet stage checks the header CRC and the payload CRC, strips them, and drives the registered ``out_``
 beats. A packet with a bad header CRC, a bad payload CRC, an uncorrectable codeword or an early close is still
-delivered, with ``out_error`` on its end beat.
+delivered, with ``out_error`` on its end beat. A packet of T < 11 bytes has no room for a payload. It is
+delivered as its first min(T, 4) bytes with ``out_error`` and is counted as a header error. ``PACKETS`` counts
+every end beat on ``out_``, error and closed packets included.
 
 Top data path
 -------------
@@ -419,7 +436,14 @@ the port's interrupt bit. The proposal takes the largest N of 8, 4, 2 and 1 that
 healthy lanes in use, and logical lane j is the j-th lowest-numbered of them. Map fields above N are 0. With no
 healthy lane in use, the hold and the interrupt are raised and ``REMAP_MAP`` is left as it was. Software
 reprograms the sensor and writes ``REMAP_CONFIRM``, which sends ``REMAP_MAP`` to the port with ``remap_valid``
-and releases the hold.
+and lowers ``remap_hold`` in the same cycle. The top does not use ``remap_ack``.
+
+Register bus
+~~~~~~~~~~~~
+
+The register block passes every access on to ``clk_core``. A port-window access goes out on that port's ``reg_``
+bus, and the reply is taken exactly 6 core cycles after the access was sent (bus register, forward stage, the
+port's 3 cycles and a return stage). A port that gives no reply by then reads 0.
 
 Output FIFO
 ~~~~~~~~~~~
@@ -430,11 +454,16 @@ and the drop flag.
 
 * A packet is started only if at least two rows and one descriptor entry are free. That entry is then kept for
   the packet's end. Otherwise the whole packet is dropped and counted.
-* A later row is written only if at least two rows are free. When only the last row is free, the beat goes into
+* A later beat that needs a new row gets one only if at least two rows are free. The second beat of a row is
+  always written. When only the last row is free, the beat goes into
   it as the end of the packet, its descriptor is written at once with the drop flag, and the rest of the packet
   is dropped and counted. If that beat is the packet's end beat, the packet is complete and is not counted.
 * The last free row is therefore kept for the end of a truncated packet. The error flag of a truncated packet
   is 0, because it is closed before the port reports its status.
+
+Rows are read out as stream beats. A beat of one row is made only from a packet's end row, so every other beat
+waits for two complete rows. A row is free again once its read has started. Each FIFO has two credits, one for each
+beat buffer that the merger keeps for it.
 
 A port at line rate fills the 2,048 bytes in 555 ns (2048 B / 3.69 GB/s). A packet of 16,388 bytes takes
 4.4 us to arrive, which is why the merger interleaves by beat and not by packet.
@@ -443,7 +472,10 @@ Merger
 ~~~~~~
 
 A beat carries one or two rows of one packet of one port, and the first row of a packet opens a beat. The
-merger grants a beat to the next port, in round-robin order after the last granted, that has one ready. With
+merger grants a beat to the next port, in round-robin order after the last granted, that has a complete beat in
+its buffers. A grant is made whenever the select register or the skid register behind it is free.
+``m_axis_tready`` enables only the output register, so a stall does not reach the grant in the same cycle. A
+granted beat is held on the pins until it is taken. With
 four full ports each gets a beat every fourth cycle (9 GB/s), above its line rate, so the FIFOs fill only while
 ``m_axis_tready`` is low.
 
@@ -534,7 +566,7 @@ Crossings
 Every crossing between asynchronous clocks, and ``rst_n`` into its synchronizers, is bounded by
 ``set_max_delay -ignore_clock_latency`` of 889 ps or less, with ``set_false_path -hold``. No crossing is left
 as a plain false path. Each Gray bus must also keep its bit-to-bit arrival spread within 300 ps, which the
-Gray-bus script measures on the routed design.
+Gray-bus script is to measure on the routed design.
 
 PHY capture
 ~~~~~~~~~~~
@@ -570,6 +602,10 @@ absent shows not ready.
      - held 16 ``clk_core`` cycles by the port, then at least 2 lane clocks in the lane
      - empties that lane's buffer, makes the port deskew again and ends an open packet with an error
 
+The ``clk_reg`` divider is held at 0 while the core domain is in reset, so ``clk_reg`` and ``s_axil_aclk`` stop
+during reset. The ``clk_reg`` logic is reset on its first two edges after the core domain is released, and the
+AXI4-Lite ready signals wait until both domains have left reset.
+
 The core and register domains are reset only together, through ``rst_n``. No port accepts a transfer while the
 logic behind it is in reset. The interface notes give the port behaviour in and after each reset.
 
@@ -579,47 +615,49 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is a rectangle of about 3:1 with its wide side on the south (PHY) edge. We size it from cell and
-macro area at the 52% starting utilization:
+The partition is a rectangle of about 3:1 with its wide side on the south (PHY) edge. We size it from the
+synthesized area of the first placement run (``runs/srx_port_first_place.rst``) at the 52% starting utilization:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (um2)
-   * - 24,200 cells at about 0.132 um2 (nine 54 nm sites on the 270 nm row)
-     - 3,194
+   * - 51,712 cells
+     - 6,180
    * - 8 ``fakeregfile_32x46`` at 102.1 um2
      - 817
    * - 1 ``fakeregfile_64x64`` at 234.1 um2
      - 234
    * - total
-     - 4,245
+     - 7,231
    * - at 52% utilization
-     - 8,164
+     - 13,906
 
-At 3:1 this gives the first estimate of 157 x 52 um. The synthesized area replaces the cell estimate once it is
-measured.
+At 3:1 the floorplan came out at 206.9 x 69.1 um of core (209.1 x 71.3 um die). The plan's first estimate from
+24,200 cells was 157 x 52 um.
 
-* Eight lane columns of 19.6 um run along the south edge in PHY lane order, lane 0 at the west end. Each lane's
+* Eight lane columns of 25.9 um run along the south edge in PHY lane order, lane 0 at the west end. Each lane's
   22 pins sit at its column centre on M5.
 * The 32x46 buffers stand in mirrored pairs with their pins facing their own lanes. Four pairs take 48.6 um of
-  the width, which leaves about 108 um for five row segments. The end segments are at least 14 um and the three
-  inner ones about 27 um, so no row segment beside a macro is narrower than 14 um.
+  the width and leave about 158 um for five row segments, so no row segment beside a macro is narrower than
+  14 um.
 * The middle band holds the lane read sides, the deskew and, at the centre, the crossbar.
 * The north band holds the decoder with its 64x64 buffer, the CRC checks, the output registers and the
   ``out_``, ``reg_``, ``health_``, ``remap_``, ``clk_core`` and ``scan_clk`` pins.
 * Partitions route on M1 to M6. One third of the M6 tracks is left to the top as horizontal stripes over the
-  whole height, 30 tracks in every 90 (1.92 um in 5.76 um), about 270 of the 812 tracks. The partition's M6
-  straps and wires use the rest.
+  whole height, 30 tracks in every 90 (1.92 um in 5.76 um), 12 stripes and about 360 of the 1,080 tracks. The
+  partition's M6 straps and wires use the rest.
 
 Every partition output leaves from a register, and every input reaches a register within a few cells.
 
 Top
 ~~~
 
-The four partitions sit in a row along the south edge with channels of 12 um or less. Their widths and three
-channels take 4 x 157 + 3 x 12 = 664 um, so the first estimate is 670 x 100 um, to be set from synthesis.
+The four partitions sit in a row along the south edge with channels of 12 um or less. The top floorplan stage
+sizes the core from the partition abstract, with a band of 43.2 um above the partitions. With the partition at
+209.1 x 71.3 um the widths and three channels take 4 x 209.1 + 3 x 12 = 872.4 um, which gives about
+877 x 120 um of die. The stage has not been run yet, because it needs the partition's routed views.
 
 * A band above the partitions holds each port's FIFO pair (16.7 x 33.6 um) above its own partition.
 * The merger sits at the centre under the stream pins, the register block at the west end, and the lane-health
@@ -662,45 +700,64 @@ Test
 ``shift`` is the only test mode. After synthesis the flops are swapped for the kit's ``SDFH`` and ``SDFL`` scan
 flops. Their output is QN, so the chains invert. The chains are stitched by placement.
 
-* Each partition has 8 chains, with lockup latches between domains.
-* The top runs chain i of every partition in series (``scan_in[i]`` to ``scan_out[i]`` for i = 0 to 7), with a
-  lockup latch at each partition boundary, and adds its own chains 8 to 11.
+* Each partition has 8 chains, with lockup latches between domains. In RTL its ``scan_out`` is tied 0.
+* The top runs chain i of every partition in series, ``scan_in[i]`` to ``u_port0``, ``u_port1``, ``u_port2``,
+  ``u_port3`` and ``scan_out[i]`` for i = 0 to 7, with a lockup latch at each partition boundary. Its own chains
+  8 to 11 are inserted after synthesis, and ``scan_out[11:8]`` is tied 0 in RTL.
 * Clock gates, where used, are the kit's ``ICG`` cells behind a wrapper, with the test enable on ``scan_en``.
 
-The scan shift script simulates a shift through every chain.
+A scan shift script is to simulate a shift through every chain. It is not built yet.
 
 Size
 ----
+
+The plan sized the partition at 24,200 synthesized cells. The first ORFS synthesis of ``srx_port``, recorded in
+``runs/srx_port_first_place.rst``, gave 51,712 cells, 6,730 of them flops.
 
 .. list-table::
    :header-rows: 1
 
    * - unit, per partition
-     - estimate (cells)
+     - plan (cells)
+     - first synthesis (cells)
    * - 8 lane front ends and write sides
      - 8,800
-   * - 8 read sides, deskew and lane resets
-     - 3,500
-   * - crossbar and gearbox
+     - 13,700
+   * - 8 lane read sides
+     - 3,500 with deskew and lane resets
+     - 2,344
+   * - crossbar and gearbox (``u_remap``)
      - 3,000
-   * - Reed-Solomon decoder, P = 8
+     - 5,914
+   * - Reed-Solomon decoder with its buffer
      - 6,200
-   * - header, CRC-32, output
+     - 15,300
+   * - header, CRC-32, output (``u_packet``)
      - 1,800
-   * - registers, health events, clocks
-     - 900
+     - 4,590
+   * - registers (``u_regs``)
+     - 900 with health events and clocks
+     - 2,153
+   * - rest (deskew, lane resets, lane buffer wrappers, health outputs, clock and reset cells)
+     -
+     - 7,711
    * - synthesized total
      - 24,200
-   * - placed total (scan, tree, hold and repair, about 10%)
-     - 26,600
+     - 51,712
+   * - after placement and repair, before scan, tree and hold repair
+     - 26,600 placed in all
+     - 48,507
 
-The top is estimated at 17,100 synthesized cells (merger 3,000, FIFO control and packing 3,600, descriptor FIFOs
-1,500, stream pipelines 1,500, register block 3,000, lane-health monitor 4,300, clocks and resets 200) and about
-18,800 placed. The statement estimates 24,000 per partition and 16,000 for the top.
+The first synthesis of ``tislit_srx`` maps the top's own logic to about 30,000 cells, against the plan's 17,100
+(merger 3,000, FIFO control and packing 3,600, descriptor FIFOs 1,500, stream pipelines 1,500, register block
+3,000, lane-health monitor 4,300, clocks and resets 200). It is not yet recorded in ``runs/``. The statement
+estimates 24,000 per partition and 16,000 for the top.
 
-P is chosen after the first synthesis and placement so that the placed count of a partition comes nearest
-24,000. Where a level stays off its estimate with P set, the planned size is corrected and recorded. Nothing is
-padded or cut. The synthesized and placed counts are to be measured and recorded in ``runs/``.
+We keep ``SYMBOLS_PER_CYCLE`` at 8 although both levels are about twice their estimate. At P = 4 the decoder
+could reach at most 4.5 GB/s (4 symbols per cycle at 1.125 GHz). That is exactly the least decoder rate accepted,
+and the efficiency bar of 0.95 does not lower it, so any bubble would miss the goal. P = 16 would need a second
+codeword buffer. The srx_port bench run ``test=saturate`` measures 7.857 symbols per cycle at P = 8 (8.84 GB/s,
+efficiency 0.98). The planned sizes are corrected here, and nothing is padded or cut.
 
 Targets
 -------
@@ -747,3 +804,7 @@ FF, in both modes.
    * - static IR drop per rail
      - 3% or less (0.8% partition, 2.2% top)
      - ``signoff`` IR at both levels
+
+Only the floorplan check runs today, in CI. The hierarchy clock, Gray-bus, deskew-latency and SLVT scripts are not
+built yet, and the ``signoff`` timing and IR runs wait for routed designs. The first synthesis reported 27.6% SLVT
+cells, which is not a sign-off figure.
