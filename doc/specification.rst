@@ -269,8 +269,9 @@ discarded, and raise no health event.
 * Every later sync word must leave every active lane in the same common read. Otherwise the port raises a deskew
   error, closes any open packet with an error and deskews again from the next sync code.
 * While any active lane is not ready, every active buffer is emptied as it fills and the deskew waits, so the
-  port deskews once, after the last lane is ready. A lane that is not ready raises no health event and is seen
-  only in ``STATUS[7:0]``.
+  port deskews once, after the last lane is ready. A lane that stays not ready raises a no-word event every 160
+  core cycles, so the monitor can fail it. A lane reset keeps a lane not ready for well under 160 cycles, so it
+  raises none.
 
 The search restarts when the holding lane that has waited longest has more than 28 words behind its sync word
 (29, or a core-side level of 30 with the sync word). The lanes still searching then get a no-word event each, and
@@ -296,9 +297,9 @@ Events
    * - event
      - raised
    * - no-word
-     - while the common read runs, an active lane whose write pointer, seen on the core side, has not moved for
-       160 core cycles (16.4 word times) while another active lane's has moved, again every 160 cycles while it
-       lasts; at a read timeout, for each empty active lane; during a deskew search, at each restart, for each
+     - while the common read runs, or at any time for an active lane that is not ready, an active lane whose
+       write pointer, seen on the core side, has not moved for 160 core cycles (16.4 word times) while another
+       active lane's has moved, again every 160 cycles while it lasts; at a read timeout, for each empty active lane; during a deskew search, at each restart, for each
        lane still searching
    * - overflow
      - a word dropped at a full buffer of an active lane, except while the common read or the deskew waits for

@@ -385,8 +385,9 @@ module srx_port #(
   // HEALTH EVENTS
   // An overflow is not reported while the read waits for another active lane that is empty, because
   // the word is then lost to that lane and not to this one.
-  // The no-word timer counts only while the common read runs. During a deskew search a lane that is
-  // still waiting for its first sync after a reset is charged by the hold limit alone.
+  // The no-word timer counts while the common read runs, and for an active lane that is not ready. During
+  // a deskew search a ready lane that waits for its first sync after a reset is charged by the hold limit
+  // alone, because the search never holds while a lane is not ready.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       health_code <= '0;
@@ -403,7 +404,7 @@ module srx_port #(
         health_overflow[lane] <= overflow[lane] & active[lane]
                                & ~((running | holding[lane]) & |(active & ~nonempty & ~(LANES'(1) << lane)));
       end
-      health_noword <= (timer_noword & {LANES{running}}) | deskew_noword;
+      health_noword <= (timer_noword & ({LANES{running}} | ~lane_ready)) | deskew_noword;
       health_deskew <= deskew_lanes;
     end
   end

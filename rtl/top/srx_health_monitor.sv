@@ -133,10 +133,14 @@ module srx_health_monitor (
         width_code = 2'd0;
       end
 
+      // Each field picks its lane by rank, so every write has a constant index. Synthesis read the
+      // earlier form, a write at the index rank[lane], as a map of zeros.
       map = '0;
-      for (int lane = 0; lane < 8; lane++) begin
-        if (healthy[lane] && ({1'b0, rank[lane]} < (4'd1 << width_code))) begin
-          map[3*rank[lane] +: 3] = 3'(lane);
+      for (int logical = 0; logical < 8; logical++) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          if (healthy[lane] && (rank[lane] == 3'(logical)) && (4'(logical) < (4'd1 << width_code))) begin
+            map[3*logical +: 3] = 3'(lane);
+          end
         end
       end
     end
