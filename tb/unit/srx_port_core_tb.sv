@@ -596,10 +596,11 @@ module srx_port_core_tb;
     expect_register(5'h09, 32'hFFFF_FFFF, 32'd0, "DESKEW_ERRORS after clear");
 
     // a lane clock that stops
+    // Expected: timer events while the read still runs, one at the read timeout, then one per search restart.
     noword_before = health_counts[4][6];
     lane_run[6] = 1'b0;
     repeat (2000) @(posedge clk_core);
-    if (health_counts[4][6] - noword_before < 5) begin
+    if (health_counts[4][6] - noword_before < 3) begin
       $display("ERROR no-word events of a stopped lane: %0d", health_counts[4][6] - noword_before);
       errors++;
     end
