@@ -237,6 +237,7 @@ module srx_port_tb;
   int count_overflow [8];
   int count_noword [8];
   int count_deskew [8];
+  longint noword_cycles [8][$];
 
   always @(negedge clk_core) begin
     for (int i = 0; i < 8; i++) begin
@@ -245,6 +246,9 @@ module srx_port_tb;
       count_realign[i] += int'(health_realign[i]);
       count_overflow[i] += int'(health_overflow[i]);
       count_noword[i] += int'(health_noword[i]);
+      if (health_noword[i]) begin
+        noword_cycles[i].push_back(cycle);
+      end
       if (health_noword[i] && $test$plusargs("verbose")) begin
         $display("%0t no-word event on lane %0d", $time, i);
       end
@@ -260,6 +264,20 @@ module srx_port_tb;
       count_overflow[i] = 0;
       count_noword[i] = 0;
       count_deskew[i] = 0;
+      noword_cycles[i].delete();
+    end
+  endfunction
+
+  // Code, disparity and re-alignment events are counted per word, by physical lane.
+  function automatic void check_line_events(string what, int code [8], int disparity_low [8],
+                                            int disparity_high [8]);
+    for (int i = 0; i < 8; i++) begin
+      if (count_code[i] != code[i] || count_disparity[i] < disparity_low[i]
+          || count_disparity[i] > disparity_high[i] || count_realign[i] != 0) begin
+        fail($sformatf("%s: lane %0d events code %0d, disparity %0d, re-alignment %0d (expected %0d, %0d..%0d, 0)",
+                       what, i, count_code[i], count_disparity[i], count_realign[i], code[i], disparity_low[i],
+                       disparity_high[i]));
+      end
     end
   endfunction
 
@@ -417,8 +435,12 @@ module srx_port_tb;
   task automatic run_file_case(input string name, output bit found);
     string directory = {"tests/cases/port_", name};
     real span_us;
+    int code [8] = '{default: 0};
+    int disparity_low [8] = '{default: 0};
+    int disparity_high [8] = '{default: 0};
 
     pulse_reset(16);
+    clear_health();
     packets_seen = 0;
     end_cycles.delete();
     end_sizes.delete();
@@ -439,6 +461,17 @@ module srx_port_tb;
       fail($sformatf("%s: %0d packets delivered, %0d expected", name, packets_seen, u_sensor.expected_packets));
     end
     reg_expect(PACKETS, 32'hFFFF_FFFF, 32'(packets_seen), "packet counter");
+
+    // Both faults of errors8 are on physical lane 7. The flipped bit of the false comma gives a disparity
+    // error. The symbol after the bad code is checked against a running disparity that the standard leaves
+    // open (the model keeps the old one, the decoder applies the sub-block rule to the bad code), so that
+    // word may add a second disparity event.
+    if (name == "errors8") begin
+      code[7] = 1;
+      disparity_low[7] = 1;
+      disparity_high[7] = 2;
+    end
+    check_line_events({"case ", name}, code, disparity_low, disparity_high);
     $display("case %s: %0d packets, %0d with error, %0d bytes", name, packets_seen, error_packets,
              board.delivered_bytes);
     u_sensor.stop();
@@ -447,9 +480,10 @@ module srx_port_tb;
   // GENERATED TRAFFIC
   int max_skew = 20;
 
-  task automatic start_generator(input int lanes_code, input logic [23:0] map, input int length);
+  task automatic start_generator(input int lanes_code, input logic [23:0] map, input int length,
+                                 input realtime lane_period = 4.3403);
     pulse_reset(16);
-    u_sensor.setup_generator(4.3403, lanes_code, map, length, max_skew);
+    u_sensor.setup_generator(lane_period, lanes_code, map, length, max_skew);
     reg_write_word(CW_LENGTH, 32'(length));
     apply_remap(lanes_code, map);
     u_sensor.start();
@@ -506,6 +540,42 @@ module srx_port_tb;
       fail($sformatf("the saturation traffic supplies %0.2f symbols per cycle, not above %0d", supply, P));
     end
     measure_saturation(u_sensor.cw_length);
+    u_sensor.stop();
+    test_overload();
+  endtask
+
+  // OVERLOAD
+  // At 1.2 ns the lanes offer 11.9 symbols per cycle, well above what the decoder takes, so every buffer fills
+  // and drops words. The lanes share one clock phase with no skew or slip, so they fill and drop in step and
+  // none is empty when another overflows. Every packet is at risk, and may be lost or end with out_error.
+  task automatic test_overload();
+    logic [31:0] deskew_errors;
+
+    pulse_reset(16);
+    u_sensor.setup_generator(1.2, 3, 24'hFAC688, 256, 0);
+    for (int i = 0; i < 8; i++) begin
+      u_sensor.delay_ns[i] = 0.0;
+      u_sensor.slip_bits[i] = 0;
+      u_sensor.bit_count[i] = 0;
+    end
+    reg_write_word(CW_LENGTH, 32'd256);
+    clear_health();
+    for (int n = 0; n < 6; n++) begin
+      u_sensor.disturb_begin();
+      u_sensor.send(u_sensor.make_packet($urandom_range(2500, 1500)));
+    end
+    u_sensor.start();
+    wait_sensor_idle();
+    repeat (600) @(negedge clk_core);
+
+    for (int i = 0; i < 8; i++) begin
+      if (count_overflow[i] == 0) begin
+        fail($sformatf("lane %0d raised no health_overflow under overload", i));
+      end
+    end
+    reg_read(DESKEW_ERRORS, deskew_errors);
+    $display("overload: overflow events %p, %0d deskew errors", count_overflow, deskew_errors);
+    u_sensor.stop();
   endtask
 
   // DESKEW LATENCY
@@ -736,6 +806,56 @@ module srx_port_tb;
     u_sensor.requests.delete();
     wait_sensor_idle();
     repeat (400) @(negedge clk_core);
+    u_sensor.stop();
+
+    // The lanes run at 16 ns here, so the one lane left takes about 860 cycles to reach the read timeout
+    // and the silent lanes see their timer expire three times before it.
+    start_generator(3, random_map(), 256, 16.0);
+    queue_traffic(60, 100, 600);
+    wait_exact(2, 20.0, "slow lanes start-up");
+    check_noword_spacing(0);
+    check_noword_spacing(7);
+    u_sensor.requests.delete();
+    wait_sensor_idle();
+    repeat (2000) @(negedge clk_core);
+  endtask
+
+  // NO-WORD SPACING
+  task automatic check_noword_spacing(input int alive);
+    u_sensor.disturb_begin();
+    clear_health();
+    for (int i = 0; i < 8; i++) begin
+      u_sensor.valid_enable[i] = (i == alive);
+    end
+    repeat (700) @(negedge clk_core);
+
+    for (int i = 0; i < 8; i++) begin
+      if (i == alive) begin
+        continue;
+      end
+      if (noword_cycles[i].size() < 3) begin
+        fail($sformatf("silent lane %0d raised %0d no-word events in 700 cycles, expected at least 3", i,
+                       noword_cycles[i].size()));
+        continue;
+      end
+      for (int k = 1; k < 3; k++) begin
+        if (noword_cycles[i][k] - noword_cycles[i][k - 1] != 160) begin
+          fail($sformatf("no-word events %0d and %0d of silent lane %0d are %0d cycles apart, expected 160", k - 1,
+                         k, i, noword_cycles[i][k] - noword_cycles[i][k - 1]));
+        end
+      end
+    end
+    if (count_noword[alive] != 0) begin
+      fail($sformatf("lane %0d raised %0d no-word events while it kept running", alive, count_noword[alive]));
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      u_sensor.valid_enable[i] = 1'b1;
+    end
+    reg_write_word(LANE_RESET, 32'hFF);
+    repeat (40) @(negedge clk_core);
+    u_sensor.disturb_end();
+    wait_exact(2, 25.0, $sformatf("after the silent lanes beside lane %0d", alive));
   endtask
 
   // REMAPS AND DESKEW ERRORS
@@ -862,6 +982,8 @@ module srx_port_tb;
       wait_packets(12, 25.0);
       repeat (20) @(negedge clk_core);
       check_counters();
+      check_line_events($sformatf("generated traffic, length %0d", lengths[n]), '{default: 0}, '{default: 0},
+                        '{default: 0});
       if ($test$plusargs("verbose")) begin
         $display("code %p disparity %p realign %p overflow %p noword %p deskew %p", count_code, count_disparity,
                  count_realign, count_overflow, count_noword, count_deskew);
@@ -871,6 +993,23 @@ module srx_port_tb;
   endtask
 
   // REGISTER WINDOW
+  task automatic scan_read(input logic [4:0] address, output logic [31:0] data);
+    @(posedge scan_clk);
+    #1.0;
+    reg_valid = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = address;
+    @(posedge scan_clk);
+    #1.0;
+    reg_valid = 1'b0;
+    repeat (2) @(negedge scan_clk);
+    @(negedge scan_clk);
+    data = reg_rdata;
+    if (!reg_rvalid) begin
+      fail($sformatf("no response to a read of offset 0x%02h on the scan clock", 4 * address));
+    end
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
 
@@ -952,18 +1091,16 @@ module srx_port_tb;
     repeat (3) @(posedge scan_clk);
     #1.0;
     rst_n = 1'b1;
-    repeat (3) @(posedge scan_clk);
-    #1.0;
-    reg_valid = 1'b1;
-    reg_write = 1'b0;
-    reg_addr = CW_LENGTH;
-    @(posedge scan_clk);
-    #1.0;
-    reg_valid = 1'b0;
-    repeat (2) @(negedge scan_clk);
-    @(negedge scan_clk);
-    if (!reg_rvalid || reg_rdata != 32'd256) begin
-      fail($sformatf("register read on the scan clock: rvalid %0d data 0x%08h", reg_rvalid, reg_rdata));
+    repeat (2) @(posedge scan_clk);
+    scan_read(CW_LENGTH, data);
+    if (data != 32'd256) begin
+      fail($sformatf("CW_LENGTH reads 0x%08h on the scan clock", data));
+    end
+
+    // In scan mode the lane reset chains are bypassed, so every lane is ready while rst_n is high.
+    scan_read(STATUS, data);
+    if (data[7:0] != 8'hFF) begin
+      fail($sformatf("STATUS 0x%08h in scan mode: expected every lane ready", data));
     end
     scan_mode = 1'b0;
     scan_clock_on = 1'b0;
