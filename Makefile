@@ -19,6 +19,11 @@ results = $(WORK)/results/asap7/$(1)/base
 sources = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 update_key = sha1sum $(2) | sed 's/ .*//' | sha1sum > $(1).new; cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
 
+# Keys made by the pattern rule would otherwise be removed as intermediate
+# files, and every stage after them redone on the next make.
+.PRECIOUS: $(KEYS)/%
+.DELETE_ON_ERROR:
+
 .PHONY: test bench mutants early floorplan-check signoff clean FORCE
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) global-place-$(level) place-$(level))
 
@@ -39,8 +44,9 @@ early: $(call results,srx_port)/5_global_place.odb $(call results,tislit_srx)/1_
 	signoff run signoff/srx_port.toml --early $(call results,srx_port)/5_global_place.odb
 	signoff run signoff/tislit_srx.toml --early $(call results,tislit_srx)/1_2_yosys.v
 
-# Keep-outs are judged after legalization, since global placement ignores the blockages.
-FLOORPLAN_CHECK_DB ?= $(call results,srx_port)/6_place.odb
+# CI stops at global placement, where the check finds the blockages but leaves
+# the cells inside them to a run on 6_place.odb.
+FLOORPLAN_CHECK_DB ?= $(call results,srx_port)/5_global_place.odb
 floorplan-check: $(FLOORPLAN_CHECK_DB)
 	$(call orfs,srx_port) run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl \
 		CHECK_DB=$(FLOORPLAN_CHECK_DB) STAGE_SDC=$(PROJECT)/constraints/srx_port_func.sdc \

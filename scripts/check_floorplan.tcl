@@ -78,7 +78,21 @@ foreach inst $macros {
 }
 
 # KEEP-OUTS
-# A hard blockage must cover each macro with 1 um on every side, and no cell may sit in it.
+# A hard blockage must cover each macro with 1 um on every side, and no cell may
+# sit in it. Global placement ignores blockages, so cells are looked for only
+# once every cell stands on a row site.
+set first_row [lindex [$block getRows] 0]
+set row_height [[$first_row getSite] getHeight]
+set site_width [[$first_row getSite] getWidth]
+lassign [$first_row getOrigin] row_x row_y
+set unlegalized 0
+foreach cell [$block getInsts] {
+    if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} continue
+    lassign [$cell getOrigin] x y
+    if {($y - $row_y) % $row_height || ($x - $row_x) % $site_width} { incr unlegalized }
+}
+set legalized [expr {$unlegalized == 0}]
+
 set keepout [dbu 1.0]
 foreach inst $macros {
     set box [$inst getBBox]
@@ -99,7 +113,14 @@ foreach inst $macros {
             incr intruders
         }
     }
-    verdict [expr {$covered && !$intruders}] "keep-out [$inst getName]" "blockage $covered, cells inside $intruders"
+    if {$legalized} {
+        verdict [expr {$covered && !$intruders}] "keep-out [$inst getName]" "blockage $covered, cells inside $intruders"
+    } else {
+        verdict $covered "keep-out [$inst getName]" "blockage $covered"
+    }
+}
+if {!$legalized} {
+    puts "NOT CHECKED  keep-out cells: $unlegalized cells not legalized yet"
 }
 
 set short_rows 0

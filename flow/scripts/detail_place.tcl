@@ -34,4 +34,9 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -digits 1
 check_setup -verbose
 
+# CHECKS
+check_endpoints
+check_macros
+check_supplies
+
 save_stage 6_place.odb

@@ -13,4 +13,9 @@ report_design_area
 report_worst_slack -max
 report_tns
 
+# CHECKS
+check_endpoints
+check_macros
+check_supplies
+
 save_stage 5_global_place.odb

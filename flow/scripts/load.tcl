@@ -4,10 +4,87 @@ proc load_stage {odb} {
     source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
     source $::env(SCRIPTS_DIR)/read_liberty.tcl
     read_db [file join $::env(RESULTS_DIR) $odb]
-    read_sdc $::env(STAGE_SDC)
+    read_checked_sdc $::env(STAGE_SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
     # The platform's clock wire estimate is 51 ohm/um; the tree is built on M5 (19 ohm/um).
     set_wire_rc -clock -layer M5
+}
+
+# Every query of the SDC must find something. OpenSTA only warns on an empty
+# one, so the queries are wrapped while the file is read.
+proc read_checked_sdc {sdc} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    set ::unmatched {}
+    foreach command $queries {
+        rename ::$command ::unchecked_$command
+        proc ::$command {args} [string map [list COMMAND $command] {
+            set found [unchecked_COMMAND {*}$args]
+            if {![llength $found]} { lappend ::unmatched "COMMAND $args" }
+            return $found
+        }]
+    }
+    set status [catch {read_sdc $sdc} message]
+    foreach command $queries {
+        rename ::$command {}
+        rename ::unchecked_$command ::$command
+    }
+    if {$status} { error $message }
+    if {[llength $::unmatched]} {
+        error "[llength $::unmatched] SDC queries match nothing: [lrange $::unmatched 0 9]"
+    }
+}
+
+# STAGE CHECKS
+proc check_endpoints {} {
+    sta::redirect_string_begin
+    check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+    set report [string trim [sta::redirect_string_end]]
+    if {$report ne ""} { error "check_setup:\n$report" }
+}
+
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+    }
+    set illegal {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend illegal "[$inst getName] outside the core"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            lappend illegal "[$inst getName] off the grid"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend illegal "[$inst getName] [$inst getPlacementStatus]"
+        }
+        foreach other $macros {
+            if {[string compare [$other getName] [$inst getName]] <= 0} continue
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend illegal "[$inst getName] overlaps [$other getName]"
+            }
+        }
+    }
+    if {[llength $illegal]} { error "illegal macros: $illegal" }
+}
+
+proc check_supplies {} {
+    set loose {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ni {VDD VSS}} { lappend loose [$iterm getName] }
+        }
+    }
+    if {[llength $loose]} { error "[llength $loose] supply pins unconnected: [lrange $loose 0 9]" }
 }
 
 proc save_stage {odb} {

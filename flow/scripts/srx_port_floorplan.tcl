@@ -130,4 +130,6 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
     -halo_width_x $halo -halo_width_y $halo
 
+check_macros
+
 save_stage 2_floorplan.odb
