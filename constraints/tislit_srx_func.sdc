@@ -4,10 +4,10 @@ create_clock -name clk_core -period 888.88 [get_ports clk_core]
 # clk_reg is defined on the cell inside the register clock buffer, after the
 # divider flop, because the tree builder stops on a clock defined on a flop output.
 create_generated_clock -name clk_reg -source [get_ports clk_core] -divide_by 2 \
-    [get_pins -of_objects [get_cells u_clock_root.u_reg_buffer.*] -filter "direction == output"]
+    [get_pins u_clock_root/u_reg_buffer/u_buffer/Y]
 
 # s_axil_aclk is clk_reg forwarded to the register interface, which is timed from that pin.
-create_generated_clock -name s_axil_aclk -source [get_pins -of_objects [get_cells u_clock_root.u_reg_buffer.*] -filter "direction == output"] \
+create_generated_clock -name s_axil_aclk -source [get_pins u_clock_root/u_reg_buffer/u_buffer/Y] \
     -master_clock clk_reg -divide_by 1 [get_ports s_axil_aclk]
 
 foreach port {0 1 2 3} {
@@ -68,6 +68,13 @@ set_input_delay {*}$register -max 800 $axil_inputs
 set_input_delay {*}$register -min 0 $axil_inputs
 set_output_delay {*}$register -max 800 $axil_outputs
 set_output_delay {*}$register -min 0 $axil_outputs
+
+# SCAN CHAINS
+# Chains 0 to 7 pass straight into the partitions and only shift in scan mode.
+# The pins are static here, so they carry a zero delay and are not timed.
+set_input_delay {*}$core -max 0 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_false_path -from [get_ports scan_in*]
 
 # RESET
 # rst_n is asynchronous to every clock and reaches only reset synchronizers,

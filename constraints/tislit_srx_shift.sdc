@@ -10,6 +10,9 @@ set_case_analysis 1 [get_ports scan_mode]
 # Shift mode times the chains with the scan enable raised.
 set_case_analysis 1 [get_ports scan_en]
 
+# s_axil_aclk carries scan_clk in this mode.
+create_generated_clock -name s_axil_aclk -source [get_ports scan_clk] -divide_by 1 [get_ports s_axil_aclk]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -33,7 +36,6 @@ set data_inputs [get_ports {rst_n scan_in* p*_lane*_data* p*_lane*_valid m_axis_
 set_input_delay {*}$scan -max 1000 $data_inputs
 set_input_delay {*}$scan -min 0 $data_inputs
 
-# s_axil_aclk carries scan_clk in this mode and is left as a clock output.
 set data_outputs [get_ports {scan_out* m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tdest* m_axis_tuser* s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp* s_axil_arready s_axil_rvalid s_axil_rdata* s_axil_rresp* irq}]
 set_output_delay {*}$scan -max 1000 $data_outputs
 set_output_delay {*}$scan -min 0 $data_outputs

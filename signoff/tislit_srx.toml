@@ -14,6 +14,18 @@ sdc = ["constraints/tislit_srx_func.sdc"]
 name = "shift"
 sdc = ["constraints/tislit_srx_shift.sdc"]
 
+# PORT BUDGETS
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.0]            # static outside scan mode and not timed
+
+[[timing.port]]
+name = ["rst_n", "scan_in*", "p*_lane*_data*", "p*_lane*_valid", "m_axis_*", "s_axil_*", "irq", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
 # HARDENED PARTITION
 [[macro]]
 name = "srx_port"
