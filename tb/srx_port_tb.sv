@@ -548,23 +548,40 @@ module srx_port_tb;
   // At 1.2 ns the lanes offer 11.9 symbols per cycle, well above what the decoder takes, so every buffer fills
   // and drops words. The lanes share one clock phase with no skew or slip, so they fill and drop in step and
   // none is empty when another overflows. Every packet is at risk, and may be lost or end with out_error.
+  // The shortest codeword makes the decoder run out of entries, so the flush of a hold often has to wait.
   task automatic test_overload();
     logic [31:0] deskew_errors;
 
     pulse_reset(16);
-    u_sensor.setup_generator(1.2, 3, 24'hFAC688, 256, 0);
+    u_sensor.setup_generator(1.2, 3, 24'hFAC688, 8, 0);
     for (int i = 0; i < 8; i++) begin
       u_sensor.delay_ns[i] = 0.0;
       u_sensor.slip_bits[i] = 0;
       u_sensor.bit_count[i] = 0;
     end
-    reg_write_word(CW_LENGTH, 32'd256);
+    reg_write_word(CW_LENGTH, 32'd8);
     clear_health();
-    for (int n = 0; n < 6; n++) begin
+    for (int n = 0; n < 16; n++) begin
       u_sensor.disturb_begin();
       u_sensor.send(u_sensor.make_packet($urandom_range(2500, 1500)));
     end
     u_sensor.start();
+
+    // holds at random points of the overload
+    for (int n = 0; n < 8; n++) begin
+      repeat ($urandom_range(200, 50)) @(negedge clk_core);
+      u_sensor.disturb_begin();
+      @(posedge clk_core);
+      #0.05;
+      remap_hold = 1'b1;
+      repeat (300) @(negedge clk_core);
+      if (in_packet) begin
+        fail("a packet is still open 300 cycles into remap_hold");
+      end
+      @(posedge clk_core);
+      #0.05;
+      remap_hold = 1'b0;
+    end
     wait_sensor_idle();
     repeat (600) @(negedge clk_core);
 
