@@ -47,8 +47,10 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [$core_box dx]] * [microns [$core_box dy]]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
-verdict [expr {$utilization >= 50.0 && $utilization <= 58.0}] "utilization" \
-    [format "%.1f%% of %.0f um2 (52%% at the start, up to 58%% after repair)" $utilization $core_area]
+# Timing-driven global placement removes about 4% of the cell area in synthesis
+# buffers before repair adds some back, so the lower bound is 48%.
+verdict [expr {$utilization >= 48.0 && $utilization <= 58.0}] "utilization" \
+    [format "%.1f%% of %.0f um2 (52%% at the start, 48%% to 58%% after placement)" $utilization $core_area]
 
 # MACROS
 set macros {}
