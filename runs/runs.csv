@@ -1,2 +1,4 @@
 level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,cells,record
 srx_port,first_place,detail_place,-41.5,-559.1,-4.9,not routed,not routed,6305,51.4,48507,srx_port_first_place.rst
+srx_port,cts_1,clock_tree,0.7,0.0,14.9,not routed,not routed,6423,52.5,48772,srx_port_cts_1.rst
+srx_port,cts_1,global_route,-84.9,-3687.5,9.5,0,not routed,6423,52.5,48772,srx_port_cts_1.rst

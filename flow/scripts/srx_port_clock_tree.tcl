@@ -1,0 +1,110 @@
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+load_stage 6_place.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+proc report_scenes {} {
+    foreach scene {slow fast} {
+        puts "$scene: setup [sta::worst_slack -max -scene $scene] tns [sta::total_negative_slack -max -scene $scene],\
+            hold [sta::worst_slack -min -scene $scene] tns [sta::total_negative_slack -min -scene $scene]"
+    }
+}
+
+# MACRO CLOCK PINS
+# The tree builder puts the register files on a macro tree of their own, which
+# clocks them well ahead of their wrapper's registers. Each clock pin is taken
+# off its net here and hung on the leaf of the wrapper register nearest to it
+# once the tree is built.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set wrapper [string range [$inst getName] 0 [string last / [$inst getName]]]
+    foreach pin {wclk rclk} {
+        set iterm [$inst findITerm $pin]
+        lassign [$iterm getAvgXY] found x y
+        set nearest ""
+        set best 0
+        foreach sink [[$iterm getNet] getITerms] {
+            set register [$sink getInst]
+            if {![[$register getMaster] isSequential] || [[$register getMaster] isBlock]} continue
+            lassign [$register getLocation] sink_x sink_y
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {[string first $wrapper [$register getName]] != 0} { incr distance 1000000000 }
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $sink
+                set best $distance
+            }
+        }
+        puts "[$iterm getName]: [[$iterm getNet] getName], beside [[$nearest getInst] getName]"
+        lappend macro_pins [list $iterm $nearest]
+        $iterm disconnect
+    }
+}
+
+# CLOCK TREE
+set clock_buffer BUFx12_ASAP7_75t_L
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable \
+    -repair_clock_nets
+
+# Macro clock pins onto the leaves
+foreach pair $macro_pins {
+    lassign $pair iterm sink
+    $iterm connect [$sink getNet]
+}
+
+# LEGALIZATION
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# PORT BUDGETS
+# The port budgets count from the mean arrival at the registers, so the SDC is
+# read again now that the tree exists.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_checked_sdc $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
+
+# The loads that the SDC sets after the parasitics are timed wrongly until the
+# parasitics are estimated again.
+estimate_parasitics -placement
+
+puts "tree before repair"
+report_clock_latency -clocks clk_core -scenes slow
+report_scenes
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+set before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+puts "hold repair added [expr {[llength [$block getInsts]] - $before}] cells"
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_cts
+report_clock_latency -scenes slow
+puts "mean clk_core arrival [mean_clock_arrival clk_core slow]"
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_scenes
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes slow -group_path_count 10 -format end
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end
+report_checks -path_delay min -scenes slow -digits 1
+
+# CHECKS
+check_endpoints
+check_macros
+check_supplies
+
+save_stage 7_clock_tree.odb
+
+# NOMINAL TREE
+# The tree budgets are nominal, so the latencies are read once more without
+# the derates, after the database is saved.
+unset_timing_derate
+report_clock_latency -scenes slow
