@@ -2,3 +2,5 @@ level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 srx_port,first_place,detail_place,-41.5,-559.1,-4.9,not routed,not routed,6305,51.4,48507,srx_port_first_place.rst
 srx_port,cts_1,clock_tree,0.7,0.0,14.9,not routed,not routed,6423,52.5,48772,srx_port_cts_1.rst
 srx_port,cts_1,global_route,-84.9,-3687.5,9.5,0,not routed,6423,52.5,48772,srx_port_cts_1.rst
+srx_port,cts_1b,clock_tree,5.5,0.0,15.0,not routed,not routed,6349,52.3,48135,srx_port_cts_1.rst
+srx_port,cts_1b,global_route,-55.0,-1839.2,11.7,0,not routed,6349,52.3,48135,srx_port_cts_1.rst

@@ -123,6 +123,33 @@ synchronizers and the lane reset chains at up to 855 ps of slew against the
 is under case analysis, and it needs an ``insert_buffer`` there. The other 887
 pins in the slew check after global routing are less than 35 ps over.
 
+Current netlist
+---------------
+
+Synthesis and global placement were rebuilt from the current RTL during this
+work (core 204.8 x 69.1 um), and we ran the same three stages on them. The
+figures are close, and the same nets limit timing.
+
+==================================== ================ ================
+figure                               older netlist    current netlist
+==================================== ================ ================
+cells after the tree                 48,772           48,135
+hold buffers                         377              399
+clk_core mean / max at global route  224.5 / 253.4    225.9 / 252.2
+clk_core skew at global route        43.7             37.9
+lane max / skew at global route      171.9 / 23.7     162.4 / 22.2
+setup WNS after the tree             +0.7             +5.5
+setup WNS / TNS at global route      -84.9 / -3687.5  -55.0 / -1839.2
+failing endpoints at global route    86               51
+hold FF at global route              +9.5             +11.7
+global route overflow                0                0
+==================================== ================ ================
+
+On the current netlist ``write_index`` fails 28 ``u_remap`` transport bits
+(worst -55.0 ps), ``_7200_`` fails 17 endpoints in ``u_correct`` (-50.3 ps) and
+the core reset fails 6 in ``u_packet`` (-15.3 ps). The ``u_regs`` paths pass
+with this placement.
+
 Not run
 -------
 
