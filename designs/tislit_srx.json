@@ -231,7 +231,10 @@
       "+test=lengths +seed=1",
       "+test=health +seed=1",
       "+test=registers",
-      "+test=resets +seed=1"
+      "+test=resets +seed=1",
+      "+test=errors +seed=2",
+      "+test=remaps +seed=3",
+      "+test=count"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,6 +7,11 @@ package srx_tb_pkg;
   localparam int SYMBOL_RAW = 1 << 10;
   localparam int SYMBOL_K = 1 << 8;
 
+  // A raw code picked by the running disparity: bits 9:0 at negative, bits 21:12 at positive. The disparity
+  // flips after it when bit 22 is set, so a pair of such codes can leave the line as it found it.
+  localparam int SYMBOL_BY_DISPARITY = 1 << 11;
+  localparam int SYMBOL_FLIP = 1 << 22;
+
   localparam int K28_0 = SYMBOL_K | 8'h1C;
   localparam int K28_2 = SYMBOL_K | 8'h5C;
   localparam int K28_5 = SYMBOL_K | 8'hBC;
@@ -51,6 +56,11 @@ package srx_tb_pkg;
 
     if ((symbol & SYMBOL_RAW) != 0) begin
       return symbol[9:0];
+    end
+    if ((symbol & SYMBOL_BY_DISPARITY) != 0) begin
+      result = disparity ? 10'(symbol >> 12) : symbol[9:0];
+      disparity ^= (symbol & SYMBOL_FLIP) != 0;
+      return result;
     end
     data = symbol[7:0];
     control = (symbol & SYMBOL_K) != 0;

@@ -30,6 +30,7 @@ module srx_tb_sensor (
   bit clock_enable [8] = '{default: 1'b1};
   bit valid_enable [8] = '{default: 1'b1};
   bit [7:0] corrupt_lanes;
+  int corrupt_word [4] = '{IDLE, SYMBOL_RAW | 10'h28F, IDLE, IDLE};   // idle word sent on a corrupt lane
 
   // LANE STATE
   logic [7:0] lane_phase;
@@ -315,7 +316,7 @@ module srx_tb_sensor (
 
   function automatic void push_idle(int lane);
     if (corrupt_lanes[lane]) begin
-      push_word(lane, IDLE, SYMBOL_RAW | 10'h28F, IDLE, IDLE);
+      push_word(lane, corrupt_word[0], corrupt_word[1], corrupt_word[2], corrupt_word[3]);
     end else begin
       push_word(lane, IDLE, IDLE, IDLE, IDLE);
     end

@@ -20,7 +20,19 @@ module tislit_srx_tb;
   localparam logic [11:0] PORT_CW_LENGTH = 12'h080;
   localparam logic [11:0] PORT_LANE_RESET = 12'h084;
   localparam logic [11:0] PORT_STATUS = 12'h088;
+  localparam logic [11:0] PORT_MAP = 12'h08C;
+  localparam logic [11:0] PORT_CORRECTED = 12'h090;
+  localparam logic [11:0] PORT_UNCORRECTABLE = 12'h094;
+  localparam logic [11:0] PORT_HEADER_ERRORS = 12'h098;
+  localparam logic [11:0] PORT_CRC_ERRORS = 12'h09C;
   localparam logic [11:0] PORT_PACKETS = 12'h0A0;
+  localparam logic [11:0] PORT_DESKEW_ERRORS = 12'h0A4;
+
+  // LINE CODES
+  // D28 with the alternate x.7 block is in neither column, so it must give a code error. The D10.0 behind it
+  // brings the running disparity back to where the sensor left it.
+  localparam int BAD_D28_7 = SYMBOL_BY_DISPARITY | SYMBOL_FLIP | (10'h05C << 12) | 10'h39C;
+  localparam int D10_0_BACK = SYMBOL_BY_DISPARITY | SYMBOL_FLIP | (10'h0AA << 12) | 10'h36A;
 
   // SENSOR CALLS
   `define SENSOR(port, call) \
@@ -750,6 +762,16 @@ module tislit_srx_tb;
       axil_write(block(k, PORT_CW_LENGTH), 32'(100 + k));
       axil_expect(block(k, PORT_CW_LENGTH), 32'hFFFF_FFFF, 32'(100 + k), "port window write");
     end
+
+    // codeword lengths that use the upper bits of the port bus
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] written [4] = '{32'h0000_0100, 32'h0000_01F0, 32'h0000_0005, 32'h8000_0040};
+      logic [31:0] stored [4] = '{32'd256, 32'd256, 32'd8, 32'd256};
+      for (int n = 0; n < 4; n++) begin
+        axil_write(block(k, PORT_CW_LENGTH), written[n]);
+        axil_expect(block(k, PORT_CW_LENGTH), 32'hFFFF_FFFF, stored[n], $sformatf("length 0x%08h", written[n]));
+      end
+    end
     axil_write(ID, 32'h0);
     axil_expect(ID, 32'hFFFF_FFFF, 32'h5352_5801, "ID after a write");
 
@@ -778,10 +800,10 @@ module tislit_srx_tb;
     // confirm with bit 0 clear does nothing
     axil_write(block(1, REMAP_MAP), 32'h0100_0008);
     axil_write(block(1, REMAP_CONFIRM), 32'h0);
-    axil_expect(block(1, 12'h08C), 32'h03FF_FFFF, 32'h03FA_C688, "port map after a confirm of 0");
+    axil_expect(block(1, PORT_MAP), 32'h03FF_FFFF, 32'h03FA_C688, "port map after a confirm of 0");
     axil_write(block(1, REMAP_CONFIRM), 32'h1);
     repeat (80) @(posedge clk_core);
-    axil_expect(block(1, 12'h08C), 32'h03FF_FFFF, 32'h0100_0008, "port map after a confirm");
+    axil_expect(block(1, PORT_MAP), 32'h03FF_FFFF, 32'h0100_0008, "port map after a confirm");
   endtask
 
   // RESETS
@@ -840,6 +862,244 @@ module tislit_srx_tb;
     repeat (1000) @(negedge clk_core);
   endtask
 
+  // SENSOR QUERIES
+  function automatic srx_tb_packet new_packet(input int port, input int payload);
+    case (port)
+      0: return u_sensor0.make_packet(payload);
+      1: return u_sensor1.make_packet(payload);
+      2: return u_sensor2.make_packet(payload);
+      default: return u_sensor3.make_packet(payload);
+    endcase
+  endfunction
+
+  function automatic bit config_pending(input int port);
+    case (port)
+      0: return u_sensor0.config_pending;
+      1: return u_sensor1.config_pending;
+      2: return u_sensor2.config_pending;
+      default: return u_sensor3.config_pending;
+    endcase
+  endfunction
+
+  function automatic int syncs_sent(input int port);
+    case (port)
+      0: return u_sensor0.syncs_sent;
+      1: return u_sensor1.syncs_sent;
+      2: return u_sensor2.syncs_sent;
+      default: return u_sensor3.syncs_sent;
+    endcase
+  endfunction
+
+  task automatic wait_syncs(input int port, input int count);
+    int target = syncs_sent(port) + count;
+    while (syncs_sent(port) < target) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  // SYMBOL ERRORS
+  int corrected_total [4];
+  int uncorrectable_total [4];
+  int header_bad [4];
+  int crc_bad [4];
+
+  task automatic queue_error_mix(input int port, input int length);
+    srx_tb_packet packet;
+    int last;
+    for (int n = 0; n < 16; n++) begin
+      packet = new_packet(port, (n < 4) ? 1 + n : $urandom_range(700, 20));
+      last = (packet.symbols - 1) / length;
+      case (n % 8)
+        1: packet.add_errors(0, 1, 1'b1, length, $urandom);
+        2: packet.add_errors(0, 2, 1'b0, length, $urandom);
+        3: packet.add_errors(last, 2, 1'b1, length, $urandom);
+        4: packet.add_errors(last, 3, 1'b0, length, $urandom);
+        5: packet.spoil_checksum(n < 8, length);
+        6: packet.add_errors(last, 1, 1'b0, length, $urandom);
+        7: begin
+          packet.add_errors(0, 1, 1'b0, length, $urandom);
+          if (last > 0) begin
+            packet.add_errors(last, 2, 1'b0, length, $urandom);
+          end
+        end
+        default: ;
+      endcase
+      if (n % 8 == 5) begin
+        header_bad[port] += int'(n < 8);
+        crc_bad[port] += int'(n >= 8);
+      end
+      corrected_total[port] += packet.corrected;
+      uncorrectable_total[port] += packet.uncorrectable;
+      `SENSOR(port, send(packet))
+    end
+  endtask
+
+  task automatic check_port_counters(input int port);
+    logic [31:0] data;
+    string what = $sformatf("port %0d", port);
+    axil_expect(block(port, PORT_CORRECTED), 32'hFFFF_FFFF, 32'(corrected_total[port]), {what, " corrected symbols"});
+    axil_expect(block(port, PORT_UNCORRECTABLE), 32'hFFFF_FFFF, 32'(uncorrectable_total[port]),
+                {what, " uncorrectable codewords"});
+
+    // an uncorrectable codeword may hold the header, or only payload
+    axil_read(block(port, PORT_HEADER_ERRORS), data);
+    if (data < 32'(header_bad[port]) || data > 32'(header_bad[port] + uncorrectable_total[port])) begin
+      fail($sformatf("%s HEADER_ERRORS %0d, expected %0d to %0d", what, data, header_bad[port],
+                     header_bad[port] + uncorrectable_total[port]));
+    end
+    axil_read(block(port, PORT_CRC_ERRORS), data);
+    if (data < 32'(crc_bad[port]) || data > 32'(crc_bad[port] + uncorrectable_total[port])) begin
+      fail($sformatf("%s CRC_ERRORS %0d, expected %0d to %0d", what, data, crc_bad[port],
+                     crc_bad[port] + uncorrectable_total[port]));
+    end
+    axil_expect(block(port, PORT_PACKETS), 32'hFFFF_FFFF, 32'(packets_seen[port]), {what, " packet counter"});
+    axil_expect(block(port, DELIVERED), 32'hFFFF_FFFF, 32'(packets_seen[port]), {what, " delivered counter"});
+  endtask
+
+  // Every port decodes a mix of clean packets, one, two and three symbol errors per codeword and bad checksums.
+  // Syncs come every 16 words, so a lane that raised an event every few syncs would reach the threshold of 8.
+  task automatic test_errors();
+    int lengths [4] = '{256, 37, 64, 256};
+    int expected [4];
+    pulse_reset(16);
+    for (int k = 0; k < 4; k++) begin
+      `SENSOR(k, sync_gap = 16)
+      start_generator(k, 3, random_map(), lengths[k]);
+
+      // fixed slips inside the warm-up, so that every comma offset is held by some lane
+      for (int i = 0; i < 8; i++) begin
+        `SENSOR(k, slip_bits[i] = (i + 4 * k) % 10)
+        `SENSOR(k, bit_count[i] = (i + 4 * k) % 10)
+      end
+      send_packets(k, 1, 50, 200);
+    end
+    wait_all('{1, 1, 1, 1}, 8.0);
+
+    // decoding and counters
+    for (int k = 0; k < 4; k++) begin
+      queue_error_mix(k, lengths[k]);
+      expected[k] = packets_seen[k] + 16;
+    end
+    wait_all(expected, 40.0);
+    repeat (2000) @(negedge clk_core);
+    for (int k = 0; k < 4; k++) begin
+      check_port_counters(k);
+      axil_expect(block(k, LANE_FAILED), 32'hFF, 32'h0, $sformatf("port %0d failed lanes on clean lines", k));
+    end
+    axil_expect(IRQ_STATUS, 32'hFF, 32'h0, "interrupt status after clean lines");
+
+    // twenty idle words with a code error each
+    u_sensor1.corrupt_word = '{IDLE, BAD_D28_7, D10_0_BACK, IDLE};
+    u_sensor1.disturb_begin();
+    u_sensor1.corrupt_lanes = 8'h5A;
+    repeat (200) @(negedge clk_core);
+    u_sensor1.corrupt_lanes = 8'h00;
+    repeat (400) @(negedge clk_core);
+    axil_expect(block(1, LANE_FAILED), 32'hFF, 32'h5A, "port 1 lanes failed by D28.7 in idle words");
+
+    for (int k = 0; k < 4; k++) begin
+      `SENSOR(k, requests.delete())
+    end
+  endtask
+
+  // LONG EVENT COUNT
+  // Window and threshold settings take effect when the running window ends, 65536 cycles after reset.
+  task automatic test_count();
+    pulse_reset(16);
+    axil_write(HEALTH_WINDOW, 32'hFFFF_FFFF);
+    axil_write(HEALTH_THRESHOLD, 32'd520);
+    start_generator(2, 3, random_map(), 256);
+    repeat (65700) @(posedge clk_core);
+
+    u_sensor2.corrupt_word = '{IDLE, BAD_D28_7, D10_0_BACK, IDLE};
+    u_sensor2.disturb_begin();
+    u_sensor2.corrupt_lanes = 8'hF0;
+    #(480 * 2.0 * 4.3403);
+    axil_expect(block(2, LANE_FAILED), 32'hFF, 32'h00, "failed lanes after at most 480 code errors");
+    #(120 * 2.0 * 4.3403);
+    axil_expect(block(2, LANE_FAILED), 32'hFF, 32'hF0, "failed lanes after 560 code errors or more");
+    u_sensor2.corrupt_lanes = 8'h00;
+  endtask
+
+  // REMAPS AND LANE FAULTS
+  task automatic remap_step(input int port, input int lanes_code, input logic [23:0] map);
+    `SENSOR(port, disturb_begin())
+    `SENSOR(port, change_lanes(lanes_code, map))
+    while (config_pending(port)) begin
+      @(negedge clk_core);
+    end
+
+    // old-format words still queued in the lanes could carry a sync into the new map
+    #(30 * 2.0 * 4.3403);
+    remap_port(port, lanes_code, map);
+    `SENSOR(port, disturb_end())
+    wait_exact(port, 2, 12.0, $sformatf("after a remap of port %0d to %0d lanes", port, 1 << lanes_code));
+    axil_expect(block(port, PORT_MAP), 32'h03FF_FFFF, {6'b0, 2'(lanes_code), map}, "port map after a remap");
+  endtask
+
+  function automatic logic [23:0] map_from(input int lane);
+    logic [23:0] map = random_map();
+    for (int j = 1; j < 8; j++) begin
+      if (map[3 * j +: 3] == 3'(lane)) begin
+        map[3 * j +: 3] = map[2:0];
+        map[2:0] = 3'(lane);
+      end
+    end
+    return map;
+  endfunction
+
+  task automatic test_remaps();
+    logic [31:0] deskew_before;
+    logic [31:0] deskew_after;
+    pulse_reset(16);
+
+    // the monitor stays out of the way of the deskew errors below
+    for (int k = 0; k < 4; k++) begin
+      axil_write(block(k, LANES_IN_USE), 32'h0);
+    end
+    for (int k = 0; k < 4; k += (k == 1) ? 2 : 1) begin
+      start_generator(k, 3, random_map(), 256);
+      send_packets(k, 400, 40, 400);
+    end
+    wait_all('{2, 2, 0, 2}, 8.0);
+
+    // a lane slips three bits and must realign on the third comma at the new offset
+    u_sensor0.disturb_begin();
+    u_sensor0.bit_count[6] += 3;
+    wait_syncs(0, 5);
+    u_sensor0.disturb_end();
+    wait_exact(0, 2, 12.0, "after lane 6 of port 0 slipped three bits");
+
+    // a lane loses one word with valid low for two lane clocks, so the next sync leaves the lanes apart
+    axil_read(block(1, PORT_DESKEW_ERRORS), deskew_before);
+    u_sensor1.disturb_begin();
+    @(negedge lane_clk[1][6]);
+    u_sensor1.valid_enable[6] = 1'b0;
+    repeat (2) @(negedge lane_clk[1][6]);
+    u_sensor1.valid_enable[6] = 1'b1;
+    wait_syncs(1, 2);
+    u_sensor1.disturb_end();
+    wait_exact(1, 2, 12.0, "after lane 6 of port 1 lost a word");
+    axil_read(block(1, PORT_DESKEW_ERRORS), deskew_after);
+    if (deskew_after <= deskew_before) begin
+      fail($sformatf("port 1 DESKEW_ERRORS stayed at %0d after a lane lost a word", deskew_after));
+    end
+
+    // narrower maps, the last one on lane 3 of port 3 alone
+    remap_step(0, 0, random_map());
+    remap_step(0, 1, random_map());
+    remap_step(0, 2, random_map());
+    remap_step(3, 2, random_map());
+    remap_step(3, 1, random_map());
+    remap_step(3, 0, map_from(3));
+
+    for (int k = 0; k < 4; k++) begin
+      `SENSOR(k, requests.delete())
+      wait_port_idle(k);
+    end
+    repeat (1000) @(negedge clk_core);
+  endtask
+
   // RUN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -868,6 +1128,9 @@ module tislit_srx_tb;
       "health": test_health();
       "registers": test_registers();
       "resets": test_resets();
+      "errors": test_errors();
+      "remaps": test_remaps();
+      "count": test_count();
       default: fail({"unknown test ", test_name});
     endcase
 
