@@ -63,6 +63,14 @@ module srx_deskew #(
   assign timeout = running ? |(active & level_high) & |(active & ~nonempty)
                            : ~all_found & ~waiting_ready & |(active & holding & level_high);
 
+  // LOCAL RESET
+  // A registered copy of rst_n drives this unit's resets, so the synchronizer has few loads.
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   // COMMON READ
   // The enable of every lane is its own register beside the buffer, fed by one AND of the lanes.
   assign common_go = aligned & &(nonempty | ~active) & read_allowed & ~pipeline_clear;
@@ -70,7 +78,7 @@ module srx_deskew #(
   assign read_request = aligned ? active & {LANES{common_go}} : search_request;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       read_enable <= '0;
       common_read <= 1'b0;
     end else begin
@@ -90,7 +98,7 @@ module srx_deskew #(
   // Until every active lane is ready the active buffers are emptied as they fill, and the search starts
   // only after that, so that the port deskews once after a lane reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       running <= 1'b0;
       holding <= '0;
       draining <= '0;
@@ -130,7 +138,7 @@ module srx_deskew #(
 
   // WORDS TAKEN
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       common_wait <= '0;
       common_result <= '0;
     end else begin
@@ -164,7 +172,7 @@ module srx_deskew #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       noword <= '0;
       deskew_lanes <= '0;
     end else begin

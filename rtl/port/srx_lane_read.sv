@@ -41,12 +41,20 @@ module srx_lane_read (
   logic [7:0] noword_timer;
   logic       others_seen;
 
+  // LOCAL RESET
+  // A registered copy of rst_n drives this unit's resets, so the synchronizer has few loads.
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   // CLOCK DOMAIN CROSSINGS
   srx_sync #(
     .WIDTH (6)
   ) u_wptr_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (unit_rst_n),
     .d     (wptr_gray),
     .q     (wptr_sync)
   );
@@ -55,7 +63,7 @@ module srx_lane_read (
     .WIDTH (3)
   ) u_status_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (unit_rst_n),
     .d     ({overflow_toggle, lane_aligned, lane_ready}),
     .q     (status_sync)
   );
@@ -69,7 +77,7 @@ module srx_lane_read (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       wptr <= '0;
       moved <= 1'b0;
     end else begin
@@ -87,7 +95,7 @@ module srx_lane_read (
   assign level_next = wptr - rptr_next;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       rptr <= '0;
       rptr_gray <= '0;
       issue <= '0;
@@ -113,7 +121,7 @@ module srx_lane_read (
 
   // OVERFLOW EVENT
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       overflow_last <= 1'b0;
       overflow <= 1'b0;
     end else begin
@@ -124,7 +132,7 @@ module srx_lane_read (
 
   // NO-WORD TIMER
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       noword_timer <= '0;
       others_seen <= 1'b0;
       noword <= 1'b0;

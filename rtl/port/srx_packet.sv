@@ -133,6 +133,14 @@ module srx_packet #(
     return result;
   endfunction
 
+  // LOCAL RESET
+  // A registered copy of rst_n drives this unit's resets, so the synchronizer has few loads.
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   // WORD ASSEMBLY
   // Info rows are packed into words of P bytes counted from the first byte of the packet.
   logic [P*8-1:0] assembly;
@@ -170,7 +178,7 @@ module srx_packet #(
   logic [1:0]     word_index;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       fill <= 3'd0;
       word_number <= 2'd0;
       packet_bad <= 1'b0;
@@ -320,7 +328,7 @@ module srx_packet #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       extra <= 1'b0;
       header_ok <= 1'b0;
     end else begin
@@ -355,7 +363,7 @@ module srx_packet #(
   assign data_term = crc32_data_term(word_masked);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       crc_valid <= 1'b0;
     end else begin
       crc_valid <= word_valid;
@@ -388,7 +396,7 @@ module srx_packet #(
 
   // An empty packet makes no end beat, so it must not overwrite the result an extra beat still waits for.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       crc_miss <= '1;
     end else if (crc_valid && crc_final && (crc_with_word || !crc_first)) begin
       for (int nibble = 0; nibble < 8; nibble++)
@@ -420,7 +428,7 @@ module srx_packet #(
   logic           delay_header_bad;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       beat_valid <= 1'b0;
       delay_valid <= 1'b0;
     end else begin
@@ -456,7 +464,7 @@ module srx_packet #(
   assign crc_bad = delay_checked && |crc_miss;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       out_valid <= 1'b0;
       out_data <= '0;
       out_keep <= '0;

@@ -151,6 +151,14 @@ module srx_port #(
     .rst_n_out (core_rst_n)
   );
 
+  // Each unit registers its own copy of core_rst_n, and the registers of this level use port_rst_n. The units
+  // leave reset one cycle after the synchronizer, except the register and remap inputs of u_regs.
+  logic port_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    port_rst_n <= core_rst_n;
+  end
+
   // LANE PINS
   assign lane_clk_in = {lane7_clk, lane6_clk, lane5_clk, lane4_clk, lane3_clk, lane2_clk, lane1_clk, lane0_clk};
   assign lane_data = {lane7_data, lane6_data, lane5_data, lane4_data, lane3_data, lane2_data, lane1_data, lane0_data};
@@ -195,7 +203,7 @@ module srx_port #(
       .waddr (ram_waddr[lane]),
       .wdata (ram_wdata[lane]),
       .rclk  (core_clk),
-      .rst_n (core_rst_n),
+      .rst_n (port_rst_n),
       .ren   (read_enable[lane]),
       .raddr (read_address[lane]),
       .rdata (read_data[lane])
@@ -233,7 +241,7 @@ module srx_port #(
 
   // LANE ACTIVITY
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!port_rst_n) begin
       others_moved <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
@@ -389,7 +397,7 @@ module srx_port #(
   // a deskew search a ready lane that waits for its first sync after a reset is charged by the hold limit
   // alone, because the search never holds while a lane is not ready.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!port_rst_n) begin
       health_code <= '0;
       health_disparity <= '0;
       health_realign <= '0;

@@ -69,6 +69,15 @@ module srx_port_regs #(
   logic [31:0]        packets;
   logic [31:0]        deskew_errors;
 
+  // LOCAL RESET
+  // The rest of the unit takes a registered copy of rst_n. The request and remap input registers stay on
+  // rst_n itself, so an access in the first cycle after the synchronizer releases is still taken.
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   // REQUEST PIPELINE
   // A request is taken in the first cycle, done in the second and answered from a register in the third.
   always_ff @(posedge clk) begin
@@ -88,12 +97,18 @@ module srx_port_regs #(
       request_write <= 1'b0;
       request_addr <= '0;
       request_wdata <= '0;
-      read_value <= '0;
-      reg_rdata <= '0;
     end else begin
       request_write <= reg_write;
       request_addr <= reg_addr;
       request_wdata <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      read_value <= '0;
+      reg_rdata <= '0;
+    end else begin
       read_value <= '0;
       if (request_valid && !request_write) begin
         case (request_addr)
@@ -118,7 +133,7 @@ module srx_port_regs #(
 
   // CODEWORD LENGTH
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       cw_length <= 9'd256;
     end else if (write_strobe && request_addr == ADDR_CW_LENGTH) begin
       if (request_wdata < 32'd8) begin
@@ -137,7 +152,7 @@ module srx_port_regs #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_reset
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!unit_rst_n) begin
         reset_timer[lane] <= '0;
         lane_reset[lane] <= 1'b0;
       end else if (reset_start[lane]) begin
@@ -178,7 +193,7 @@ module srx_port_regs #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       lane_code <= 2'd3;
       lane_map <= 24'hFAC688;
       active <= '1;
@@ -197,7 +212,7 @@ module srx_port_regs #(
   assign restart = apply | |reset_start;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       flush <= 1'b0;
     end else begin
       flush <= restart | realign | (hold & ~hold_last);
@@ -207,7 +222,7 @@ module srx_port_regs #(
   // COUNTERS
   // A clearing write and an event in the same cycle leave the count of that event.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       corrected <= '0;
       uncorrectable <= '0;
       header_errors <= '0;

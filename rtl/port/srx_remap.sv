@@ -70,11 +70,19 @@ module srx_remap
   logic                               kind_mismatch;
   logic [1:0]                         control_kind;
 
+  // LOCAL RESET
+  // A registered copy of rst_n drives this unit's resets, so the synchronizer has few loads.
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   // READ TRACKING
   // A read is issued only when no earlier read is on its way, and the read data register of the buffer
   // holds the word until the transport register is free, so no row is lost while row_ready is low.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       arrived <= 1'b0;
       waiting <= 1'b0;
     end else if (pipeline_clear) begin
@@ -90,7 +98,7 @@ module srx_remap
 
   // TRANSPORT REGISTER
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       transport_valid <= 1'b0;
     end else if (pipeline_clear) begin
       transport_valid <= 1'b0;
@@ -126,7 +134,20 @@ module srx_remap
   assign control_kind = has_end ? ROW_END : has_start ? ROW_START : ROW_SYNC;
 
   // ROW SEQUENCE
-  assign last_row = (READ_SYMBOLS >> (3 - lane_code)) > P ? ROW_BITS'((READ_SYMBOLS >> (3 - lane_code)) / P - 1) : '0;
+  // last_row is registered so that lane_code stays off the transport register enable. The code changes only
+  // in the cycle after a remap has cleared the pipeline, when no word waits or is held, so the lag is never used.
+  function automatic logic [ROW_BITS-1:0] final_row(input logic [1:0] code);
+    return (READ_SYMBOLS >> (3 - code)) > P ? ROW_BITS'((READ_SYMBOLS >> (3 - code)) / P - 1) : '0;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      last_row <= final_row(2'd3);
+    end else begin
+      last_row <= final_row(lane_code);
+    end
+  end
+
   assign emit = transport_valid & (~row_valid | row_ready);
   assign last = control | (row == last_row);
   assign load = waiting & (~transport_valid | (emit & last));
@@ -153,7 +174,7 @@ module srx_remap
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       row <= '0;
       lane_select <= '0;
       byte_select <= '0;
@@ -199,7 +220,7 @@ module srx_remap
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       pad_seen <= 1'b0;
     end else if (load) begin
       pad_seen <= 1'b0;
@@ -210,7 +231,7 @@ module srx_remap
 
   // ROW REGISTER
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       row_valid <= 1'b0;
     end else if (pipeline_clear) begin
       row_valid <= 1'b0;
@@ -222,7 +243,7 @@ module srx_remap
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       row_kind <= ROW_DATA;
       row_slot_valid <= '0;
       row_mismatch <= 1'b0;
@@ -241,7 +262,7 @@ module srx_remap
 
   // DESKEW CHECK
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       sync_error <= 1'b0;
       sync_lanes <= '0;
     end else begin

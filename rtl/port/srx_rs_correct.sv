@@ -62,12 +62,21 @@ module srx_rs_correct #(
     logic [5:0] total_rows;
   } entry_t;
 
+  // LOCAL RESET
+  // A registered copy of rst_n drives this unit's resets, so the synchronizer has few loads.
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   // RESULT QUEUE
   // The segmenter holds back when ENTRIES results are in flight, so this queue never overflows.
+  // Entries move down as the head is taken, so the head is always entry 0 and the wide fields of the
+  // read control come straight from registers instead of an eight-way multiplexer.
   entry_t                  queue [ENTRIES];
-  logic [INDEX_BITS-1:0]   queue_write;
-  logic [INDEX_BITS-1:0]   queue_read;
   logic [INDEX_BITS:0]     queue_count;
+  logic [INDEX_BITS:0]     queue_free;      // entry the incoming result goes to
   entry_t                  incoming;
   entry_t                  head;
   logic                    take_head;
@@ -87,24 +96,22 @@ module srx_rs_correct #(
     incoming.total_rows = entry_total_rows;
   end
 
-  assign head = queue[queue_read];
+  assign head = queue[0];
+  assign queue_free = queue_count - (INDEX_BITS+1)'(take_head);
 
   always_ff @(posedge clk) begin
-    if (entry_valid) begin
-      queue[queue_write] <= incoming;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (entry_valid && queue_free == (INDEX_BITS+1)'(entry))
+        queue[entry] <= incoming;
+      else if (take_head && entry < ENTRIES - 1)
+        queue[entry] <= queue[entry + 1];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_write <= '0;
-      queue_read <= '0;
+    if (!unit_rst_n) begin
       queue_count <= '0;
     end else begin
-      if (entry_valid)
-        queue_write <= queue_write + 1'b1;
-      if (take_head)
-        queue_read <= queue_read + 1'b1;
       queue_count <= queue_count + (INDEX_BITS+1)'(entry_valid) - (INDEX_BITS+1)'(take_head);
     end
   end
@@ -150,7 +157,7 @@ module srx_rs_correct #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       active <= 1'b0;
       row_index <= 6'd0;
       base <= 7'd0;
@@ -203,7 +210,7 @@ module srx_rs_correct #(
   logic [2:0][7:0]    stage_value2;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       buffer_read <= 1'b0;
       stage_valid <= '0;
     end else begin
@@ -236,7 +243,7 @@ module srx_rs_correct #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       info_valid <= 1'b0;
     end else begin
       info_valid <= stage_valid[2];

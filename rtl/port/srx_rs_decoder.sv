@@ -141,10 +141,15 @@ module srx_rs_decoder #(
   logic           buffer_read;
   logic [5:0]     buffer_read_address;
   logic [P*8-1:0] buffer_read_data;
+  logic           buffer_rst_n;     // registered copy of rst_n, like those of the other units
+
+  always_ff @(posedge clk) begin
+    buffer_rst_n <= rst_n;
+  end
 
   srx_ram_64x64 u_buffer (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (buffer_rst_n),
     .wen   (buffer_write),
     .waddr (buffer_write_address),
     .wdata (buffer_write_data),

@@ -42,6 +42,14 @@ module srx_rs_keyeq (
     logic [5:0] total_rows;
   } descriptor_t;
 
+  // LOCAL RESET
+  // A registered copy of rst_n drives this unit's resets, so the synchronizer has few loads.
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   // STAGE 1: KEY EQUATION COEFFICIENTS
   descriptor_t     first_descriptor;
   logic [8:0]      info_symbols;
@@ -68,7 +76,7 @@ module srx_rs_keyeq (
   logic            stage1_all_zero;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       stage1_valid <= 1'b0;
     end else begin
       stage1_valid <= syndrome_valid;
@@ -104,7 +112,7 @@ module srx_rs_keyeq (
   assign double_now = stage1_discriminant != 8'h00;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       stage2_valid <= 1'b0;
     end else begin
       stage2_valid <= stage1_valid;
@@ -139,7 +147,7 @@ module srx_rs_keyeq (
   logic [7:0]      stage3_sigma1_inverse;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       stage3_valid <= 1'b0;
     end else begin
       stage3_valid <= stage2_valid;
@@ -174,7 +182,7 @@ module srx_rs_keyeq (
   logic [7:0]      stage4_sigma1_inverse;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       stage4_valid <= 1'b0;
     end else begin
       stage4_valid <= stage3_valid;
@@ -221,7 +229,7 @@ module srx_rs_keyeq (
   assign other_root = stage4_root ^ stage4_sigma1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       stage5_valid <= 1'b0;
     end else begin
       stage5_valid <= stage4_valid;
@@ -279,7 +287,7 @@ module srx_rs_keyeq (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       entry_valid <= 1'b0;
     end else begin
       entry_valid <= stage5_valid;

@@ -43,6 +43,8 @@ module srx_rs_segment #(
 
   // INPUT QUEUE
   // Two slots read in turn, so that a pop moves no data and row_ready depends on the queue state alone.
+  // row_ready is registered from the next slot state because it enables the transport registers of the
+  // crossbar, several hundred flops.
   logic [1:0]          slot_valid;
   logic [1:0][1:0]     slot_kind;
   logic [1:0][P*8-1:0] slot_data;
@@ -77,7 +79,6 @@ module srx_rs_segment #(
     end
   end
 
-  assign row_ready = !slot_valid[write_index];
   assign push = row_valid && row_ready && !hold;
 
   // SEGMENTER STATE
@@ -221,28 +222,47 @@ module srx_rs_segment #(
     end
   end
 
+  // LOCAL RESET
+  // A registered copy of rst_n drives this unit's resets, so the synchronizer has few loads.
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   // QUEUE UPDATE
   // A flush applies after the rows already taken and before the row taken with it.
   logic others_remain;
 
   assign others_remain = pop ? slot_valid[!read_index] : head_valid;
 
+  logic [1:0] slot_valid_next;
+
+  always_comb begin
+    slot_valid_next = slot_valid;
+    if (pop)
+      slot_valid_next[read_index] = 1'b0;
+    if (push)
+      slot_valid_next[write_index] = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       slot_valid <= 2'b00;
+      row_ready <= 1'b1;
       slot_flush <= 2'b00;
       read_index <= 1'b0;
       write_index <= 1'b0;
       left <= 4'd0;
       flush_now <= 1'b0;
     end else begin
-      if (pop) begin
-        slot_valid[read_index] <= 1'b0;
+      slot_valid <= slot_valid_next;
+      row_ready <= !slot_valid_next[write_index ^ push];
+
+      if (pop)
         read_index <= !read_index;
-      end
 
       if (push) begin
-        slot_valid[write_index] <= 1'b1;
         slot_kind[write_index] <= row_kind;
         slot_data[write_index] <= row_data;
         slot_count[write_index] <= offered_count;
@@ -272,7 +292,7 @@ module srx_rs_segment #(
 
   // SEGMENTER UPDATE
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       in_packet <= 1'b0;
       length <= 9'd256;
       length_small <= 1'b0;
@@ -367,7 +387,7 @@ module srx_rs_segment #(
   assign creates_entry = event_valid && (event_kind != EVENT_ROW || event_last);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       in_flight <= '0;
       space_ok <= 1'b0;
       credit_ok <= 1'b0;
@@ -380,7 +400,7 @@ module srx_rs_segment #(
 
   // EVENT REGISTER
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       event_valid <= 1'b0;
       buffer_write <= 1'b0;
     end else begin

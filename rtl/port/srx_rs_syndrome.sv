@@ -62,6 +62,14 @@ module srx_rs_syndrome #(
   localparam logic [31:0] ROW_SHIFT_WEIGHT = row_shift_weights();
   localparam logic [32*(P+1)-1:0] PADDING_WEIGHT = padding_weights();
 
+  // LOCAL RESET
+  // A registered copy of rst_n drives this unit's resets, so the synchronizer has few loads.
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   // ROW TERMS
   // The extension symbol is slot 0 of the first row and enters S0 alone.
   logic [P-1:0][7:0] masked;
@@ -91,7 +99,7 @@ module srx_rs_syndrome #(
   logic [8:0]        term_length;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       term_valid <= 1'b0;
     end else begin
       term_valid <= event_valid;
@@ -134,7 +142,7 @@ module srx_rs_syndrome #(
   assign term_row = term_valid && term_kind == EVENT_ROW;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       final_valid <= 1'b0;
     end else begin
       final_valid <= term_valid && (term_kind != EVENT_ROW || term_last);
@@ -156,7 +164,7 @@ module srx_rs_syndrome #(
 
   // PADDING CORRECTION
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       result_valid <= 1'b0;
     end else begin
       result_valid <= final_valid;

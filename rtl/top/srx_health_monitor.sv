@@ -21,13 +21,21 @@ module srx_health_monitor (
   output logic [3:0][25:0]    proposal
 );
 
+  // LOCAL RESET
+  // A registered copy of rst_n drives this unit's resets, so the synchronizer has few loads.
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   // WINDOW
   // A window of 0 behaves as a window of 1 cycle.
   logic [31:0] window_left;
   logic        window_restart;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       window_left <= '0;
       window_restart <= 1'b0;
     end else begin
@@ -49,7 +57,7 @@ module srx_health_monitor (
 
   // A new threshold takes effect at the next window start, as the window length does.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       window_threshold <= '0;
       threshold_zero <= 1'b1;
     end else if (window_left[31:1] == 31'd0) begin
@@ -65,7 +73,7 @@ module srx_health_monitor (
       assign count_sum = {1'b0, lane_count[port][lane]} + {14'd0, lane_events[port][lane]};
 
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!unit_rst_n) begin
           lane_events[port][lane] <= '0;
           lane_count[port][lane] <= '0;
           lane_hit[port][lane] <= 1'b0;
@@ -96,7 +104,7 @@ module srx_health_monitor (
     logic       proposal_pending;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!unit_rst_n) begin
         fail_set[port] <= '0;
         healthy <= '0;
         proposal_pending <= 1'b0;
@@ -146,7 +154,7 @@ module srx_health_monitor (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!unit_rst_n) begin
         propose[port] <= 1'b0;
         proposal_write[port] <= 1'b0;
         proposal[port] <= '0;

@@ -22,6 +22,14 @@ module srx_merger (
   output logic [1:0]           m_axis_tuser
 );
 
+  // LOCAL RESET
+  // A registered copy of rst_n drives this unit's resets, so the synchronizer has few loads.
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   // BEAT BUFFERS
   // Two beats per port, matching the two credits that each FIFO starts with.
   logic [3:0][255:0] head_data;
@@ -51,7 +59,7 @@ module srx_merger (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!unit_rst_n) begin
         entry_bytes[0] <= '0;
         entry_bytes[1] <= '0;
         entry_last[0] <= 1'b0;
@@ -126,7 +134,7 @@ module srx_merger (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       select_valid <= 1'b0;
       select_bytes <= '0;
       select_last <= 1'b0;
@@ -187,7 +195,7 @@ module srx_merger (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       skid_valid <= 1'b0;
       skid_bytes <= '0;
       skid_last <= 1'b0;
@@ -221,7 +229,7 @@ module srx_merger (
 
   // DELIVERED PACKETS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       packet_delivered <= '0;
     end else begin
       for (int port = 0; port < 4; port++) begin

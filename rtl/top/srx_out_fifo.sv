@@ -45,6 +45,14 @@ module srx_out_fifo (
   logic [7:0] rows_ready;         // complete and not yet read
   logic [3:0] descriptor_count;
 
+  // LOCAL RESET
+  // A registered copy of rst_n drives this unit's resets, so the synchronizer has few loads.
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   // WRITE DECISION
   logic continuing;
   logic start_admitted;
@@ -70,7 +78,7 @@ module srx_out_fifo (
   assign packet_dropped = start_refused || truncate;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       packet_open <= 1'b0;
       discarding <= 1'b0;
       high_half <= 1'b0;
@@ -105,7 +113,7 @@ module srx_out_fifo (
   logic [63:0] write_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       write_enable_low <= 1'b0;
       write_enable_high <= 1'b0;
     end else begin
@@ -128,7 +136,7 @@ module srx_out_fifo (
   logic [2:0]                  descriptor_read;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       descriptor_row <= '0;
       descriptor_bytes <= '0;
       descriptor_error <= '0;
@@ -145,7 +153,7 @@ module srx_out_fifo (
 
   // OCCUPANCY
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       rows_used <= '0;
       rows_ready <= '0;
       descriptor_count <= '0;
@@ -178,7 +186,7 @@ module srx_out_fifo (
   assign read_issue = beat_start || second_pending;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       read_row <= 7'd0;
       read_row_next <= 7'd1;
       second_pending <= 1'b0;
@@ -205,7 +213,7 @@ module srx_out_fifo (
   logic [6:0] read_address;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       read_enable <= 1'b0;
     end else begin
       read_enable <= read_issue;
@@ -226,7 +234,7 @@ module srx_out_fifo (
   logic [2:0][1:0] tag_user;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       tag_valid <= '0;
       tag_second <= '0;
       tag_beat_end <= '0;
@@ -269,7 +277,7 @@ module srx_out_fifo (
 
   srx_ram_128x64 u_ram_low (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (unit_rst_n),
     .wen   (write_enable_low),
     .waddr (write_address),
     .wdata (write_data),
@@ -280,7 +288,7 @@ module srx_out_fifo (
 
   srx_ram_128x64 u_ram_high (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (unit_rst_n),
     .wen   (write_enable_high),
     .waddr (write_address),
     .wdata (write_data),

@@ -42,6 +42,14 @@ module srx_reg_bus (
   // three cycles in the port, return stage.
   localparam int REPLY_DELAY = 6;
 
+  // LOCAL RESET
+  // A registered copy of rst_n drives this unit's resets, so the synchronizer has few loads.
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   // REQUEST CAPTURE
   // The clk_reg side holds a request for a whole clk_reg cycle and flips request_toggle once,
   // so comparing the toggle with its last core-side copy sees every request exactly once.
@@ -52,7 +60,7 @@ module srx_reg_bus (
   logic [31:0] access_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       request_seen <= 1'b0;
       access_valid <= 1'b0;
       access_write <= 1'b0;
@@ -126,7 +134,7 @@ module srx_reg_bus (
   logic [7:0] irq_enable;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       irq_status <= '0;
       irq_enable <= '0;
       health_window <= 32'd65536;
@@ -154,7 +162,7 @@ module srx_reg_bus (
 
   for (genvar port = 0; port < 4; port++) begin : g_port
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!unit_rst_n) begin
         lanes_in_use[port] <= 8'hFF;
         remap_setting[port] <= {2'd3, 24'hFAC688};
         lane_failed[port] <= '0;
@@ -245,7 +253,7 @@ module srx_reg_bus (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       port_valid <= '0;
       port_write <= 1'b0;
       port_address <= '0;
@@ -265,7 +273,7 @@ module srx_reg_bus (
   // RESPONSE
   // Writes answer with zero data. A port that does not reply in time gives zero read data.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       response_toggle <= 1'b0;
       response_data <= '0;
     end else if (access_valid && !port_forward) begin

@@ -63,6 +63,14 @@ module srx_top_units (
   output logic                irq
 );
 
+  // LOCAL RESET
+  // The stages of this level take a registered copy of core_rst_n, and each unit below makes its own.
+  logic stage_rst_n;
+
+  always_ff @(posedge clk_core) begin
+    stage_rst_n <= core_rst_n;
+  end
+
   // OUTPUT BEAT STAGE
   logic [3:0]          beat_valid;
   logic [3:0][63:0]    beat_data;
@@ -76,7 +84,7 @@ module srx_top_units (
   end
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    if (!stage_rst_n) begin
       beat_valid <= '0;
       beat_keep <= '0;
       beat_start <= '0;
@@ -138,7 +146,7 @@ module srx_top_units (
   end
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    if (!stage_rst_n) begin
       row_valid <= '0;
       row_second <= '0;
       row_beat_end <= '0;
@@ -184,7 +192,7 @@ module srx_top_units (
   logic [3:0] packet_delivered;
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    if (!stage_rst_n) begin
       packet_dropped <= '0;
       packet_delivered <= '0;
     end else begin
@@ -202,7 +210,7 @@ module srx_top_units (
   logic [3:0][7:0] event_deskew;
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    if (!stage_rst_n) begin
       event_code <= '0;
       event_disparity <= '0;
       event_realign <= '0;
@@ -333,7 +341,7 @@ module srx_top_units (
 
   // PORT BUS STAGES
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    if (!stage_rst_n) begin
       reg_valid <= '0;
       reg_write <= '0;
       reg_addr <= '0;
@@ -352,7 +360,7 @@ module srx_top_units (
 
   // REMAP STAGES
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    if (!stage_rst_n) begin
       remap_valid <= '0;
       remap_lanes <= {4{2'd3}};
       remap_map <= {4{24'hFAC688}};
