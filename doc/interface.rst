@@ -624,8 +624,11 @@ cuts is lost.
        reset, and the register domain is reset on the first two ``clk_reg`` edges after the core domain. An access
        presented in the first ``clk_reg`` cycle after that is taken and returns reset values. ``m_axis_tvalid``,
        ``out_valid``, ``reg_rvalid``, ``remap_ack`` and the ``health_`` outputs are 0, and ``reg_valid`` and
-       ``remap_valid`` are ignored. Lane data is ignored until the lane is ready. A lane whose clock is absent stays
-       not ready until its clock runs
+       ``remap_valid`` are ignored. On ``srx_port``, a ``reg_valid`` or ``remap_valid`` in the third core cycle
+       after ``rst_n`` rises is taken, with its reply 3 cycles later. The other core units leave reset one cycle
+       after the synchronizer, because each takes its own registered copy of the reset, so timers that count from
+       reset (the no-word timer, the health window) start one cycle later. Lane data is ignored until the lane is
+       ready. A lane whose clock is absent stays not ready until its clock runs
    * - lane reset
      - held 16 ``clk_core`` cycles by the port, then at least 2 lane clocks in the lane
      - that lane's data is ignored and its buffer is emptied. The port ends an open packet with an error and
