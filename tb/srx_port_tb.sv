@@ -835,6 +835,25 @@ module srx_port_tb;
     u_sensor.requests.delete();
     wait_sensor_idle();
     repeat (2000) @(negedge clk_core);
+    u_sensor.stop();
+
+    // clock absent through reset
+    // The lane stays not ready and blocks the port, so it alone must be charged, and the port must start once
+    // its clock runs.
+    lane = $urandom_range(7);
+    u_sensor.clock_enable[lane] = 1'b0;
+    start_generator(3, random_map(), 256);
+    clear_health();
+    u_sensor.disturb_begin();
+    queue_traffic(40, 100, 600);
+    repeat (1200) @(negedge clk_core);
+    check_fault(lane, "clock absent through reset");
+    u_sensor.clock_enable[lane] = 1'b1;
+    u_sensor.disturb_end();
+    wait_exact(2, 12.0, $sformatf("after lane %0d's clock starts", lane));
+    u_sensor.requests.delete();
+    wait_sensor_idle();
+    repeat (400) @(negedge clk_core);
   endtask
 
   // NO-WORD SPACING
