@@ -173,11 +173,11 @@ Second reading
      - lane 5 is in use but has no clock at reset. With active lanes taken as in use and ready, the port deskews
        and reads seven lanes while the sensor stripes over eight. Lane 5 is never read, so it raises no event and
        the monitor never acts
-     - active means in the current map, ready or not, and any lane reset forces a new deskew. The plan also had a
-       not-ready active lane raise no-word events. As built, the port empties the active buffers and waits
-       without an event, so the lane shows only in ``STATUS[7:0]`` and the monitor does not act
-     - a run with an active lane whose clock starts late
-     - not built. Open, because no event reaches the monitor
+     - active means in the current map, ready or not, and any lane reset forces a new deskew. A not-ready active
+       lane blocks the read and raises a no-word event every 160 core cycles
+     - srx_port bench run ``test=lanefail``: one lane's clock is held off through reset, only that lane is
+       charged, and the port starts once the clock runs
+     - passes. The run failed on the RTL before the no-word timer covered not-ready lanes
    * - S5
      - high
      - a bit error hides sync i on lane 2 only. The other lanes hold sync i, lane 2 reads ahead to sync i+1, and
