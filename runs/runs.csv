@@ -4,3 +4,4 @@ srx_port,cts_1,clock_tree,0.7,0.0,14.9,not routed,not routed,6423,52.5,48772,srx
 srx_port,cts_1,global_route,-84.9,-3687.5,9.5,0,not routed,6423,52.5,48772,srx_port_cts_1.rst
 srx_port,cts_1b,clock_tree,5.5,0.0,15.0,not routed,not routed,6349,52.3,48135,srx_port_cts_1.rst
 srx_port,cts_1b,global_route,-55.0,-1839.2,11.7,0,not routed,6349,52.3,48135,srx_port_cts_1.rst
+srx_port,place_2,detail_place,-2.0,-11.1,-3.0,not routed,not routed,6133,50.7,48182,srx_port_place_2.rst
