@@ -24,11 +24,17 @@ update_key = sha1sum $(2) | sed 's/ .*//' | sha1sum > $(1).new; cmp -s $(1).new 
 .PRECIOUS: $(KEYS)/%
 .DELETE_ON_ERROR:
 
-.PHONY: test bench mutants early floorplan-check signoff clean FORCE
+.PHONY: test unit bench mutants early floorplan-check signoff clean FORCE
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) global-place-$(level) place-$(level))
+.PHONY: clock-tree-srx_port global-route-srx_port
 
 # CI
-test: bench early floorplan-check
+test: unit bench mutants early floorplan-check
+
+unit:
+	for bench in tb/unit/run_*.sh; do \
+		bash $$bench > /dev/null || { echo "$$bench failed"; exit 1; }; \
+	done
 
 bench:
 	for level in $(LEVELS); do \
@@ -80,15 +86,19 @@ $(eval $(call stage,pdn,floorplan,flow/scripts/srx_port_pdn.tcl,3_pdn.odb,2_floo
 $(eval $(call stage,scan,pdn,flow/scripts/scan.tcl,4_scan.odb,3_pdn.odb))
 $(eval $(call stage,global_place,scan,flow/scripts/global_place.tcl,5_global_place.odb,4_scan.odb))
 $(eval $(call stage,detail_place,global_place,flow/scripts/detail_place.tcl,6_place.odb,5_global_place.odb))
+$(eval $(call stage,clock_tree,detail_place,flow/scripts/srx_port_clock_tree.tcl,7_clock_tree.odb,6_place.odb))
+$(eval $(call stage,global_route,clock_tree,flow/scripts/srx_port_global_route.tcl,8_global_route.odb,7_clock_tree.odb))
 
 floorplan-srx_port: $(call results,srx_port)/3_pdn.odb
 global-place-srx_port: $(call results,srx_port)/5_global_place.odb
 place-srx_port: $(call results,srx_port)/6_place.odb
+clock-tree-srx_port: $(call results,srx_port)/7_clock_tree.odb
+global-route-srx_port: $(call results,srx_port)/8_global_route.odb
 
 # SIGN-OFF
-# Clock tree, routing and the hand-off views are not written yet, so the
-# full run stops after placement with the sign-off verdict of what exists.
-signoff: place-srx_port synth-tislit_srx
+# Detailed routing and the hand-off views are not written yet, so the full
+# run stops after global routing with the sign-off verdict of what exists.
+signoff: global-route-srx_port synth-tislit_srx
 	signoff run signoff/srx_port.toml
 	signoff run signoff/tislit_srx.toml
 
