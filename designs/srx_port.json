@@ -106,7 +106,8 @@
       "+test=lanefail +seed=2",
       "+test=remap +seed=2",
       "+test=generated +seed=5",
-      "+test=registers"
+      "+test=registers",
+      "+test=syncloss +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -185,8 +185,9 @@ Second reading
        wrongly
      - a hold that passes 28 waiting words empties all active buffers and restarts the search. Sync codes are at
        least 64 words apart, so every lane finds the same next sync code
-     - a run with one corrupted sync word at skews of 0 to 28 words
-     - not built
+     - srx_port bench run ``test=syncloss``: a deskew started by a remap meets a sync word missing on one lane,
+       at lane skews of up to 0, 14 and 28 words, and every later packet must arrive exact
+     - passes. The run failed with the hold limit taken out of the deskew unit
 
 Found by the benches
 --------------------

@@ -30,6 +30,9 @@ inputs below were planted in scratch copies and are not committed, except where 
    * - ``srx_port`` bench, clock absent through reset
      - the port with the no-word timer stopped for a lane that is not ready (the RTL before commit 63eb9df)
      - ``lanefail: clock absent through reset on lane 7 raised no health_noword``
+   * - ``srx_port`` bench, sync lost during deskew
+     - the deskew unit with its hold limit taken out
+     - ``syncloss: packet 9 of 154 bytes was skipped``
    * - ``tislit_srx`` sign-off bench
      - a wrong ID expected, and the port before commit ad835ee (a real fault)
      - the registers run failed on ID, and ``test=resets,seed=1`` printed ``port 2 gave no 2 clean packets within

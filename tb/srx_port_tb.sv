@@ -856,6 +856,50 @@ module srx_port_tb;
     repeat (400) @(negedge clk_core);
   endtask
 
+  // SYNC LOSS DURING DESKEW
+  // A deskew restarted by a remap meets a sync word missing on one lane. The other lanes hold it, the hold
+  // limit empties the buffers, and every lane must then deskew on the same next sync word.
+  task automatic test_sync_loss();
+    int skews [3] = '{0, 14, 28};
+    logic [23:0] map;
+    int lane;
+    foreach (skews[k]) begin
+      max_skew = skews[k];
+      map = random_map();
+      start_generator(3, map, 256);
+      queue_traffic(30, 100, 600);
+      wait_exact(2, 12.0, $sformatf("start-up at skew %0d", max_skew));
+      lane = $urandom_range(7);
+      while (u_sensor.in_packet) begin
+        @(negedge clk_core);
+      end
+      u_sensor.disturb_begin();
+      clear_health();
+      u_sensor.hide_sync[lane] = 1'b1;
+      apply_remap(3, map);
+      u_sensor.disturb_end();
+      for (int k = 0; k < 20000 && u_sensor.hide_sync[lane]; k++) begin
+        @(negedge clk_core);
+      end
+      if (u_sensor.hide_sync[lane]) begin
+        fail("the hidden sync word was never sent");
+      end
+
+      // packets up to the next sync word are lost while the port deskews again
+      u_sensor.disturb_begin();
+      u_sensor.disturb_end();
+      wait_exact(3, 15.0, $sformatf("after a sync lost on lane %0d at skew %0d", lane, max_skew));
+      if (count_noword[lane] == 0) begin
+        fail($sformatf("the hold limit charged no no-word event to lane %0d, which lost its sync", lane));
+      end
+      // the last packet drains through the skew and both codeword buffers before the next reset
+      u_sensor.requests.delete();
+      wait_sensor_idle();
+      repeat (2000) @(negedge clk_core);
+      u_sensor.stop();
+    end
+  endtask
+
   // NO-WORD SPACING
   task automatic check_noword_spacing(input int alive);
     u_sensor.disturb_begin();
@@ -1174,6 +1218,7 @@ module srx_port_tb;
       "latency": test_latency();
       "resets": test_resets();
       "lanefail": test_lane_failures();
+      "syncloss": test_sync_loss();
       "remap": test_remaps();
       "generated": test_generated();
       "registers": test_registers();

@@ -30,6 +30,7 @@ module srx_tb_sensor (
   bit clock_enable [8] = '{default: 1'b1};
   bit valid_enable [8] = '{default: 1'b1};
   bit [7:0] corrupt_lanes;
+  bit [7:0] hide_sync;                   // lanes that send idle in place of the next sync word
   int corrupt_word [4] = '{IDLE, SYMBOL_RAW | 10'h28F, IDLE, IDLE};   // idle word sent on a corrupt lane
 
   // LANE STATE
@@ -328,7 +329,10 @@ module srx_tb_sensor (
       used[physical_lane(j)] = 1'b1;
     end
     for (int lane = 0; lane < 8; lane++) begin
-      if (used[lane]) begin
+      if (used[lane] && symbol0 == K28_5 && hide_sync[lane]) begin
+        hide_sync[lane] = 1'b0;
+        push_word(lane, IDLE, IDLE, IDLE, IDLE);
+      end else if (used[lane]) begin
         push_word(lane, symbol0, symbol1, symbol1, symbol0 == K28_5 ? symbol1 : symbol0);
       end else begin
         push_idle(lane);
