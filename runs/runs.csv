@@ -5,3 +5,5 @@ srx_port,cts_1,global_route,-84.9,-3687.5,9.5,0,not routed,6423,52.5,48772,srx_p
 srx_port,cts_1b,clock_tree,5.5,0.0,15.0,not routed,not routed,6349,52.3,48135,srx_port_cts_1.rst
 srx_port,cts_1b,global_route,-55.0,-1839.2,11.7,0,not routed,6349,52.3,48135,srx_port_cts_1.rst
 srx_port,place_2,detail_place,-2.0,-11.1,-3.0,not routed,not routed,6133,50.7,48182,srx_port_place_2.rst
+srx_port,cts_2,clock_tree,1.8,0.0,15.0,not routed,not routed,,52.0,47626,srx_port_cts_2.rst
+srx_port,cts_2,global_route,-56.0,-2305.4,13.9,0,not routed,,52.0,47626,srx_port_cts_2.rst

@@ -22,8 +22,8 @@ the run that made it; run records are in `runs/`.
 | decoder rate, `srx_port` (`decode_gbps`) | 4.5 GB/s or more | 8.84 GB/s (7.857 symbols per cycle at P = 8, efficiency 0.98) | `srx_port` bench `test=saturate` (4adbc23) |
 | payload delivered, four ports at line rate (`delivered_pct`) | 100% | 100.00% | `tislit_srx` bench `test=workload` (4adbc23) |
 | sync detect to first aligned row | 7 core cycles or fewer | 6 cycles at N = 8, 4, 2, 1 (unit bench); the project script is not built | `tb/unit/run_srx_port_core.sh` |
-| core clock insertion, through the hierarchy | 600 ps or less | partition only: 225.9 ps mean, 252.2 ps max from the pin (budget 230 ps); top not built | `cts_1b` (ed8b9a2) |
-| core clock skew, through the hierarchy | 100 ps or less | partition only: 37.9 ps | `cts_1b` (ed8b9a2) |
+| core clock insertion, through the hierarchy | 600 ps or less | partition only: 215.1 ps mean from the pin (budget 230 ps); top not built | `cts_2` (4adbc23) |
+| core clock skew, through the hierarchy | 100 ps or less | partition only: 37.9 ps over registers | `cts_1b` (ed8b9a2) |
 | lane clock insertion and skew | 350 ps, 80 ps | 162.4 ps, 22.2 ps (worst lane) | `cts_1b` (ed8b9a2) |
 | Gray pointer bus spread and delay | 300 ps, 889 ps | not measured: script not built; every crossing meets its 889 ps bound at placement | `first_place` (ee25813) |
 | SLVT share | 35% or less | 28.1% of cells after synthesis (not a sign-off figure) | `first_place` (ee25813) |
@@ -31,7 +31,7 @@ the run that made it; run records are in `runs/`.
 | top channels | 12 um or less | not measured: the top is not floorplanned | |
 | static IR drop | 3% (0.8% partition, 2.2% top) | not measured | |
 | partition setup at SS, detailed placement, ideal clocks | WNS -44 ps or better | -2.0 ps (TNS -11.1 ps), no scan flops yet | `place_2` (4adbc23) |
-| partition setup at SS, global route | 0 | -55.0 ps, 51 endpoints, behind three high-fanout nets since fixed in the RTL (4adbc23), not rerun | `cts_1b` (ed8b9a2) |
+| partition setup at SS, global route | 0 | -56.0 ps (TNS -2,305 ps), behind two enables of about 300 loads each | `cts_2` (4adbc23) |
 | cells, `srx_port` | 24,000 estimated, 48,000 limit | 48,182 placed | `place_2` (4adbc23) |
 
 The partition came out at twice its estimate: the decoder alone is about 15,300 cells against 6,200, and the
@@ -50,9 +50,10 @@ Closed:
 - Partition floorplan, power grid, placement, clock tree and global route as scripted stages.
 
 Open (each is in `signoff/pending` or the specification's list of what is not built):
-- Setup at global route (-55 ps at ed8b9a2, before detailed routing). Its three causes were fixed in the RTL at
-  4adbc23, and the placement of that RTL misses by 2.0 ps on one remaining enable in the decoder's correction
-  queue. The clock tree and global route have not been rerun on it.
+- Setup at global route: -56.0 ps at 4adbc23 (`cts_2`). The reset tree and the correction queue's read
+  multiplexer are gone from the failing paths; the load enable of the transport register and the shift enable of
+  the correction queue, about 300 flops each, still need registered copies per group of bits. The static
+  `scan_mode` net also needs a buffer tree (771 ps of slew against 320 ps).
 - Scan insertion, detailed routing, GDS, views and every `signoff` check after placement, at both levels.
 - The top floorplan and placement, which wait for the partition's views.
 - The project scripts for the hierarchy clock figures, the Gray buses, the deskew latency, the SLVT share, scan
