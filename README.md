@@ -75,6 +75,9 @@ The test command, which CI runs:
 It runs `signoff run --only lock,design,bench` and the mutant check on both levels, the unit benches, the
 partition flow through global placement (which stops on an unconstrained endpoint, an SDC query that matches
 nothing, an illegal macro or a loose supply pin), `signoff run --early` on both levels, and the floorplan check.
+A run from a fresh clone of commit 1bfe6d5 with an empty HOME passed in 32 minutes on 15 cores, over the
+20-minute aim: global placement and the top's mutant check take most of it. The floorplan check reports the
+keep-out cells and the scan chains as not checked, because CI stops before legalization and scan is not inserted.
 
 Other targets: `make place-srx_port`, `make clock-tree-srx_port`, `make global-route-srx_port`, `make signoff`
 (rebuilds every level from a clean checkout and runs the sign-off; it ends at global route today). Stages are
