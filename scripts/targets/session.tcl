@@ -61,13 +61,21 @@ proc unannotated_drivers {} {
     foreach name $names {
         set name [string trim $name]
         if {$name eq "" || [string match Found* $name]} continue
+        # get_nets takes no port in -of_objects, so a port driver's net is
+        # found by the port's name.
         set pin [get_pins -quiet $name]
-        if {$pin eq ""} { set pin [get_ports -quiet $name] }
-        if {$pin eq ""} {
+        if {$pin ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+        } elseif {[get_ports -quiet $name] ne ""} {
+            set net [get_nets -quiet $name]
+            if {$net eq ""} {
+                puts "FAIL  parasitics: no net named after the unannotated port $name"
+                exit 1
+            }
+        } else {
             puts "FAIL  parasitics: unannotated driver $name not found"
             exit 1
         }
-        set net [get_nets -quiet -of_objects $pin]
         if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { incr missing }
     }
     if {$listed && ![llength $names]} {
