@@ -63,9 +63,47 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["models/fakeregfile_128x64.v"]
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, one at each partition boundary and clock-domain change of a chain; they hold the shifted bit for half a scan clock cycle"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every register access completes with OKAY, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb"]
+reason = "registers are 32-bit words: address bits 1 and 0 are ignored, and every write writes all four bytes"
+
 # CROSSINGS
 # clk_reg is generated from clk_core and timed with it, so the top's own
-# crossings are the reset alone. Lane crossings stay inside the partitions.
+# crossings are the reset and the scan chain steps. Lane crossings stay inside
+# the partitions.
+[[crossing]]
+scheme = "other"
+from = ["scan_in", "scan_lockup_*_u_port*"]
+to = ["u_port*.scan_in"]
+modes = ["func"]
+reason = "chain steps into the partitions carry data only while scan_en shifts, in scan mode; in func every scan flop takes its D input"
+
+[[crossing]]
+scheme = "other"
+from = ["u_port*.scan_out"]
+to = ["scan_lockup_*_u_port*"]
+modes = ["func"]
+reason = "chain steps out of the partitions carry data only while scan_en shifts, in scan mode; the lockup latch output feeds only the next scan input"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_port*.rst_n"]
+modes = ["func"]
+reason = "each partition synchronizes rst_n into every one of its domains, which its own sign-off checks; the top passes the pin through a buffer chain"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
