@@ -53,3 +53,15 @@ clock-tree-tislit_srx: $(top_results)/7_clock_tree.odb
 global-route-tislit_srx: $(top_results)/8_global_route.odb
 detail-route-tislit_srx: $(top_results)/9_detail_route.odb
 final-tislit_srx: $(top_results)/6_final.gds
+
+# GRID TRIAL
+# The grid script run again on this build's placed top, with the partitions'
+# power (TRIAL_PORT_MW, mW each) or without it. Prints the static drop per rail.
+# The placed database is taken as it stands, since a grid change would
+# otherwise rebuild it first.
+TRIAL_PORT_MW ?= 0
+.PHONY: pdn-trial-tislit_srx
+pdn-trial-tislit_srx:
+	test -f $(top_results)/6_place.odb
+	$(top_orfs) run RUN_SCRIPT=$(PROJECT)/flow/scripts/tislit_srx_pdn_trial.tcl STAGE_SDC=$(PROJECT)/$(top_sdc) \
+		RUN_LOG_NAME_STEM=pdn_trial_$(TRIAL_PORT_MW) TRIAL_PORT_MW=$(TRIAL_PORT_MW)

@@ -15,16 +15,21 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # CORE GRID
 # The band and channels repeat the partition's lower grid. M7 straps run over
 # the whole die and take the partitions' M6 supply pins. M8 and M9 carry only
-# power, on the 40 um bump pitch, VDD and VSS 20 um apart. The M9 straps are
-# the supply pins of the block.
+# power. The M9 straps are the supply pins of the block, on a third of the
+# 40 um bump pitch with VSS 6.67 um east of VDD, so that every VDD bump column
+# (x = 20 + 40i) and every VSS bump column (x = 40 + 40i) has a strap of its
+# own rail under it. On the 40 um pitch alone the M7 straps carried each
+# partition's current 20 um to the next M8 strap, and a placed trial gave a
+# static drop of 14.8% with the partitions' power and 2.5% without it. M7 at
+# 5.4 um, M8 at 5 um and M9 at 13.3 um gave 2.7% and 0.7%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.76 -offset 3.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 17.04
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 17.04
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 5.066 -pitch 13.332 -offset 17.04
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -42,10 +47,11 @@ add_pdn_connect -grid ports -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # OUTPUT FIFOS
 # The register files have horizontal M4 supply rails only. M5 straps across
-# each one carry them up to the core M6 straps.
+# each one carry them up to the core M6 straps. They are wide and dense
+# because each macro draws 4 mW and was the worst spot of the band.
 define_pdn_grid -name fifos -voltage_domains CORE -macro -cells fakeregfile_128x64 \
     -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid fifos -layer M5 -width 0.12 -spacing 0.072 -pitch 2.0 -offset 0.8
+add_pdn_stripe -grid fifos -layer M5 -width 0.216 -spacing 0.144 -pitch 1.2 -offset 0.4
 add_pdn_connect -grid fifos -layers {M4 M5}
 add_pdn_connect -grid fifos -layers {M5 M6}
 

@@ -35,7 +35,9 @@ if {$mode eq "shift"} {
     set core_clocks clk_core
     foreach clock [get_clocks *lane*_clk] { lappend lane_clocks [get_name $clock] }
 }
-verdict [expr {[llength $core_clocks] == ($level eq "srx_port" ? 1 : 5) && [llength $lane_clocks] == ($level eq "srx_port" ? 8 : 32)}] \
+# In shift the top has its own core multiplexer and one in each partition.
+set core_roots [expr {$mode eq "shift" && $level eq "tislit_srx" ? 5 : 1}]
+verdict [expr {[llength $core_clocks] == $core_roots && [llength $lane_clocks] == ($level eq "srx_port" ? 8 : 32)}] \
     "domains" "[llength $core_clocks] core and [llength $lane_clocks] lane clock roots"
 
 # LATENCY
