@@ -4,6 +4,19 @@ load_stage 9_detail_route.odb
 set_propagated_clock [all_clocks]
 global_connect
 
+# NAMES
+# Hold padding names a buffer and its output net alike, which the written
+# Verilog can't hold, since a wire and a cell may not share a name there.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    if {![$net rename ${name}_net]} { error "net $name, named like a cell, can't be renamed" }
+    incr renamed
+}
+puts "$renamed nets renamed apart from the cells of the same name"
+
 # RESULTS
 save_stage 6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
