@@ -11,15 +11,17 @@ under the top `tislit_srx`.
 
 The block is **not signed off**. The partition's route_4 (synthesis at 25576c2, tree at 519d2ba) passes
 every check of its whole `signoff` run at its own level, with its figures recorded in `runs/signoff.csv`.
-Its shift-mode core insertion share is the one project target it misses. The top is routed and streamed to
-GDS once (route_1, with no router or antenna violation), on the older partition views and the top RTL from
-before the freeze, and its whole `signoff` run fails. The RTL is frozen at 5dc8398 (`runs/rtl_freeze.rst`).
-What is open is listed below and, item by item, in `signoff/pending`.
+Its shift-mode core insertion share is the one project target it misses. The top's route_2 (frozen RTL on
+route_4's views) is routed with no router or antenna violation and streamed to GDS, and its whole `signoff`
+run is open on gate-level simulation, RTL and netlist comparison, slack, slews, clock slew and IR drop. The
+RTL is frozen at 5dc8398 (`runs/rtl_freeze.rst`). The gate-level runs start from random states and fail,
+because the benches hold the reset from time 0 and make no reset edge. What is open is listed below and, item by item, in `signoff/pending`.
 
 ## Targets and results
 
 Targets are those of the Statement of work: Tislit-SRX, section 4 (SS, 0.63 V, 100 C with OCV). Every figure names
-the run that made it. Run records are in `runs/`, and `runs/route_4_and_top_route_1.rst` covers the last two.
+the run that made it. Run records are in `runs/`: `runs/route_4_and_top_route_1.rst` for the partition's
+route_4 and `runs/tislit_srx_route_2.rst` for the top's route_2.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -27,16 +29,16 @@ the run that made it. Run records are in `runs/`, and `runs/route_4_and_top_rout
 | payload delivered, four ports at line rate (`delivered_pct`) | 100% | 100% | top sign-off bench, frozen RTL |
 | sync detect to first aligned row | 7 core cycles or fewer | 6 cycles at N = 8, 4, 2 and 1 (`make deskew-latency`) | frozen RTL |
 | Gray pointer bus delay and spread | 889 ps, 300 ps | 204.5 ps and 68.7 ps at SS, 102.1 ps and 32.3 ps at FF, func and shift (`make gray-buses`) | route_4, extracted |
-| core clock insertion and skew, through the hierarchy | 600 ps, 100 ps | not measured: the script stops on the top SDC (STA-0100). Partition share in func 231.3 ps against 241.5 ps, skew 53.3 ps; in shift 311.9 ps (miss) | route_4 |
-| lane clock insertion and skew | 350 ps, 80 ps | 151.6 ps and 38.0 ps (func), 115.3 ps and 33.9 ps (shift) | route_4 |
-| SLVT share | 35% or less | partition 20.1%, top 13.7% | route_4, top route_1 |
+| core clock insertion and skew, through the hierarchy | 600 ps, 100 ps | 494.8 ps and 287.2 ps (func), 540.4 ps and 313.3 ps (shift): skew misses (`make clocks-tislit_srx`). Partition share in func 231.3 ps against 241.5 ps; in shift 311.9 ps (miss) | top route_2, route_4 |
+| lane clock insertion and skew | 350 ps, 80 ps | 152.3 ps and 38.0 ps (func), 115.3 ps and 33.9 ps (shift), through the hierarchy | top route_2 |
+| SLVT share | 35% or less | partition 20.1%, top 13.8% | route_4, top route_2 |
 | starting utilization, partition | 52% | 51.44% (the core is rounded to the row and site grid) | route_4 |
-| top channels | 12 um or less | 11.66 um | top route_1 |
+| top channels | 12 um or less | 11.66 um | top route_2 |
 | M6 reservation, a third of the tracks | 33.3% free or more | 54.5% free | route_4 |
-| static IR drop | 3% (0.8% partition, 2.2% top) | partition 0.77% (sign-off), 0.75% (script); top 6.7% VDD, 4.7% VSS (miss) | route_4, top route_1 |
-| setup and hold, extracted | 0 | partition setup +14.3 ps, hold +9.0 ps; top setup -238.7 ps, hold -26.0 ps | route_4, top route_1 |
-| routing and DRC | 0 | no router violation and no DRC marker beyond the stock ones at either level | route_4, top route_1 |
-| flat timing, func and shift | 0 | not measured: the script stops on the top SDC (STA-0100) | top route_1 |
+| static IR drop | 3% (0.8% partition, 2.2% top) | partition 0.77% (sign-off), 0.75% (script); top 15.4% VDD, 14.9% VSS (sign-off) and 25.2%, 31.9% fed at the bumps (script), on the old grid (miss). The denser grid of e4a5232 gives 2.7% and 3.9% in a placement trial (miss) | route_4, top route_2 |
+| setup and hold, extracted | 0 | partition setup +14.3 ps, hold +9.0 ps; top setup -45.5 ps, hold -1.3 ps (func), hold -295.7 ps (shift) | route_4, top route_2 |
+| routing and DRC | 0 | no router violation and no DRC marker beyond the stock ones at either level | route_4, top route_2 |
+| flat timing, func and shift | 0 | setup -114.3 ps (func, `rst_n` bound into port 3) and 0.0 ps (shift) at SS; hold +18.5 and +5.9 ps at SS, -1.4 and -5.6 ps at FF (`make flat-timing`) | top route_2 |
 | cells, `srx_port` | 24,000 estimated | 50,607 synthesized, 51,617 placed | route_4 |
 
 The partition came out at twice its estimate: the decoder alone is about 15,300 cells against 6,200, and the
@@ -58,18 +60,24 @@ Closed:
 - Partition: floorplan, grid, scan (8 chains, 16 lockup latches), placement, tree, routes, GDS, abstract
   LEF and one Liberty view per corner. Synthesis keeps every RTL register name, so the `rtl` check proves the
   final netlist. Its whole sign-off run leaves nothing open at its level.
-- Top: floorplan, grid, scan (12 chains), placement, scripted trunk, global and detailed route and GDS.
+- Top: floorplan, grid, scan (12 chains), placement, scripted trunk, global and detailed route and GDS, on
+  the frozen RTL and route_4's views (route_2). Its `structure`, `crossings`, `routing`, `lvs`, `power`
+  and `parasitics` checks pass.
+- Flat timing across the hierarchy and the hierarchy clock figures in both modes, at SS and FF.
 - Project target scripts, each seen to fail on a bad input (`runs/checks.rst`, `runs/targets.rst`).
 
 Open (each is in `signoff/pending`):
-- The top's route is older than the frozen RTL and its SDC, and was made on route_2's views. A top run on the
-  frozen RTL reached global route with -28.2 ps (`runs/tislit_srx_place_3.rst`), but its detailed route was
-  not run. The top's route takes about 3 hours, mostly in the band, which 5,000 hold buffers from the
-  two-corner hold repair fill to 70%. Hold repair one corner at a time is the next change.
-- Top IR drop 6.7% against 2.2%, slews at SS (577 pins), clock slew at 18 FIFO wrapper pins, and the
-  `structure` and `crossings` entries for the lockup latches and chain steps.
-- The flat timing and hierarchy clock scripts stop on the top SDC's register-interface budget (STA-0100),
-  so the core clock through the hierarchy and flat timing have no figure.
+- Gate-level runs from random start states skip packets, and so does the RTL bench from random values. The
+  benches hold `rst_n` low from time 0, so asynchronously cleared flops whose clocks are stopped in reset
+  (the lane reset release chains, the register-clock reset synchronizer) see no clearing edge in
+  simulation. The benches need a reset edge after start.
+- The top's `rtl` proof rests on 19 registers that its synthesis renames, and `equiv` on the 24 partition
+  scan inputs that chain stitching rewires.
+- Top timing: setup -45.5 ps from `stage_rst_n`, the shift-mode hold of each partition's chain 0 into the
+  next lockup latch (-295.7 ps), flat setup -114.3 ps on the `rst_n` bound into port 3, core skew through
+  the hierarchy (287.2 ps against 100 ps), 457 slew pins at SS and clock slew 68.9 ps at 10 pins.
+- Top IR drop: 15.4% against 2.2% on route_2's grid. The denser grid of e4a5232 gives 2.7% and 3.9% in the
+  placement trial and has not been routed.
 - The partition's core insertion in shift (311.9 ps against its 241.5 ps share).
 - The partition's ECO stage has a fix for its DRT-1231 stop (locked cells, the flow's padding) that has not
   been run, and route_4 needs no ECO.
@@ -90,12 +98,14 @@ It runs the unit benches, `signoff run --only lock,design,bench`, the four-state
 mutant check on both levels, the partition flow through global placement with scan stitched (which stops on an
 unconstrained endpoint, an SDC query that matches nothing, an illegal macro or a loose supply pin), `signoff run
 --early` on both levels, and the floorplan check, which also traces the scan chains. A run from a fresh clone of
-commit e1258aa with an empty HOME passed in 62 minutes on 15 cores, beside two detailed routes, over the 20-minute aim: the mutant checks
-(about 10 minutes for both levels) and the partition's synthesis and global placement take most of it.
+commit e4a5232 with an empty HOME passed in 86 minutes at the lowest priority beside a 14-thread detailed
+route, over the 20-minute aim: the mutant checks (about 10 minutes for both levels) and the partition's
+synthesis and global placement take most of it.
 
 Other targets: `make final-srx_port` (the partition to GDS and its views), `make targets-srx_port`,
 `make scan-shift-srx_port`, `make place-tislit_srx` and the top's later stages (`mk/tislit_srx.mk`, with
-`PORT_VIEWS` naming the partition's views), `make signoff`. Stages are keyed on the content of their inputs, so
+`PORT_VIEWS` naming the partition's views), `make targets-tislit_srx`, `make pdn-trial-tislit_srx` (the top's
+grid script run again on its placed database, with its IR drop), `make signoff`. Stages are keyed on the content of their inputs, so
 a stage is redone only when an input changes.
 
 ## Layout of the repository
