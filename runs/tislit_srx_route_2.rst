@@ -70,7 +70,8 @@ Results
      - pass (DRC on 212 of 1,056 windows, as the check draws them)
    * - ``levels``
      - open
-     - open: the partition's last whole report still said FAIL from two removed pending rows
+     - open in the whole run, because the partition's last whole report still said FAIL from two removed
+       pending rows; pass in ``--only levels`` after the partition's whole run at d4deeeb gave SIGNOFF PASS
 
 Flat timing across the hierarchy (``make flat-timing`` with both netlists and each copy's parasitics):
 setup -114.3 ps at SS in func and 0.0 ps in shift, hold +18.5 ps and +5.9 ps at SS, -1.4 ps and -5.6 ps at

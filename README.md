@@ -9,11 +9,12 @@ under the top `tislit_srx`.
 
 ![srx_port route_4 after detailed routing, M2 to M6](runs/srx_port_route_4.png)
 
-The block is **not signed off**. The partition's route_4 (synthesis at 25576c2, tree at 519d2ba) passes
-every check of its whole `signoff` run at its own level, with its figures recorded in `runs/signoff.csv`.
+The block is **not signed off**. The partition's route_4 (synthesis at 25576c2, tree at 519d2ba) gives
+SIGNOFF PASS for `srx_port` in a whole `signoff` run at d4deeeb, with its figures recorded in `runs/signoff.csv`.
 Its shift-mode core insertion share is the one project target it misses. The top's route_2 (frozen RTL on
 route_4's views) is routed with no router or antenna violation and streamed to GDS, and its whole `signoff`
-run is open on gate-level simulation, RTL and netlist comparison, slack, slews, clock slew and IR drop. The
+run is open on gate-level simulation, RTL and netlist comparison, slack, slews, clock slew and IR drop
+(its `levels` check passes in a run of its own once the partition passes). The
 RTL is frozen at 5dc8398 (`runs/rtl_freeze.rst`). The gate-level runs start from random states and fail,
 because the benches hold the reset from time 0 and make no reset edge. What is open is listed below and, item by item, in `signoff/pending`.
 
