@@ -10,7 +10,7 @@ LEVELS := srx_port tislit_srx
 
 # Thread counts are pinned per level, because detailed routing depends on
 # them and a release build must repeat the signed-off layout. The partition's
-# route_4 ran on 6 threads, the top's route_2 on 8 and its detailed route on 14.
+# route_5 ran on 6 threads, the top's route_3 on 8 and its detailed route on 14.
 PORT_CORES := 6
 TOP_CORES := 8
 TOP_ROUTE_CORES := 14
@@ -34,7 +34,7 @@ include $(sort $(wildcard mk/*.mk))
 .PRECIOUS: $(KEYS)/%
 .DELETE_ON_ERROR:
 
-# Only the top's detailed route ran on more threads. The variable is private,
+# Only the top's detailed route runs on more threads. The variable is private,
 # so stages that make rebuilds on the way keep the level's count.
 $(call results,tislit_srx)/9_detail_route.odb: private TOP_CORES := $(TOP_ROUTE_CORES)
 
@@ -177,39 +177,25 @@ $(call results,srx_port)/9_eco.odb: $(KEYS)/srx_port.eco $(call results,srx_port
 eco-srx_port: $(call results,srx_port)/9_eco.odb
 
 # SIGN-OFF
-# The whole release: each level to GDS, its ECO and its sign-off run, the
-# partition first, then every project target, the scan shift, the four-state
-# run and the hand-off views. Every step runs, even after a failed one, and the
-# rule fails at the end if any step failed. A sign-off run counts as passed
-# only with SIGNOFF PASS.
+# The whole release, in three phases of steps that run side by side
+# (scripts/signoff_all.sh says which). Every step runs, even after a failed
+# one, and the rule fails at the end if any step failed.
 SIGNOFF_LOGS := build/release
-SIGNOFF_STEPS ?= final-srx_port eco-srx_port signoff-srx_port \
-	final-tislit_srx eco-tislit_srx signoff-tislit_srx \
-	deskew-latency gray-buses clocks-srx_port clocks-tislit_srx ir-drop-srx_port ir-drop-tislit_srx \
-	flat-timing slvt-share-srx_port slvt-share-tislit_srx start-utilization channels m6-reservation \
-	scan-shift-srx_port scan-shift-tislit_srx fourstate handoff
 
 signoff:
-	@mkdir -p $(SIGNOFF_LOGS); failed=0; summary=""; \
-	for step in $(SIGNOFF_STEPS); do \
-		start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$step 2>&1 | tee $(SIGNOFF_LOGS)/$$step.log; then result=pass; \
-		else result=FAIL; failed=$$((failed + 1)); fi; \
-		verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$step.log | tail -n 1); \
-		summary+=$$(printf '%-22s %-5s %4d min  %s %s' $$step $$result $$((($$(date +%s) - start) / 60)) \
-			$(SIGNOFF_LOGS)/$$step.log "$$verdict")$$'\n'; \
-	done; \
-	printf '\n%s' "$$summary"; \
-	echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
-	test $$failed -eq 0
+	SIGNOFF_LOGS=$(SIGNOFF_LOGS) MAKE="$(MAKE)" scripts/signoff_all.sh
 
 # The partition's power from its own sign-off run feeds the top's IR target.
 signoff_figure = $(shell python3 -c "import json; print(json.load(open('build/signoff/$(1)/report.json'))['figures']['$(2)'])" 2>/dev/null)
 ir-drop-tislit_srx: PORT_MW ?= $(call signoff_figure,srx_port,power_mw)
 
 .PHONY: $(addprefix signoff-,$(LEVELS))
+# The partition's run goes beside the top's layout steps (8 threads), the top's
+# beside the target scripts and the hand-off views (3 threads each).
+SIGNOFF_CORES_srx_port := 4
+SIGNOFF_CORES_tislit_srx := 9
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	signoff run signoff/$*.toml | tee $(FLOW)/signoff_$*.log
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES_$*) | tee $(FLOW)/signoff_$*.log
 	tail -n 1 $(FLOW)/signoff_$*.log | grep -q '^SIGNOFF PASS'
 
 clean:

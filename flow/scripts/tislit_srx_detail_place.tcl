@@ -3,9 +3,13 @@ load_stage 5_global_place.odb
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ELECTRICAL REPAIR
+# Every data port gets its own buffer, as in the partition, because repair
+# leaves a net that a port drives unbuffered (the scan enable reached 785 ps
+# of slew at global route). The reset chain is kept as distribute_reset builds it.
 estimate_parasitics -placement
 remove_buffers
 distribute_reset
+buffer_ports -inputs -outputs
 repair_design
 
 # LEGALIZATION
