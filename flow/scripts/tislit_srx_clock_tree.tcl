@@ -197,9 +197,9 @@ foreach index {0 1 2 3} {
 # The divider is clocked from the node nearest to it, ahead of the clusters,
 # because clk_reg passes the divider, its buffer and the register multiplexer
 # before its own tree. The core reset synchronizer, whose output gates the
-# divider, is clocked from the nodes as well. On a cluster it launched the
-# reset about 200 ps after the divider's edge, and the divider missed setup by
-# 293 ps.
+# divider, gets a branch of its own from the nodes, delayed below. On a
+# cluster it launched the reset about 200 ps after the divider's edge, and the
+# divider missed setup by 293 ps.
 proc nearest_node {iterm} {
     lassign [centre_of $iterm] x y
     set nearest 0
@@ -210,8 +210,10 @@ proc nearest_node {iterm} {
 }
 
 [$divider findITerm CLK] connect [nearest_node [$divider findITerm CLK]]
+set reset_clock [add_buffer $delay_master clk_core_reset_sync [nearest_node [lindex $early_pins 0]] \
+    {*}[centre_of [lindex $early_pins 0]]]
 foreach iterm $early_pins {
-    $iterm connect [nearest_node $iterm]
+    $iterm connect $reset_clock
 }
 
 # CLUSTER TAPS
@@ -449,6 +451,52 @@ dict for {index tap} $taps {
     puts "cluster $index: $count delay buffers, mean arrival [format %.1f [cluster_arrival $members]] ps against [format %.1f $target] ps"
 }
 
+# RESET SYNCHRONIZER DELAY
+# The synchronizer's own branch is delayed until it is clocked no earlier than
+# the earliest cluster register, so that it no longer sets the core skew
+# (214.5 ps against 329 ps in route_3), while it stays ahead of the clusters
+# for its path into the divider.
+proc arrival_range {names} {
+    set wanted {}
+    foreach name $names { dict set wanted $name 1 }
+    set early ""
+    set late ""
+    foreach pin [sta::all_registers -clock_pins] {
+        if {![dict exists $wanted [[sta::sta_to_db_pin $pin] getName]]} continue
+        set vertex [lindex [$pin vertices] 0]
+        foreach side {min max} {
+            dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+                lassign $key clock corner edge
+                if {$clock ne "clk_core" || $corner ne "slow" || $edge ne "rise"} continue
+                set time [expr {1e12 * $time}]
+                if {$side eq "min" && ($early eq "" || $time < $early)} { set early $time }
+                if {$side eq "max" && ($late eq "" || $time > $late)} { set late $time }
+            }
+        }
+    }
+    return [list $early $late]
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set cluster_names {}
+dict for {index names} $member_names { lappend cluster_names {*}$names }
+set earliest [lindex [arrival_range $cluster_names] 0]
+set reset_names [lmap iterm $early_pins {$iterm getName}]
+for {set count 0} {$count < 20} {incr count} {
+    if {[lindex [arrival_range $reset_names] 0] >= $earliest - $tolerance} break
+    set loads [inputs_of $reset_clock]
+    lassign [centre_of [lindex $loads 0]] x y
+    set reset_clock [add_buffer $delay_master clk_core_reset_sync_delay$count $reset_clock $x $y]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $reset_clock
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+puts "reset synchronizer: $count delay buffers, earliest arrival [format %.1f [lindex [arrival_range $reset_names] 0]] ps against [format %.1f $earliest] ps"
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -495,6 +543,14 @@ puts "s_axil_aclk arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin s_
 foreach index {0 1 2 3} {
     puts "u_port$index/clk_core arrival [format %.1f [pin_arrival u_port$index/clk_core]] ps"
 }
+sta::worst_slack_cmd max
+dict for {index names} $member_names {
+    lassign [arrival_range $names] early late
+    puts [format "cluster %d: clk_core arrival %.1f to %.1f ps" $index $early $late]
+}
+lassign [arrival_range $reset_names] early late
+puts [format "reset synchronizer: clk_core arrival %.1f to %.1f ps" $early $late]
+report_checks -path_delay max -scenes slow -to [get_pins {u_clock_root/divide$_SDFF_PN0_/D}]
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_scenes
