@@ -2,7 +2,7 @@ source $::env(PROJECT_ROOT)/flow/scripts/tislit_srx_load.tcl
 
 # The port budgets follow the tree from the first read of the SDC on.
 set ::clock_tree_built 1
-load_stage 7_2_hold.odb
+load_stage 7_3_hold_shift.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
