@@ -41,8 +41,9 @@ $(eval $(call top_stage,clock_tree,detail_place,flow/scripts/tislit_srx_clock_tr
 $(eval $(call top_stage,hold_fast,clock_tree,flow/scripts/tislit_srx_hold_fast.tcl flow/scripts/tislit_srx_hold.tcl,7_1_hold_fast.odb,7_clock_tree.odb))
 $(eval $(call top_stage,hold_slow,hold_fast,flow/scripts/tislit_srx_hold_slow.tcl flow/scripts/tislit_srx_hold.tcl,7_2_hold.odb,7_1_hold_fast.odb))
 $(eval $(call top_stage,hold_shift,hold_slow,flow/scripts/tislit_srx_hold_shift.tcl flow/scripts/tislit_srx_hold.tcl constraints/tislit_srx_shift.sdc,7_3_hold_shift.odb,7_2_hold.odb))
-$(eval $(call top_stage,global_route,hold_shift,flow/scripts/tislit_srx_global_route.tcl,8_global_route.odb,7_3_hold_shift.odb))
-$(eval $(call top_stage,detail_route,global_route,flow/scripts/detail_route.tcl,9_detail_route.odb,8_global_route.odb))
+$(eval $(call top_stage,global_route,hold_shift,flow/scripts/tislit_srx_global_route.tcl,8_0_global_route.odb,7_3_hold_shift.odb))
+$(eval $(call top_stage,route_hold,global_route,flow/scripts/tislit_srx_route_hold.tcl,8_global_route.odb,8_0_global_route.odb))
+$(eval $(call top_stage,detail_route,route_hold,flow/scripts/detail_route.tcl,9_detail_route.odb,8_global_route.odb))
 $(eval $(call top_stage,eco,detail_route,flow/scripts/tislit_srx_eco.tcl,9_eco.odb,9_detail_route.odb))
 $(eval $(call top_stage,final,eco,flow/scripts/tislit_srx_final.tcl,6_final.odb,9_eco.odb))
 

@@ -56,4 +56,4 @@ check_top_endpoints
 check_macros
 check_supplies
 
-save_stage 8_global_route.odb
+save_stage 8_0_global_route.odb
