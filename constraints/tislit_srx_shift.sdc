@@ -45,6 +45,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # ENVIRONMENT
+# The partition views carry no slew limit on their pins, so the kit's 320 ps is
+# set for the whole design. Without it repair left 977 ps at a partition pin
+# at the end of a 400 um net (route_3's placement), the flat setup miss into
+# port 3's remap registers.
+set_max_transition 320 [current_design]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_load 10 [get_ports m_axis_*]

@@ -10,7 +10,7 @@ estimate_parasitics -placement
 remove_buffers
 distribute_reset
 buffer_ports -inputs -outputs
-repair_design
+repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
 
 # LEGALIZATION
 set_placement_padding -global -left 1 -right 1

@@ -26,7 +26,7 @@ global_route -congestion_iterations 30 -congestion_report_file $congestion_repor
 # with the partition's margins, and the touched nets are routed again.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -56,4 +56,7 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
+# Repair cuts nets longer than this, so that a net across the band into a
+# partition pin gets repeaters (one such net had 313 ps of wire delay).
+export TOP_MAX_WIRE_LENGTH = 150
 export SKIP_REPORT_METRICS = 1
