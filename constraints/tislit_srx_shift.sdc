@@ -4,15 +4,15 @@ create_clock -name scan_clk -period 5000 [get_ports scan_clk]
 # In shift every lane domain of a partition runs on scan_clk through its own
 # clock mux, fed from the partition's scan_clk pin. The partition views hold
 # only the functional arcs, which hang on the lane clock pins, so each
-# partition's lane pins get a generated clock from that partition's scan_clk
-# pin, with scan_clk's arrival there as its source latency (set below, once the
-# tree is built). Defined on the lane ports with no trunk, scan_clk reached the
-# lane arcs about 300 ps early, and the chain step out of each partition read a
-# hold miss that flat timing did not show. The view's lane arcs carry the
+# partition's lane pins get a generated clock whose source is that partition's
+# scan_clk pin. The lane arcs then start where the scan trunk ends, as in the
+# partition. Defined on the lane ports with no trunk, scan_clk reached the lane
+# arcs about 300 ps early and the chain step out of each partition read a hold
+# miss that flat timing did not show. The view's lane arcs carry the
 # functional lane insertion, which is shorter than the path from the scan_clk
-# pin, so hold on a step out of a partition stays pessimistic. In a flat
-# netlist the lane pins are module pins behind a deselected mux input, so the
-# clocks are made only where u_port0 is a block.
+# pin, so a step out of a partition is launched early here and hold is
+# pessimistic. In a flat netlist the lane pins are module pins behind a
+# deselected mux input, so the clocks are made only where u_port0 is a block.
 set lane_shift_clocks {}
 if {![get_property [get_cells u_port0] is_hierarchical]} {
     foreach port {0 1 2 3} {
@@ -46,9 +46,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # ENVIRONMENT
 # The partition views carry no slew limit on their pins, so the kit's 320 ps is
-# set for the whole design. Without it repair left 977 ps at a partition pin
-# at the end of a 400 um net (route_3's placement), the flat setup miss into
-# port 3's remap registers.
+# set for the whole design.
 set_max_transition 320 [current_design]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -57,21 +55,6 @@ set_load 10 [get_ports m_axis_*]
 # PORTS
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
-
-# LANE SHIFT CLOCK LATENCY
-# The timer finds no path from a partition's scan_clk pin to its lane pins, so
-# the generated clocks there start with no latency. Once the tree is built each
-# takes scan_clk's arrival at its partition's scan_clk pin as source latency,
-# so that a chain step out of a partition leaves behind the scan trunk, as in
-# flat timing. On route_3 at FF the worst hold into the lockup latches read
-# -223.1 ps without it and -93.9 ps with it.
-if {[llength $lane_shift_clocks] && [info exists ::clock_tree_built] && $::clock_tree_built} {
-    foreach port {0 1 2 3} {
-        set pin [get_pins u_port${port}/scan_clk]
-        set_clock_latency -source -early [get_property $pin arrival_min_rise] [get_clocks shift_p${port}_lanes]
-        set_clock_latency -source -late [get_property $pin arrival_max_rise] [get_clocks shift_p${port}_lanes]
-    }
-}
 
 # The lane clock ports carry no clock in this mode, because every lane runs on
 # scan_clk, so they are held like the data inputs.
