@@ -1,0 +1,150 @@
+Top stage trials on route_3's databases
+=======================================
+
+Each change below was tried on one stage of the top's route_3 build (on route_5's views), in a session of
+its own, before it went into the flow. None of them has been through a detailed route yet. The figures are
+those of the trial sessions, with the parasitics of the stage named (placement estimate or global routes),
+not extracted ones.
+
+ECO on the routed database
+--------------------------
+
+The first ECO stage (repair, legalization, rewiring of every changed net and of the nets beside each moved
+cell) stopped its detailed route with 417,585 violations a fifth of the way through the first pass. To see
+whether the router or the edits caused it, 22 signal nets were rewired on the unchanged routed database and
+routed again at 4 threads::
+
+    Completing 10% with 0 violations.   elapsed time = 00:12:07
+    Completing 20% with 8 violations.   elapsed time = 00:19:25
+
+So the router is sound on this database, but any change costs a pass over the whole die, about as long as
+the stage's full route. The blow-up came from the edits (6,610 rewired nets after 66 changed cells), which
+was not pursued further. The ECO stage now swaps threshold voltages only, which keeps every pin shape (the
+kit's Vt flavours differ only in their implant layer), so no route follows. A swap needs the global router
+open (``global_route -start_incremental``): without it ``swapMaster`` stopped in
+``GlobalRouter::addDirtyNet`` with signal 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO session, route_3
+     - setup WNS, SS
+     - setup TNS, SS
+     - cells swapped
+   * - before
+     - -228.4 ps
+     - -45.6 ns
+     -
+   * - after Vt swaps
+     - -228.4 ps
+     - -3.4 ns
+     - 16
+
+The session's worst path (``u_port2/scan_in[4]``) is one that only the flow's constraints time.
+
+Port buffers
+------------
+
+``buffer_ports -inputs -outputs``, as in the partition, on route_3's global placement: 1,090 buffers, legal,
+and the worst setup after placement repair 0.0 ps against -6.2 ps. Repair leaves a net that a port drives
+unbuffered, which is why ``scan_en`` reached 785 ps of slew at global route.
+
+Core reset synchronizer
+-----------------------
+
+On route_3's placement, with the synchronizer on a delayed branch of its own (four BUFx4 steps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree trial, SS, estimated
+     - synchronizer arrival
+     - clusters' arrival
+     - setup into the divider
+   * - clocked from the nodes
+     - 271.4 to 310.1 ps
+     - 363.9 to 478.8 ps
+     - +296.4 ps
+   * - delayed branch
+     - 364.7 to 414.7 ps
+     - 363.9 to 478.8 ps
+     - +192.6 ps
+
+The two middle clusters (about 4,000 registers each) get a sixth buffer level below their taps where the
+outer ones have five, and end 20 to 25 ps later than the partitions behind the same nodes. Cutting each into
+two taps of about 2,000 registers left the top's range at 358.3 to 473.7 ps, and was not kept. The arrival
+spread of one register alone between the early and the late derate is about 60 ps at this latency, which the
+skew figure counts in full.
+
+Shift hold into the lockup latches
+----------------------------------
+
+The views' lane arcs start at the lane pins, where the shift SDC's generated clocks have no latency, because
+the timer finds no path from a partition's scan_clk pin to its lane pins. With scan_clk's arrival at that pin
+set as the generated clocks' source latency, the worst shift hold into the lockup latches at FF (sta with the
+views on route_3's final netlist) went from -223.1 ps to -93.9 ps. ``signoff`` refuses such a latency
+(``no_help/shift``: a source latency on a generated clock replaces the measured one), so it is not used. A
+hold stage with the shift SDC pads these steps instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift hold stage, FF, estimated
+     - endpoints under 15 ps
+     - worst before
+     - buffers
+     - worst after
+   * - route_3's hold database
+     - 14
+     - -224.4 ps
+     - 132
+     - +15.0 ps
+
+Hold on the global routes
+-------------------------
+
+route_3's worst FF hold at sign-off, ``captured_row_data[486]`` SI, a scan step between two clusters, read
++15 ps after the hold stages and -9.8 ps on the global routes. In the two-corner session of the global route
+stage, repair found 7,676 endpoints under a 25 ps margin, most of them on the mixed clk_reg latency, and was
+stopped. A session with the fast corner alone, at the hold stages' 15 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold on global routes, FF
+     - endpoints under 15 ps
+     - buffers
+     - checks
+   * - route_3's global route
+     - 121
+     - 123
+     - passed
+
+Long nets into the partitions
+-----------------------------
+
+Flat timing's worst setup path on route_3 (-94.8 ps, ``u_units/remap_map[89]`` into port 3's
+``apply_map[17]``) crosses the band on one net. The partition views carry no slew limit, so repair never saw
+its far end. On route_3's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement trial
+     - repair buffers
+     - slew at ``u_port3/remap_map[17]``
+     - arrival there
+   * - as route_3
+     - 3,076 in 679 nets
+     - 977.3 ps
+     - 491.8 ps
+   * - 320 ps on every pin, nets cut at 150 um
+     - 3,000 in 914 nets
+     - 86.1 ps
+     - 378.2 ps
+
+Not run
+-------
+
+No trial was routed, extracted or signed off. The flow with all of them is being built from synthesis on
+route_5's views; its record follows when it reaches global route.
