@@ -3,7 +3,7 @@ Tislit-SRX design review
 
 This is the result of the design review of the plan (R1 to R11), of a second reading of the fixed plan (S1 to
 S5), of faults that the benches found in the RTL (S6 to S9), and of cases found in closure on the routed layouts
-(C1 to C7). Each row gives a failing case, the fix now in the specification, the test or run that covers it, and
+(C1 to C13). Each row gives a failing case, the fix now in the specification, the test or run that covers it, and
 whether that test exists and passes.
 
 Bench runs are named by their plusargs. Both sign-off benches run every run listed in ``designs/srx_port.json``
@@ -324,3 +324,51 @@ row names the run that showed the fault.
        the partition's M5 straps do, and the ``signoff`` figure stays open as a fault of the command
      - ``make ir-drop-tislit_srx``
      - see the README
+   * - C8
+     - medium
+     - the top's ECO stage rewired 6,610 nets after 66 changed cells and its detailed route stopped with
+       417,585 violations a fifth of the way through its first pass. Any detailed route on the routed top
+       passes over the whole die (22 rewired nets: 12 minutes for the first tenth at 4 threads)
+     - the top's ECO swaps threshold voltages only, which keeps every pin shape, so no route follows; hold
+       and slew are repaired in the stages before routing
+     - ``runs/tislit_srx_stage_trials.rst``: 16 swaps, session TNS from -45.6 ns to -3.4 ns
+     - in the release build
+   * - C9
+     - medium
+     - repair leaves a net that a top port drives unbuffered: ``scan_en`` reached 785 ps of slew at global
+       route and 939.9 ps at sign-off, and 695 ports met a pin with no buffer between (top route_3)
+     - ``buffer_ports -inputs -outputs`` at placement, as in the partition
+     - placement trial: 1,090 buffers, legal; ``signoff`` electrical
+     - in the release build
+   * - C10
+     - high
+     - the core reset synchronizer, clocked from the trunk nodes at 214.5 ps, set the core skew through the
+       hierarchy (251.1 ps in func on top route_3) while the top's clusters began at 329 ps
+     - the synchronizer gets a branch of its own, delayed until it is clocked no earlier than the earliest
+       cluster register; its path into the clk_reg divider keeps its setup
+     - clock tree trial: 364.7 to 414.7 ps against clusters at 363.9 to 478.8 ps, divider setup +192.6 ps;
+       ``make clocks-tislit_srx``
+     - not yet routed. The clusters' own range (115 ps at the tree) still exceeds 100 ps
+   * - C11
+     - medium
+     - the chain step out of each partition into the top's lockup latch is timed only in shift, through a view
+       whose lane arcs start with no scan trunk latency, so the flow never repaired its hold and sign-off read
+       -309.3 ps (top route_3). Setting that latency in the SDC is refused by ``signoff``
+     - a hold stage with the shift SDC at FF pads these steps, which the 5 ns shift period leaves room for. A
+       partition view with scan_clk arcs would remove the pessimism and is not built
+     - stage trial: 14 endpoints, 132 buffers, +15 ps; ``signoff`` slack in shift
+     - not yet routed
+   * - C12
+     - medium
+     - hold at FF fell by up to 25 ps between the hold stages and the global routes, and by 14 ps more to
+       sign-off (a scan step between two clusters, -24.2 ps on top route_3)
+     - hold is repaired again on the global routes in a session of the fast corner alone
+     - stage trial: 121 endpoints, 123 buffers; ``signoff`` slack at FF
+     - not yet routed
+   * - C13
+     - medium
+     - the partition views carry no slew limit, so repair never saw 977 ps of slew at the far end of a 400 um
+       net into port 3, the start of flat timing's worst setup path (-94.8 ps, top route_3)
+     - both top SDCs set the kit's 320 ps for the whole design, and the top's repair cuts nets at 150 um
+     - placement trial: 86 ps at that pin, arrival 378 ps from 492 ps; ``make flat-timing``
+     - not yet routed
