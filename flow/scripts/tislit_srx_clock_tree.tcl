@@ -368,6 +368,19 @@ while {[llength $nets]} {
 if {$leaf eq ""} { error "no leaf buffer on the clk_reg tree" }
 $aclk disconnect
 if {[$reg_root getName] eq "s_axil_aclk"} { $reg_root rename clk_reg_tree_root }
+
+# The port buffer that placement put in front of s_axil_aclk goes with the
+# port's old net, since the twin drives the port from here on.
+set port_net [$block findNet s_axil_aclk]
+if {$port_net ne "NULL"} {
+    foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} { error "s_axil_aclk's old net reaches [$inst getName]" }
+        puts "removed port buffer [$inst getName] from s_axil_aclk"
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $port_net
+}
 set aclk_net [odb::dbNet_create $block s_axil_aclk]
 $aclk_net setSigType CLOCK
 $aclk connect $aclk_net
