@@ -273,17 +273,20 @@ Open misses
 
 Each of these is also listed in ``signoff/pending``.
 
-* Top timing (top route_2): setup -45.5 ps from ``stage_rst_n``, hold -1.3 ps at FF, and -295.7 ps of shift
-  hold from each partition's ``scan_out[0]`` into the next lockup latch. Flat timing across the hierarchy gives
-  setup -114.3 ps on the ``rst_n`` bound into port 3.
-* Core clock skew through the hierarchy, 287.2 ps in ``func`` against 100 ps (top route_2), and the
-  partition's core insertion in ``shift``, 311.9 ps against its 241.5 ps share (partition route_4).
-* Top static drop above its 2.2% share, as in the table above. The denser grid is not routed yet.
-* 457 pins over the slew limit at SS and clock slew of 68.9 ps at 10 pins (top route_2).
-* Gate-level runs from random start states skip packets, because the benches hold ``rst_n`` from time 0.
-* The top's ``rtl`` proof rests on 19 renamed registers, and ``equiv`` on the 24 partition scan inputs that
-  chain stitching rewires.
+* Top timing (top route_3): setup -49.8 ps from ``stage_rst_n``, hold -24.2 ps at FF on a scan step between
+  two clusters, and -309.3 ps of shift hold from each partition's ``scan_out[0]`` into the next lockup latch,
+  where the partition view starts the lane arcs with no scan trunk latency. Flat timing across the hierarchy
+  gives setup -94.8 ps into port 3's ``apply_map`` registers, at the end of a 400 um net across the band.
+* Core clock skew through the hierarchy, 251.1 ps in ``func`` against 100 ps (top route_3), and the
+  partition's core insertion in ``shift``, 261.9 ps against its 241.5 ps share (partition route_5).
+* Top static drop in ``signoff`` above the 2.2% share (2.74% on VDD, 3.93% on VSS), where the command draws
+  each partition's power on one column of the top's grid. The project's script reads 0.816% and 1.057%.
+* 606 pins over the slew limit at SS, most on the ``scan_en`` tree, and 695 ports with no buffer (top route_3).
 * The Liberty views give no timing at the AXI4-Lite ports, ``irq`` or in ``shift`` (hand-off view checks).
-* The partition's ECO stage keeps the routed database when it finds nothing to repair, as on this build, but
-  its detailed route stopped with DRT-1231 on an untouched pin when run on an unchanged database (partition
-  ECO in the release flow), so an ECO that repairs something is not yet possible.
+* The top's ECO swaps threshold voltages only, with no routing. A detailed route on the routed top passes
+  over the whole die for any change, and the partition's ECO route stopped with DRT-1231 on an untouched pin
+  when run on an unchanged database, so an ECO that adds cells is not available at either level.
+
+The flow changes that address the top's items (port buffers, the reset synchronizer's own clock branch, hold
+stages in shift and on the global routes, the design-wide slew limit and repeaters on long nets) are judged
+on single stages only (``runs/tislit_srx_stage_trials.rst``) and are not yet in a routed top.
