@@ -72,9 +72,12 @@ On route_3's placement, with the synchronizer on a delayed branch of its own (fo
 
 The two middle clusters (about 4,000 registers each) get a sixth buffer level below their taps where the
 outer ones have five, and end 20 to 25 ps later than the partitions behind the same nodes. Cutting each into
-two taps of about 2,000 registers left the top's range at 358.3 to 473.7 ps, and was not kept. The arrival
-spread of one register alone between the early and the late derate is about 60 ps at this latency, which the
-skew figure counts in full.
+two taps of about 2,000 registers left the top's range at 358.3 to 473.7 ps, and was not kept. Balancing
+every cluster and partition to the latest of their mean arrivals (428.5 ps, with delay buffers at the
+partitions' clock pins and the early taps) left the clusters at 380.3 to 495.2 ps, since one BUFx4 step
+(about 25 ps) overshot, and was not kept either. The arrival spread of one register alone between the early
+and the late derate is about 60 ps at this latency, which the skew figure counts in full, so the clusters'
+own spread of 70 to 95 ps, not their means, now sets the top's part of the skew.
 
 Shift hold into the lockup latches
 ----------------------------------
