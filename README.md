@@ -10,11 +10,15 @@ under the top `tislit_srx`.
 ![tislit_srx route_3 after detailed routing, M2 to M7: the four partitions along the south edge, the band above](runs/tislit_srx_route_3.png)
 
 The block is **not signed off**, and release 1.0 has not been made. The partition's route_5 gives SIGNOFF PASS
-for `srx_port` in a whole `signoff` run (28 checks, figures in `runs/signoff.csv`). The top's route_3, built on
-route_5's views, is routed with no router violation and streamed to GDS. Its whole `signoff` run is open on
-slack, electrical and IR, and the core skew through the hierarchy misses (table below, and item by item in
-`signoff/pending`). The RTL is frozen at
-5dc8398 with one later change, the lockup latches at the partition boundaries (`runs/rtl_freeze.rst`).
+for `srx_port` in a whole `signoff` run (28 checks, figures in `runs/signoff.csv`), and a `make signoff` from a
+clean checkout at f5c7984 rebuilt it to the same DEF, netlist and LEF (`runs/release_rehearsal.rst`). That
+run's top was stopped before its tree stage, which a parallel build had shown to fail on the port buffer in
+front of `s_axil_aclk` (fixed since). The top's route_3, built on route_5's views, is routed with no router
+violation and streamed to GDS. Its whole `signoff` run is open on slack, electrical and IR, and the core skew
+through the hierarchy misses (table below, and item by item in `signoff/pending`). The flow now holds a change
+for each of the top's open items but IR, each judged on one stage of route_3's build
+(`runs/tislit_srx_stage_trials.rst`) and none yet in a routed top. The RTL is frozen at 5dc8398 with one later
+change, the lockup latches at the partition boundaries (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
@@ -61,24 +65,30 @@ Closed:
   and `gatesim` on the final netlist pass, with `structure`, `crossings`, `bench`, `coverage`, `parasitics`,
   `corners` and the layout checks.
 - Project target scripts (`mk/targets.mk`) and the hand-off views (`make handoff`, its checks passing on route_3
-  and route_5, `runs/handoff_checks.rst`). The whole release flow (`make signoff`) is written and has not been run
-  end to end.
+  and route_5, `runs/handoff_checks.rst`). The release flow (`make signoff`) ran from a clean checkout through
+  the partition's steps (`runs/release_rehearsal.rst`).
 
 Open (each is in `signoff/pending`):
 - Top timing: setup -49.8 ps from `stage_rst_n` at 2 endpoints, hold -24.2 ps at FF at 2 scan inputs, and the
   shift hold of each partition's chain 0 into its lockup latch (-309.3 ps). The partition views carry only
   functional arcs, and the generated clocks that the shift SDC puts on their lane pins get no latency from the
-  scan trunk; a partition view with shift-mode arcs is needed.
+  scan trunk; a partition view with shift-mode arcs is needed. The flow now pads those steps in a hold stage
+  with the shift SDC, and repairs hold again on the global routes at FF alone.
 - Top slews: 606 pins over 320 ps at SS, the worst on the `scan_en` tree (939.9 ps), and 695 ports that meet a
-  pin with no buffer between.
+  pin with no buffer between. The flow now buffers every data port, sets the 320 ps limit on every pin (the
+  partition views carry none) and cuts nets at 150 um, which also shortens flat timing's worst path.
 - Core skew through the hierarchy, 251.1 ps (func) against 100 ps, set by the top's core reset synchronizer on
-  the trunk nodes and the 136 ps spread of the top's own clusters.
+  the trunk nodes and the 136 ps spread of the top's own clusters. The synchronizer now has a delayed branch of
+  its own (tree trial: 364.7 ps, within the clusters' 363.9 to 478.8 ps); two trials on the clusters gave no gain.
 - Top IR drop: see the table. `signoff` draws each partition's power at the middle of each of its supply pin
   shapes, which puts 111 mA on one column of the top's grid; the project's script draws it along the pins.
-- The top's ECO stage stopped with 417,585 router violations at 20% of its first pass, and was not used.
+- The top's ECO stage swaps threshold voltages only. A detailed route on the routed top passes over the whole
+  die for any change, and the first ECO's route stopped with 417,585 violations, so cells that an ECO would
+  add (hold and slew buffers) are repaired in the stages before routing.
 - The partition's core insertion in shift is 20.4 ps over its share.
-- Release 1.0: one `make signoff` from a clean checkout takes longer than the rest of this work allowed, and
-  has not been run.
+- Release 1.0: `make signoff` from a clean checkout takes about six hours with its steps side by side (the
+  partition's part took 2 h 7 min to its ECO at f5c7984). The run at f5c7984 was stopped at the top, and no
+  release run has completed.
 
 ## Tools
 
@@ -103,8 +113,11 @@ beside a 14-thread detailed route; the top's mutant check alone takes about 20 m
 Other targets: `make final-srx_port` (the partition to GDS and its views), `make targets-srx_port`,
 `make scan-shift-srx_port`, `make place-tislit_srx` and the top's later stages (`mk/tislit_srx.mk`, with
 `PORT_VIEWS` naming the partition's views), `make targets-tislit_srx`, `make pdn-trial-tislit_srx` (the top's
-grid script run again on its placed database, with its IR drop), `make signoff`. Stages are keyed on the content of their inputs, so
-a stage is redone only when an input changes.
+grid script run again on its placed database, with its IR drop), `make signoff`. Stages are keyed on the
+content of their inputs, so a stage is redone only when an input changes. `make signoff` runs its steps in
+three phases (`scripts/signoff_all.sh`): the partition's layout, then the top's layout beside the partition's
+sign-off run and target scripts, then the top's sign-off run beside its target scripts, the scan shift runs and
+the hand-off views. Its summary is `build/release/summary.txt`.
 
 ## Layout of the repository
 
