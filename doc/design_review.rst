@@ -332,14 +332,14 @@ row names the run that showed the fault.
      - the top's ECO swaps threshold voltages only, which keeps every pin shape, so no route follows; hold
        and slew are repaired in the stages before routing
      - ``runs/tislit_srx_stage_trials.rst``: 16 swaps, session TNS from -45.6 ns to -3.4 ns
-     - in the release build
+     - not yet routed
    * - C9
      - medium
      - repair leaves a net that a top port drives unbuffered: ``scan_en`` reached 785 ps of slew at global
        route and 939.9 ps at sign-off, and 695 ports met a pin with no buffer between (top route_3)
      - ``buffer_ports -inputs -outputs`` at placement, as in the partition
      - placement trial: 1,090 buffers, legal; ``signoff`` electrical
-     - in the release build
+     - not yet routed
    * - C10
      - high
      - the core reset synchronizer, clocked from the trunk nodes at 214.5 ps, set the core skew through the
