@@ -337,7 +337,10 @@ row names the run that showed the fault.
      - medium
      - repair leaves a net that a top port drives unbuffered: ``scan_en`` reached 785 ps of slew at global
        route and 939.9 ps at sign-off, and 695 ports met a pin with no buffer between (top route_3)
-     - ``buffer_ports -inputs -outputs`` at placement, as in the partition
+     - ``buffer_ports -inputs -outputs`` at placement, as in the partition, except at the 680 lane ports that
+       reach only partition pins: the partitions stand on the edge under them, and their buffers, placed above
+       the partitions, overflowed M5 and M7 at global route (1,514 overflows). Those ports need rows between
+       the partitions and the edge, which the floorplan does not have
      - placement trial: 1,090 buffers, legal; ``signoff`` electrical
      - not yet routed
    * - C10

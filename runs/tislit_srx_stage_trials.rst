@@ -49,6 +49,12 @@ Port buffers
 and the worst setup after placement repair 0.0 ps against -6.2 ps. Repair leaves a net that a port drives
 unbuffered, which is why ``scan_en`` reached 785 ps of slew at global route.
 
+Built from synthesis with every change of this record, the top overflowed at global route: 1,514
+overflows (929 on M7, 364 on M5) and 869 mm of wire, against none and 634 mm in route_3. The lane ports'
+buffers had been placed above the partitions, whose pins stand right under the ports on the south edge, and
+their nets ran over the partitions and back. The build was stopped in its repair, and the stage now takes the
+buffers of the 680 ports that reach only partition pins out again.
+
 Core reset synchronizer
 -----------------------
 

@@ -75,7 +75,8 @@ Open (each is in `signoff/pending`):
   scan trunk; a partition view with shift-mode arcs is needed. The flow now pads those steps in a hold stage
   with the shift SDC, and repairs hold again on the global routes at FF alone.
 - Top slews: 606 pins over 320 ps at SS, the worst on the `scan_en` tree (939.9 ps), and 695 ports that meet a
-  pin with no buffer between. The flow now buffers every data port, sets the 320 ps limit on every pin (the
+  pin with no buffer between. The flow now buffers every data port but the 680 lane ports that reach only
+partition pins (no row lies between the partitions and the edge), sets the 320 ps limit on every pin (the
   partition views carry none) and cuts nets at 150 um, which also shortens flat timing's worst path.
 - Core skew through the hierarchy, 251.1 ps (func) against 100 ps, set by the top's core reset synchronizer on
   the trunk nodes and the 136 ps spread of the top's own clusters. The synchronizer now has a delayed branch of
