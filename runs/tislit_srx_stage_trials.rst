@@ -55,6 +55,16 @@ buffers had been placed above the partitions, whose pins stand right under the p
 their nets ran over the partitions and back. The build was stopped in its repair, and the stage now takes the
 buffers of the 680 ports that reach only partition pins out again.
 
+Rebuilt with the lane ports direct, the top reached global route with no overflow (6 min 38 s, every layer
+at 0), and 721 buffers in 423 nets from the slew repair. The setup repair that follows started at -991.7 ps
+into SE pins, a bound that only the flow's constraints set on the test enables, and its incremental routing
+stopped::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (1164, 177) usage=65535 limit=3300
+
+That repair now leaves the test enables' bound out (they are held by case analysis in every signed-off
+mode), and the global route is being repeated.
+
 Core reset synchronizer
 -----------------------
 

@@ -27,7 +27,14 @@ global_route -congestion_iterations 30 -congestion_report_file $congestion_repor
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
+# The test enables are static and held by case analysis in every signed-off
+# mode, so their flow-only bound is left out of this repair. With the enables
+# buffered at their ports it read -991.7 ps into the SE pins, and the repair's
+# incremental routing then stopped with GRT-0228 (edge usage 65535).
+set test_enables [get_ports {scan_en scan_mode}]
+set_false_path -setup -from $test_enables
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+unset_path_exceptions -setup -from $test_enables
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose

@@ -17,7 +17,9 @@ front of `s_axil_aclk` (fixed since). The top's route_3, built on route_5's view
 violation and streamed to GDS. Its whole `signoff` run is open on slack, electrical and IR, and the core skew
 through the hierarchy misses (table below, and item by item in `signoff/pending`). The flow now holds a change
 for each of the top's open items but IR, each judged on one stage of route_3's build
-(`runs/tislit_srx_stage_trials.rst`) and none yet in a routed top. The RTL is frozen at 5dc8398 with one later
+(`runs/tislit_srx_stage_trials.rst`) and none yet in a routed top. A build of the whole flow from synthesis
+reached global route with no overflow and stopped in the setup repair there (GRT-0228), which now leaves out
+the test enables' flow-only bound. The RTL is frozen at 5dc8398 with one later
 change, the lockup latches at the partition boundaries (`runs/rtl_freeze.rst`).
 
 ## Targets and results
