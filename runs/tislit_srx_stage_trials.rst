@@ -63,7 +63,50 @@ stopped::
     [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (1164, 177) usage=65535 limit=3300
 
 That repair now leaves the test enables' bound out (they are held by case analysis in every signed-off
-mode), and the global route is being repeated.
+mode). Repeated at 9a8f1d9, the global route again ended with no overflow (640,323 um of wire), the slew
+repair added 721 buffers in 423 nets and the setup repair ended at -233.8 ps, on the chain step into
+``u_port2/scan_in[4]``, which only the flow's constraints time. The stage's last report read -5,532 ps of
+setup: lifting the repair's false path had also lifted the SDC's own 5 ns bound on ``scan_en``, so the SE
+pins were timed against the core clock's half period. The stage now gives the bound again after the repair.
+The path itself was real: ``scan_en`` reached its last SE pin 5.9 ns after the pin through a chain of 70
+buffers. The hold repair on the global routes then added 117 buffers; what it left at FF (-149.6 ps at the
+register reset synchronizer, -33.8 ps into the register block) starts at ``rst_n`` through the
+synchronizers' scan bypass, which only the flow leaves free beside the functional clocks.
+
+Scan enable tree
+----------------
+
+Repair strung the scan enable's 10,606 loads (the top's SE pins and other test-mode logic) on one chain of
+buffers along its Steiner tree. The detailed placement stage now builds a two-level tree below the port
+buffer before repair (``build_fanout_tree``: loads grouped on 25 um tiles, at most 48 to a leaf buffer, the
+leaves grouped on 100 um tiles under a branch buffer, the partitions' ``scan_en`` pins left on the root net
+for repair to buffer). On the global placement of the build at 9a8f1d9, up to repair and legalization (no
+timing repair), at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement trial
+     - tree buffers
+     - repair buffers
+     - last SE pin
+     - partition ``scan_en`` pins
+     - slew and capacitance violations after repair
+     - worst setup, all paths
+   * - as 9a8f1d9
+     - none
+     - 3,034 in 914 nets
+     - 5,314.4 ps
+     - 4,840.9 ps (``u_port3``)
+     - none
+     - -379.8 ps, TNS -168.3 ns
+   * - with the tree
+     - 276 leaves, 16 branches
+     - 2,828 in 914 nets
+     - 241.7 ps
+     - 881.5 ps (``u_port3``)
+     - none
+     - -363.3 ps, TNS -63.1 ns
 
 Core reset synchronizer
 -----------------------

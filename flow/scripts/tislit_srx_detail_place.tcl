@@ -47,6 +47,20 @@ foreach inst [$block getInsts] {
     }
 }
 puts "$kept ports left on their partition pins without a buffer"
+
+# The scan enable gets a two-level tree below its port buffer before repair,
+# which otherwise strung its 10,600 loads on a chain of 70 buffers (5.3 ns at
+# placement, 5.9 ns on the global routes). In the placement trial on the same
+# placed database it reached the last SE pin in 0.24 ns and the partition pins
+# in 0.88 ns, with no slew or capacitance violation left after repair.
+set scan_en_net ""
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { set scan_en_net [[[$iterm getInst] findITerm Y] getNet] }
+}
+if {$scan_en_net eq "" || [$scan_en_net getName] eq [[[$block findBTerm scan_en] getNet] getName]} {
+    error "scan_en has no port buffer to build its tree from"
+}
+build_fanout_tree $scan_en_net scan_en_tree
 repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
 
 # LEGALIZATION

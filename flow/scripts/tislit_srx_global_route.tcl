@@ -35,6 +35,12 @@ set test_enables [get_ports {scan_en scan_mode}]
 set_false_path -setup -from $test_enables
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 unset_path_exceptions -setup -from $test_enables
+# The unset also takes the SDC's own flow-only setup exceptions on these ports,
+# so they are given again for the reports below (tislit_srx_func.sdc, the test
+# ports' block): without them the stage ended reading the scan enable against
+# the core clock's half period (-5,532 ps).
+set_max_delay 5000 -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_mode]
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose

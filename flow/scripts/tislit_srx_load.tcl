@@ -146,6 +146,80 @@ proc distribute_reset {{step 70.0}} {
     puts "reset: $removed shared buffers removed, $count chain buffers to the partition pins"
 }
 
+# FANOUT TREE
+# The scan enable reaches some 8,400 scan flops spread over the whole band.
+# Left to repair, its net became a chain of 70 buffers along one Steiner tree,
+# 5.9 ns from the pin to the last SE pin on the global routes, beyond the 5 ns
+# scan clock period that bounds it. Here the cell loads of a net are grouped on
+# a grid of square tiles, each group of at most leaf_loads loads gets a leaf
+# buffer at its centroid, and the leaves are grouped again on tiles of
+# branch_tiles by branch_tiles under a branch buffer each. The branch buffers
+# and the block pins (the partitions' own scan_en pins) stay on the root net,
+# which repair then buffers for its length. Locations are legalized later.
+proc build_fanout_tree {net prefix {tile 25.0} {leaf_loads 48} {branch_tiles 4} \
+        {leaf_cell BUFx6f_ASAP7_75t_R} {branch_cell BUFx12f_ASAP7_75t_R}} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        lappend loads [list [microns $x] [microns $y] $iterm]
+    }
+    set leaves [fanout_level $block $net $loads $tile $leaf_loads [$db findMaster $leaf_cell] ${prefix}_leaf]
+    set span [expr {$tile * $branch_tiles}]
+    set branches [fanout_level $block $net $leaves $span 1000000 [$db findMaster $branch_cell] ${prefix}_branch]
+    puts "$prefix: [llength $loads] loads under [llength $leaves] leaf and [llength $branches] branch buffers"
+    return [list [llength $leaves] [llength $branches]]
+}
+
+# One level of the tree: loads are {x y iterm}; returns the new buffers' inputs
+# in the same form.
+proc fanout_level {block root loads tile most master prefix} {
+    set bins [dict create]
+    foreach load $loads {
+        lassign $load x y
+        dict lappend bins [list [expr {int(floor($x / $tile))}] [expr {int(floor($y / $tile))}]] $load
+    }
+    set made {}
+    set index 0
+    foreach key [lsort [dict keys $bins]] {
+        set members [lsort -real -index 0 [dict get $bins $key]]
+        set groups [expr {int(ceil([llength $members] / double($most)))}]
+        set size [expr {int(ceil([llength $members] / double($groups)))}]
+        for {set first 0} {$first < [llength $members]} {incr first $size} {
+            set group [lrange $members $first [expr {$first + $size - 1}]]
+            set sx 0.0
+            set sy 0.0
+            foreach load $group {
+                set sx [expr {$sx + [lindex $load 0]}]
+                set sy [expr {$sy + [lindex $load 1]}]
+            }
+            set cx [expr {$sx / [llength $group]}]
+            set cy [expr {$sy / [llength $group]}]
+            set name ${prefix}_$index
+            incr index
+            set inst [odb::dbInst_create $block $master $name]
+            set output [odb::dbNet_create $block $name]
+            foreach load $group {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            [$inst findITerm A] connect $root
+            [$inst findITerm Y] connect $output
+            [$inst findITerm VDD] connect [$block findNet VDD]
+            [$inst findITerm VSS] connect [$block findNet VSS]
+            $inst setLocation [dbu [expr {$cx - [microns [$master getWidth]] / 2}]] \
+                [dbu [expr {$cy - [microns [$master getHeight]] / 2}]]
+            $inst setPlacementStatus PLACED
+            lappend made [list $cx $cy [$inst findITerm A]]
+        }
+    }
+    return $made
+}
+
 # HOLD REPAIR
 # m_axis_tready drives the stream registers' 256-load enable, which has little
 # setup slack, and short paths into the keep and status registers, which miss
