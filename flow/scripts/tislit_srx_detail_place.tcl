@@ -10,43 +10,10 @@ estimate_parasitics -placement
 remove_buffers
 distribute_reset
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 buffer_ports -inputs -outputs
 
-# A port that reaches only partition pins keeps its direct net. The partitions
-# stand on the south edge with their lane pins under the ports, so such a
-# buffer could only sit above them, and the detours over the partitions
-# overflowed M5 and M7 at global route (1,514 overflows against none).
-proc partition_pins_only {net} {
-    set found 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        if {[[[$iterm getInst] getMaster] getName] ne "srx_port"} { return 0 }
-        set found 1
-    }
-    return $found
-}
-set kept 0
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} continue
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    if {[llength [$input getBTerms]] && [partition_pins_only $output]} {
-        set loads {}
-        foreach iterm [$output getITerms] {
-            if {[$iterm isInputSignal]} { lappend loads $iterm }
-        }
-        odb::dbInst_destroy $inst
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $input
-        }
-        odb::dbNet_destroy $output
-        incr kept
-    }
-}
-puts "$kept ports left on their partition pins without a buffer"
+# The lane ports' buffers stand in the strip of rows between the die edge and
+# the partitions, under the partition pins that they feed.
 
 # The scan enable gets a two-level tree below its port buffer before repair,
 # which otherwise strung its 10,600 loads on a chain of 70 buffers (5.3 ns at

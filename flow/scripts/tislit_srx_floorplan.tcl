@@ -20,8 +20,13 @@ set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts "core $core_width x $core_height um, channels $channel um"
 
+# The rows start 1.62 um below the partitions, inside the die's south margin,
+# so that every lane port gets its buffer in the strip between the die edge
+# and the partition pin that it feeds. The partitions keep their place and
+# the die its size.
+set strip 1.62
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]] \
+    -core_area [list $margin [expr {$margin - $strip}] [expr {$core_width + $margin}] [expr {$core_height + $margin}]] \
     -site asap7sc7p5t
 source $::env(MAKE_TRACKS)
 
@@ -52,13 +57,17 @@ foreach inst [masters_of fakeregfile_128x64] {
 }
 
 # KEEP-OUTS
+# Below the partitions the keep-out is one row, which leaves five rows of the
+# strip to the lane port buffers.
 set halo 1.08
+set strip_halo 0.27
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
+    set below [expr {[[$inst getMaster] getName] eq "srx_port" ? $strip_halo : $halo}]
     odb::dbBlockage_create $block \
-        [expr {[$box xMin] - [dbu $halo]}] [expr {[$box yMin] - [dbu $halo]}] \
+        [expr {[$box xMin] - [dbu $halo]}] [expr {[$box yMin] - [dbu $below]}] \
         [expr {[$box xMax] + [dbu $halo]}] [expr {[$box yMax] + [dbu $halo]}]
 }
 
@@ -95,8 +104,11 @@ set_io_pin_constraint -region left:* -pin_names [get_ports {s_axil_* irq rst_n s
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # TAPS
+# The rows are cut around the macros by the strip's keep-out height, so that
+# the strip keeps its rows; the placement keep-outs above still hold the full
+# halo elsewhere.
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
-    -halo_width_x $halo -halo_width_y $halo
+    -halo_width_x $halo -halo_width_y $strip_halo
 
 check_macros
 
