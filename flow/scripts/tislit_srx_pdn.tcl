@@ -22,13 +22,18 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # partition's current 20 um to the next M8 strap, and a placed trial gave a
 # static drop of 14.8% with the partitions' power and 2.5% without it. M7 at
 # 5.4 um, M8 at 5 um and M9 at 13.3 um gave 2.7% and 0.7%.
+# The horizontal straps' offsets count from the core's south edge, which lies
+# 1.62 um below the partitions' (the strip of the lane port buffers), so they
+# are moved by as much to stand where they stood over the band and the
+# partitions before the strip.
+set strip [expr {2.16 - [microns [[[ord::get_db_block] getCoreArea] yMin]]}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.76 -offset 3.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.76 -offset [expr {3.0 + $strip}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.9 -pitch 5.0 -offset [expr {1.0 + $strip}]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 5.066 -pitch 13.332 -offset 17.04
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
