@@ -22,8 +22,9 @@ puts "core $core_width x $core_height um, channels $channel um"
 
 # The rows start 1.62 um below the partitions, inside the die's south margin,
 # so that every lane port gets its buffer in the strip between the die edge
-# and the partition pin that it feeds. The partitions keep their place and
-# the die its size.
+# and the partition pin that it feeds: two rows, below the partitions' keep-out
+# of 1.08 um. The partitions keep their place and the die its size. Six rows
+# keep the orientation of every row above.
 set strip 1.62
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin [expr {$margin - $strip}] [expr {$core_width + $margin}] [expr {$core_height + $margin}]] \
@@ -57,17 +58,13 @@ foreach inst [masters_of fakeregfile_128x64] {
 }
 
 # KEEP-OUTS
-# Below the partitions the keep-out is one row, which leaves five rows of the
-# strip to the lane port buffers.
 set halo 1.08
-set strip_halo 0.27
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
-    set below [expr {[[$inst getMaster] getName] eq "srx_port" ? $strip_halo : $halo}]
     odb::dbBlockage_create $block \
-        [expr {[$box xMin] - [dbu $halo]}] [expr {[$box yMin] - [dbu $below]}] \
+        [expr {[$box xMin] - [dbu $halo]}] [expr {[$box yMin] - [dbu $halo]}] \
         [expr {[$box xMax] + [dbu $halo]}] [expr {[$box yMax] + [dbu $halo]}]
 }
 
@@ -104,11 +101,8 @@ set_io_pin_constraint -region left:* -pin_names [get_ports {s_axil_* irq rst_n s
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # TAPS
-# The rows are cut around the macros by the strip's keep-out height, so that
-# the strip keeps its rows; the placement keep-outs above still hold the full
-# halo elsewhere.
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
-    -halo_width_x $halo -halo_width_y $strip_halo
+    -halo_width_x $halo -halo_width_y $halo
 
 check_macros
 
