@@ -64,6 +64,14 @@ inputs below were planted in scratch copies and are not committed, except where 
    * - ``scripts/targets/*``
      - the bad inputs listed in the record of the target scripts
      - each printed FAIL or stopped with an error, as that record shows
+   * - step count of ``scripts/signoff_all.sh``
+     - the script run with a stand-in for make that passes every step (the good input), one that kills the
+       group running ``handoff`` before that step reports, and one that fails ``signoff-tislit_srx``. The
+       good input first failed: the count's pattern left out step names with an underscore, so 22 reported
+       steps read as 8 (a real fault, in the script of the release run at 9a8f1d9 too; fixed in the
+       commit after 33f44a2)
+     - before the fix ``8 steps reported, 22 expected``; after it ``0 of 22 steps failed`` (exit 0),
+       ``21 steps reported, 22 expected`` (exit 1) and ``1 of 22 steps failed`` (exit 1)
 
 The mutant check of ``signoff`` also found a fault that the benches had passed: the remap proposal of the
 lane-health monitor read as zeros once Yosys had read the RTL (``0x02000000`` for ``0x02000888``), fixed in

@@ -61,8 +61,8 @@ group scan-shift-srx_port scan-shift-tislit_srx handoff &
 wait
 
 echo "ended $(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a "$logs/summary.txt"
-steps=$(grep -c -E '^[a-z0-9-]+ +(pass|FAIL) ' "$logs/summary.txt")
-failed=$(grep -c -E '^[a-z0-9-]+ +FAIL ' "$logs/summary.txt")
+steps=$(grep -c -E '^[a-z0-9_-]+ +(pass|FAIL) ' "$logs/summary.txt")
+failed=$(grep -c -E '^[a-z0-9_-]+ +FAIL ' "$logs/summary.txt")
 expected=22
 echo "$failed of $steps steps failed"
 if [ "$steps" -ne "$expected" ]; then
