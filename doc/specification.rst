@@ -729,18 +729,40 @@ Every partition output leaves from a register, and every input reaches a registe
 Top
 ~~~
 
-The four partitions sit in a row along the south edge with channels of 12 um or less. The top floorplan stage
-sizes the core from the partition abstract, with a band of 43.2 um above the partitions. With the partition at
-209.1 x 71.3 um the widths and three channels take 4 x 209.1 + 3 x 12 = 872.4 um, which gives about
-877 x 120 um of die. The stage has not been run yet, because it needs the partition's routed views.
+The four partitions sit in a row along the south edge with channels of 12 um or less and a band of 43.2 um
+above them. The top floorplan stage (``flow/scripts/tislit_srx_floorplan.tcl``) sizes the core from the
+partition abstract. With route_5's abstract at 207.792 x 71.28 um it gives the floorplan of route_3 and of
+every top build since:
 
-* A band above the partitions holds each port's FIFO pair (16.7 x 33.6 um) above its own partition.
-* The merger sits at the centre under the stream pins, the register block at the west end, and the lane-health
-  monitor between them.
-* The lane pins are on the south edge below each partition's own lane pins. The stream pins, ``clk_core`` and
-  ``scan_clk`` are on the north edge, and the register, interrupt, reset and scan pins on the west edge.
-* The top routes on M7 and its M6 stripes. M8 and M9 carry power only.
-* Buses that cross more than about 150 um of the top get a pipeline register.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - channels
+     - 11.664 um, the largest multiple of 0.432 um (the common step of the sites and the M5 tracks) under
+       12 um, so that every partition origin keeps its M5 pins on the top's tracks
+   * - core width
+     - 4 x 207.792 + 3 x 11.664 = 866.16 um
+   * - core height
+     - 71.28 + 43.2 = 114.48 um, a multiple of 1.08 um (four rows)
+   * - die
+     - 870.48 x 118.8 um = 103,413 um2 with a margin of 2.16 um, against the goal of 104,500 um2
+
+* The partitions stand flush with the core's south edge, ``u_port0`` at the west end, all in R0.
+* Each port's two ``fakeregfile_128x64`` files (8.36 x 33.6 um) stand 4.32 um above their partition, over its
+  east half where its ``out_`` pins are, 130.032 and 152.496 um from the partition's west edge. Both face west,
+  and the 14 um between them holds the logic at the second file's pins.
+* Every macro has a placement keep-out of 1.08 um, and the rows are cut to it. Tap cells stand every 25 um.
+* The merger, the lane-health monitor and the register block are placed by the placer in the band.
+* Each lane pin stands on the south edge straight below the partition pin that it feeds, on M5. ``clk_core``
+  and ``scan_clk`` enter side by side at the north edge centre on M5, the stream pins leave north within 40 um of
+  the centre, and the register, interrupt, reset and scan pins are on the west edge.
+* The top routes on M1 to M7 (with its M6 stripes over the partitions); M8 and M9 carry power only.
+* ``rst_n`` reaches the four partitions' reset pins through a chain of buffers of its own along their north
+  edge, in steps of 70 um on M4 to M7, and the top's reset synchronizers through a buffer of their own.
+* The register requests to the partitions pass two pipeline stages and the replies one (``srx_top_units``), since
+  port 3 sits about 800 um from the register block. Nets over 150 um get repeaters in the flow.
 
 Clock trees
 -----------
@@ -749,12 +771,28 @@ The core target is 600 ps of insertion and 100 ps of skew through the hierarchy 
 of top trunk from the root to each partition pin and 230 ps inside the partition. The 500 ps nominal becomes
 525 ps with the 5% late derate, which leaves 75 ps against 600 ps.
 
-* The top trunk is balanced by script from the root at the north edge centre, with two branches to the four
-  partition pins and the top's own clusters.
-* The ``clk_reg`` tree is balanced to the core leaves at the register block.
-* Each lane tree has a target of 350 ps insertion and 80 ps skew.
-* ``scan_clk`` enters beside ``clk_core``, so in ``shift`` the core figures apply from ``scan_clk`` and the lane
-  figures from each lane's multiplexer. Skew between domains in ``shift`` is taken up by lockup latches.
+As built (``flow/scripts/tislit_srx_clock_tree.tcl``):
+
+* ``clk_core`` and ``scan_clk`` each drive the top's core multiplexer, whose output is the core root at the
+  north edge centre. The core trunk is an H-tree on SLVT buffers in steps of up to 100 um to a node above each
+  partition's clock pin; its halves and branches are mirror images. ``scan_clk`` follows the same H-tree one
+  row pair lower to the partitions' ``scan_clk`` pins and to the register multiplexer.
+* Each node feeds its partition and a tap chain to the middle of its cluster: every top register joins the
+  cluster of the nearest partition, and each cluster is delayed at its tap until its registers' mean arrival
+  meets the partition's insertion. The tree builder works only below the taps.
+* The output FIFOs' register files are taken off the tree and hung on a leaf of their nearest wrapper
+  register. The core reset synchronizer has a delayed branch of its own, clocked no earlier than the earliest
+  cluster register.
+* ``clk_reg`` leaves the divider behind the register multiplexer, and ``s_axil_aclk`` is driven by a twin of the
+  register leaf buffer nearest to its pin, so that it leaves with the registers it times.
+* Each lane tree (inside the partition) has a target of 350 ps insertion and 80 ps skew.
+* In ``shift`` the core figures apply from ``scan_clk`` and the lane figures from each lane's multiplexer. Skew
+  between domains in ``shift`` is taken up by lockup latches.
+
+In top route_3 (on route_5's views) the core insertion through the hierarchy is 493.5 ps in ``func`` and
+521.3 ps in ``shift``, within the 600 ps, and the skew 251.1 ps and 278.4 ps, over the 100 ps: the top's own
+clusters spread from 329 to 465 ps, and the partition's share is 229.8 ps (``func``) and 261.9 ps (``shift``,
+over its 241.5 ps). The lane trees give 153.7 ps and 36.4 ps.
 
 Power
 -----
@@ -765,7 +803,17 @@ the top, because the drops of the two levels add. Both are analysed at SS.
 * Partition: M1 and M2 rails, M5 straps, M6 straps outside the reserved stripes, supply pins on M6, and an M5
   grid over each macro's M4 supply pins.
 * Top: M7 straps landing on the partition pins, and M8 and M9 meshes fed at the bumps. We assume bumps on a
-  40 um pitch for each rail, at the positions given in the integration notes.
+  40 um pitch for each rail, at the positions given in the integration notes. As built
+  (``flow/scripts/tislit_srx_pdn.tcl``): M1 and M2 rails, M5 straps of 0.12 um every 5.4 um and M6 straps of
+  0.288 um every 5.76 um in the band and channels, as in the partition; M7 straps of 0.544 um every 5.4 um
+  over the whole die, crossing every partition M6 supply pin; M8 straps of 1.6 um every 5 um; and M9 straps of
+  1.6 um on a third of the bump pitch (13.332 um), with VSS 6.67 um east of VDD, so that every bump column of
+  either rail has a strap of its own rail under it. The M9 straps are the block's supply pins. On the 40 um
+  pitch alone (M7 at 10.8 um) route_2's placed database read 14.8% of drop on VDD with the partitions' power;
+  this grid read 2.7% (VDD) and 3.9% (VSS) with it and 0.7% and 0.8% without it (``runs/tislit_srx_route_2.rst``,
+  Grid). ``signoff`` reads 2.74% (VDD) and 3.93% (VSS) on route_3,
+  and the project's script 0.816% and 1.057%; the difference is in how a partition's current is drawn (see
+  Targets).
 * Macro power for the IR analysis is 2 mW per 32x46 macro and 4 mW per 64x64 or 128x64 macro, 20 mW per
   partition and 112 mW in all.
 
