@@ -745,11 +745,15 @@ every top build since:
    * - core width
      - 4 x 207.792 + 3 x 11.664 = 866.16 um
    * - core height
-     - 71.28 + 43.2 = 114.48 um, a multiple of 1.08 um (four rows)
+     - 71.28 + 43.2 = 114.48 um from the partitions' south edge, a multiple of 1.08 um (four rows), and 1.62 um
+       (six rows) below it
    * - die
-     - 870.48 x 118.8 um = 103,413 um2 with a margin of 2.16 um, against the goal of 104,500 um2
+     - 870.48 x 118.8 um = 103,413 um2 with a margin of 2.16 um (0.54 um on the south edge, below the lane port
+       buffers' rows), against the goal of 104,500 um2
 
-* The partitions stand flush with the core's south edge, ``u_port0`` at the west end, all in R0.
+* The partitions stand 2.16 um above the die's south edge, ``u_port0`` at the west end, all in R0. The core
+  starts 1.62 um lower, so that two rows run below the partitions' keep-out and hold the lane ports' buffers
+  under the partition pins that they feed.
 * Each port's two ``fakeregfile_128x64`` files (8.36 x 33.6 um) stand 4.32 um above their partition, over its
   east half where its ``out_`` pins are, 130.032 and 152.496 um from the partition's west edge. Both face west,
   and the 14 um between them holds the logic at the second file's pins.

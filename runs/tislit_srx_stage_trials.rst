@@ -205,6 +205,48 @@ its far end. On route_3's placement:
      - 86.1 ps
      - 378.2 ps
 
+Lane port buffers in a strip of rows
+------------------------------------
+
+``signoff`` fails ``electrical`` on every port that meets logic with no buffer between (695 in route_3, the 672
+lane data and valid ports among them). Their buffers could only stand above the partitions while no row lay
+between the partitions and the die edge. The core's south edge now lies 1.62 um below the partitions, inside
+the die's 2.16 um margin: the partitions keep their place and the die its size (870.48 x 118.8 um), and the
+partitions' keep-out of 1.08 um leaves two rows under them. The horizontal straps' offsets move with the core
+edge, so the grid over the band and the partitions stands where it stood. Built from synthesis with the scan
+enable tree, to detailed placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - lane port buffers
+     - ports that reach more than one cell or a cell other than a buffer
+     - worst setup after placement repair
+     - design area
+   * - 9a8f1d9 (lane ports direct)
+     - none
+     - 728, the 672 lane data and valid ports among them
+     - -2.6 ps
+     - 69,125 um2
+   * - with the strip
+     - 672, all in the strip (rows at 0.54 and 0.81 um)
+     - 48: the 33 clock inputs, ``rst_n`` (its chain and the synchronizers' buffer), 12 register interface
+       bits that nothing reads or drives (``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]``, ``s_axil_wstrb``,
+       ``s_axil_bresp``, ``s_axil_rresp``), VDD and VSS
+     - 0.0 ps
+     - 69,141 um2
+
+The port count is the trial's own query on the placed database, not ``signoff``'s check.
+
+The same build went on through the tree and hold stages to global route: no overflow on any layer, and
+649,343 um of wire against 640,323 um at 9a8f1d9. The fast hold stage added 3,740 hold buffers (3,688 at
+9a8f1d9).
+
+The first try cut the rows around the partitions by a keep-out of one row only, for five strip rows; the tap
+cells that this left inside the other macros' 1.08 um keep-outs failed the placement check (88 cells), so the
+rows keep the full keep-out.
+
 Not run
 -------
 
