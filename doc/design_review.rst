@@ -3,7 +3,7 @@ Tislit-SRX design review
 
 This is the result of the design review of the plan (R1 to R11), of a second reading of the fixed plan (S1 to
 S5), of faults that the benches found in the RTL (S6 to S9), and of cases found in closure on the routed layouts
-(C1 to C13). Each row gives a failing case, the fix now in the specification, the test or run that covers it, and
+(C1 to C14). Each row gives a failing case, the fix now in the specification, the test or run that covers it, and
 whether that test exists and passes.
 
 Bench runs are named by their plusargs. Both sign-off benches run every run listed in ``designs/srx_port.json``
@@ -337,11 +337,12 @@ row names the run that showed the fault.
      - medium
      - repair leaves a net that a top port drives unbuffered: ``scan_en`` reached 785 ps of slew at global
        route and 939.9 ps at sign-off, and 695 ports met a pin with no buffer between (top route_3)
-     - ``buffer_ports -inputs -outputs`` at placement, as in the partition, except at the 680 lane ports that
-       reach only partition pins: the partitions stand on the edge under them, and their buffers, placed above
-       the partitions, overflowed M5 and M7 at global route (1,514 overflows). Those ports need rows between
-       the partitions and the edge, which the floorplan does not have
-     - placement trial: 1,090 buffers, legal; ``signoff`` electrical
+     - ``buffer_ports -inputs -outputs`` at placement, as in the partition. The lane ports' buffers, placed
+       above the partitions while no row lay under them, overflowed M5 and M7 at global route (1,514
+       overflows), so the core now starts 1.62 um below the partitions, inside the die's margin, and two rows
+       under the partitions' keep-out hold the 672 lane port buffers; the die keeps its size
+     - build from synthesis to global route: every lane buffer in the strip, no overflow; ``signoff``
+       electrical
      - not yet routed
    * - C10
      - high
@@ -374,4 +375,14 @@ row names the run that showed the fault.
        net into port 3, the start of flat timing's worst setup path (-94.8 ps, top route_3)
      - both top SDCs set the kit's 320 ps for the whole design, and the top's repair cuts nets at 150 um
      - placement trial: 86 ps at that pin, arrival 378 ps from 492 ps; ``make flat-timing``
+     - not yet routed
+   * - C14
+     - medium
+     - repair strung the scan enable's 10,606 loads on one chain of 70 buffers along its Steiner tree: the last
+       SE pin settled 5.9 ns after the pin on the global routes, beyond the 5 ns scan clock period that the
+       flow's bound asks for (build at 9a8f1d9)
+     - the placement stage builds a two-level tree below the port buffer before repair: leaves of at most 48
+       loads on 25 um tiles, branches on 100 um tiles, the partitions' pins on the root net
+     - placement trial: last SE pin at 0.24 ns, the partitions' pins at 0.88 ns, no slew or capacitance
+       violation after repair
      - not yet routed
