@@ -241,7 +241,10 @@ The port count is the trial's own query on the placed database, not ``signoff``'
 
 The same build went on through the tree and hold stages to global route: no overflow on any layer, and
 649,343 um of wire against 640,323 um at 9a8f1d9. The fast hold stage added 3,740 hold buffers (3,688 at
-9a8f1d9).
+9a8f1d9). The slew repair on the global routes added 666 buffers in 388 nets (721 in 423 before), and the
+setup repair ended at -231.8 ps on the same flow-only chain step into ``u_port2/scan_in[4]``; with the
+``scan_en`` bound given again, the stage's last report reads that figure too. The hold repair on the global
+routes added 113 buffers, and what it left at FF again starts at ``rst_n`` through the scan bypass (-147.9 ps).
 
 The first try cut the rows around the partitions by a keep-out of one row only, for five strip rows; the tap
 cells that this left inside the other macros' 1.08 um keep-outs failed the placement check (88 cells), so the
