@@ -9,18 +9,19 @@ under the top `tislit_srx`.
 
 ![tislit_srx route_3 after detailed routing, M2 to M7: the four partitions along the south edge, the band above](runs/tislit_srx_route_3.png)
 
-The block is **not signed off**, and release 1.0 has not been made. The partition's route_5 gives SIGNOFF PASS
-for `srx_port` in a whole `signoff` run (28 checks, figures in `runs/signoff.csv`), and a `make signoff` from a
-clean checkout at f5c7984 rebuilt it to the same DEF, netlist and LEF (`runs/release_rehearsal.rst`). That
-run's top was stopped before its tree stage, which a parallel build had shown to fail on the port buffer in
-front of `s_axil_aclk` (fixed since). The top's route_3, built on route_5's views, is routed with no router
-violation and streamed to GDS. Its whole `signoff` run is open on slack, electrical and IR, and the core skew
-through the hierarchy misses (table below, and item by item in `signoff/pending`). The flow now holds a change
-for each of the top's open items but IR, each judged on one stage of route_3's build
-(`runs/tislit_srx_stage_trials.rst`) and none yet in a routed top. A build of the whole flow from synthesis
-reached global route with no overflow and stopped in the setup repair there (GRT-0228), which now leaves out
-the test enables' flow-only bound. The RTL is frozen at 5dc8398 with one later
-change, the lockup latches at the partition boundaries (`runs/rtl_freeze.rst`).
+The block is **not signed off**. The partition's route_5 gives SIGNOFF PASS for `srx_port` in a whole `signoff`
+run (28 checks, figures in `runs/signoff.csv`), and `make signoff` from a clean checkout rebuilds it to the same
+DEF, netlist and LEF (`runs/release_rehearsal.rst`). The top's route_3, built on route_5's views, is routed with
+no router violation and streamed to GDS. Its whole `signoff` run is open on slack, electrical and IR, and the
+core skew through the hierarchy misses (table below, and item by item in `signoff/pending`).
+
+Since route_3 the top's flow has gained a change for each open item but IR (`runs/tislit_srx_stage_trials.rst`):
+port buffers, with the lane ports' buffers in two rows between the die edge and the partitions; a buffer tree
+for the scan enable, which repair had strung on a chain of 70 buffers (5.9 ns); the reset synchronizer's own
+clock branch; hold stages in shift and on the global routes; the design-wide slew limit and repeaters on long
+nets. A build with all of them from synthesis reaches global route with no overflow; none of them is yet in a
+routed top. The RTL is frozen at 5dc8398 with one later change, the lockup latches at the partition boundaries
+(`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
@@ -77,9 +78,9 @@ Open (each is in `signoff/pending`):
   scan trunk; a partition view with shift-mode arcs is needed. The flow now pads those steps in a hold stage
   with the shift SDC, and repairs hold again on the global routes at FF alone.
 - Top slews: 606 pins over 320 ps at SS, the worst on the `scan_en` tree (939.9 ps), and 695 ports that meet a
-  pin with no buffer between. The flow now buffers every data port but the 680 lane ports that reach only
-partition pins (no row lies between the partitions and the edge), sets the 320 ps limit on every pin (the
-  partition views carry none) and cuts nets at 150 um, which also shortens flat timing's worst path.
+  pin with no buffer between. The flow now buffers every data port, the 672 lane ports in two rows under the
+  partitions, builds a tree for the scan enable, sets the 320 ps limit on every pin (the partition views carry
+  none) and cuts nets at 150 um, which also shortens flat timing's worst path.
 - Core skew through the hierarchy, 251.1 ps (func) against 100 ps, set by the top's core reset synchronizer on
   the trunk nodes and the 136 ps spread of the top's own clusters. The synchronizer now has a delayed branch of
   its own (tree trial: 364.7 ps, within the clusters' 363.9 to 478.8 ps); two trials on the clusters gave no gain.
