@@ -53,14 +53,28 @@ proc same_layout {old new} {
     return 1
 }
 
+# Every cell's master and the net on each of its pins, to compare after repair.
+proc pin_nets {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $pins
+}
 set masters {}
+set connections {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [$inst getMaster]
+    dict set connections [$inst getName] [pin_nets $inst]
 }
 # A swap marks the cell's nets for the global router, which must be open for
 # it (the swap otherwise stops in GlobalRouter::addDirtyNet with signal 11).
 global_route -start_incremental -allow_congestion
-repair_timing -setup -setup_margin 0 -sequence "vt_swap"
+# The sequence alone still let repair's last phases size 3 cells up and swap
+# the pins of 11 (release run at 9a8f1d9), so every other move is switched off.
+repair_timing -setup -setup_margin 0 -sequence "vt_swap" -skip_pin_swap -skip_gate_cloning -skip_size_down \
+    -skip_buffering -skip_buffer_removal -skip_last_gasp
 global_route -end_incremental -allow_congestion
 
 set swapped 0
@@ -69,6 +83,7 @@ foreach inst [$block getInsts] {
     if {![dict exists $masters $name]} { error "the ECO added $name, which would need routing" }
     set old [dict get $masters $name]
     set new [$inst getMaster]
+    if {[pin_nets $inst] ne [dict get $connections $name]} { error "the ECO rewired the pins of $name" }
     if {$old eq $new} continue
     if {![same_layout $old $new]} { error "$name changed from [$old getName] to [$new getName], whose pins differ" }
     incr swapped
