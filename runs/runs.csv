@@ -31,3 +31,4 @@ tislit_srx,route_2,final,-45.5,,-1.3,0,0,69840,70.0,,tislit_srx_route_2.rst
 srx_port,route_5,final,16.9,0.0,11.3,0,0,7096,57.8,51666,srx_port_route_5.rst
 tislit_srx,route_3,final,-49.8,,-24.2,0,0,,70.0,,tislit_srx_route_3.rst
 srx_port,release_rehearsal,final,16.9,0.0,11.3,0,0,7096,57.8,51666,release_rehearsal.rst
+srx_port,release_run_9a8f1d9,final,16.9,0.0,11.3,0,0,7096,57.8,51666,release_run_9a8f1d9.rst

@@ -11,7 +11,8 @@ under the top `tislit_srx`.
 
 The block is **not signed off**. The partition's route_5 gives SIGNOFF PASS for `srx_port` in a whole `signoff`
 run (28 checks, figures in `runs/signoff.csv`), and `make signoff` from a clean checkout rebuilds it to the same
-DEF, netlist and LEF (`runs/release_rehearsal.rst`). The top's route_3, built on route_5's views, is routed with
+DEF, netlist and LEF and the same sign-off figures (`runs/release_rehearsal.rst`, `runs/release_run_9a8f1d9.rst`).
+Release 1.0 has not been made: the release run at 9a8f1d9 stopped at the top's ECO stage (see Open). The top's route_3, built on route_5's views, is routed with
 no router violation and streamed to GDS. Its whole `signoff` run is open on slack, electrical and IR, and the
 core skew through the hierarchy misses (table below, and item by item in `signoff/pending`).
 
@@ -90,9 +91,11 @@ Open (each is in `signoff/pending`):
   die for any change, and the first ECO's route stopped with 417,585 violations, so cells that an ECO would
   add (hold and slew buffers) are repaired in the stages before routing.
 - The partition's core insertion in shift is 20.4 ps over its share.
-- Release 1.0: `make signoff` from a clean checkout takes about six hours with its steps side by side (the
-  partition's part took 2 h 7 min to its ECO at f5c7984). The run at f5c7984 was stopped at the top, and no
-  release run has completed.
+- Release 1.0 has not been made. `make signoff` from a clean clone of 9a8f1d9 (`runs/release_run_9a8f1d9.rst`)
+  rebuilt the partition to route_5's layout with SIGNOFF PASS and routed the top with no violation, and was
+  stopped once the top's ECO stage had failed its own check: its repair had sized 3 cells and swapped the pins
+  of 11 despite the threshold-voltage-only sequence (fixed in ed7a4e0). A whole run should take about
+  5 h 45 min.
 
 ## Tools
 
