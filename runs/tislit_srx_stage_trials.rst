@@ -253,5 +253,6 @@ rows keep the full keep-out.
 Not run
 -------
 
-No trial was routed, extracted or signed off. The flow with all of them is being built from synthesis on
-route_5's views; its record follows when it reaches global route.
+No trial was extracted or signed off on its own. The release run at 9a8f1d9 built the top with every change
+of this record but the strip rows and the scan enable tree to a routed database with no violation
+(``runs/release_run_9a8f1d9.rst``); the build with the strip rows and the tree was taken to global route only.
