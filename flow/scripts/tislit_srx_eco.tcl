@@ -89,7 +89,7 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 if {[llength [$block getInsts]] != [dict size $masters]} { error "the ECO removed cells" }
-puts "ECO: $swapped cells swapped to another threshold voltage, no wire changed"
+puts "ECO: $swapped cells swapped to another threshold voltage"
 
 # REPORTS
 # The wires are unchanged, so the parasitics read before the swaps still hold.
@@ -99,4 +99,15 @@ report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 
-save_stage 9_eco.odb
+# The swaps go onto the routed database in a session of its own, because the
+# router's incremental pass above dropped the wires of the nets it marked.
+set swaps [file join $::env(RESULTS_DIR) 9_eco_swaps.txt]
+set handle [open $swaps w]
+foreach inst [$block getInsts] {
+    if {[dict get $masters [$inst getName]] ne [$inst getMaster]} {
+        puts $handle [list [$inst getName] [[$inst getMaster] getName]]
+    }
+}
+close $handle
+set ::env(ECO_SWAPS) $swaps
+puts [exec [info nameofexecutable] -exit -no_init -threads 1 $::env(PROJECT_ROOT)/flow/scripts/tislit_srx_eco_apply.tcl 2>@1]

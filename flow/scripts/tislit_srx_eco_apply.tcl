@@ -1,0 +1,38 @@
+# Applies the ECO's threshold-voltage swaps to the routed database in a session
+# of its own. The ECO session swaps through repair, which needs the global
+# router open, and the router's incremental pass then drops the detailed wires
+# of every net it marked: 243 nets were left open in the first build of the
+# top with this stage (signoff lvs). Here no router runs, so every wire stands.
+# Reads ECO_SWAPS (lines of "instance master"); writes 9_eco.odb.
+read_db [file join $::env(RESULTS_DIR) 9_detail_route.odb]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc routed_nets {block} {
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} { lappend names [$net getName] }
+    }
+    return $names
+}
+set before [routed_nets $block]
+
+set handle [open $::env(ECO_SWAPS)]
+set count 0
+foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq ""} continue
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} { error "ECO swap: no $name or no $master_name" }
+    if {![$inst swapMaster $master]} { error "ECO swap: $name to $master_name refused" }
+    incr count
+}
+close $handle
+
+set after [routed_nets $block]
+if {$after ne $before} {
+    error "ECO swap: [expr {[llength $before] - [llength $after]}] nets lost their wires"
+}
+puts "ECO: $count swaps applied to the routed database, [llength $after] routed nets kept"
+write_db [file join $::env(RESULTS_DIR) 9_eco.odb]
