@@ -7,16 +7,18 @@ port, corrects each port's stream with a singly extended Reed-Solomon code over 
 It is built in ASAP7 at a 1.125 GHz core clock as a port partition `srx_port`, hardened once and placed four times,
 under the top `tislit_srx`.
 
-![tislit_srx route_3 after detailed routing, M2 to M7: the four partitions along the south edge, the band above](runs/tislit_srx_route_3.png)
+![tislit_srx route_4 after detailed routing, M2 to M7: the four partitions along the south edge, the band above](runs/tislit_srx_route_4.png)
 
 The block is **not signed off**. The partition's route_5 gives SIGNOFF PASS for `srx_port` in a whole `signoff`
 run (28 checks, figures in `runs/signoff.csv`), and `make signoff` from a clean checkout rebuilds it to the same
 DEF, netlist and LEF and the same sign-off figures (`runs/release_rehearsal.rst`, `runs/release_run_9a8f1d9.rst`).
-Release 1.0 has not been made: the release run at 9a8f1d9 stopped at the top's ECO stage (see Open). The top's route_3, built on route_5's views, is routed with
-no router violation and streamed to GDS. Its whole `signoff` run is open on slack, electrical and IR, and the
-core skew through the hierarchy misses (table below, and item by item in `signoff/pending`).
+Release 1.0 has not been made: the release run at 9a8f1d9 stopped at the top's ECO stage (see Open). The top
+that run routed, with its ECO stage fixed and run again, is route_4 (`runs/tislit_srx_route_4.rst`): every
+timing item of its `signoff` run passes in both modes and all corners, and it is open on electrical (14 slew
+pins and the lane ports' buffers) and IR (a fault of the command), with the core skew through the hierarchy
+still over its target (table below, and item by item in `signoff/pending`).
 
-Since route_3 the top's flow has gained a change for each open item but IR (`runs/tislit_srx_stage_trials.rst`):
+Since route_3 the top's flow has gained a change for each open item but IR; route_4 holds all but the last two of them (`runs/tislit_srx_stage_trials.rst`):
 port buffers, with the lane ports' buffers in two rows between the die edge and the partitions; a buffer tree
 for the scan enable, which repair had strung on a chain of 70 buffers (5.9 ns); the reset synchronizer's own
 clock branch; hold stages in shift and on the global routes; the design-wide slew limit and repeaters on long
@@ -27,7 +29,7 @@ routed top. The RTL is frozen at 5dc8398 with one later change, the lockup latch
 ## Targets and results
 
 Targets are those of the Statement of work: Tislit-SRX, section 4 (SS, 0.63 V, 100 C with OCV). Every figure names
-the run that made it: `runs/srx_port_route_5.rst` for the partition and `runs/tislit_srx_route_3.rst` for the top.
+the run that made it: `runs/srx_port_route_5.rst` for the partition, `runs/tislit_srx_route_4.rst` and `runs/tislit_srx_route_3.rst` for the top.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,15 +37,15 @@ the run that made it: `runs/srx_port_route_5.rst` for the partition and `runs/ti
 | payload delivered, four ports at line rate (`delivered_pct`) | 100% | 100% | top sign-off bench on route_3 |
 | sync detect to first aligned row | 7 core cycles or fewer | 6 cycles at N = 8, 4, 2 and 1 (`make deskew-latency`) | frozen RTL |
 | Gray pointer bus delay and spread | 889 ps, 300 ps | 250.5 ps and 87.5 ps at SS, 123.7 ps and 43.9 ps at FF, func and shift, spread counted from the launch clock's source (`make gray-buses`) | route_5, extracted |
-| core clock insertion and skew, through the hierarchy | 600 ps, 100 ps | 493.5 ps and 251.1 ps (func, the clk_reg divider left out), 521.3 ps and 278.4 ps (shift): skew misses (`make clocks-tislit_srx`). Partition share 229.8 ps (func) and 261.9 ps (shift, miss) against 241.5 ps | top route_3, route_5 |
-| lane clock insertion and skew | 350 ps, 80 ps | 153.7 ps and 36.4 ps (func), 113.7 ps and 32.2 ps (shift), through the hierarchy | top route_3 |
+| core clock insertion and skew, through the hierarchy | 600 ps, 100 ps | 501.5 ps and 135.4 ps (func, the clk_reg divider left out), 530.5 ps and 271.0 ps (shift): skew misses (`make clocks-tislit_srx`). Partition share 229.8 ps (func) and 261.9 ps (shift, miss) against 241.5 ps | top route_4, route_5 |
+| lane clock insertion and skew | 350 ps, 80 ps | 153.7 ps and 36.4 ps (func), 113.7 ps and 32.2 ps (shift), through the hierarchy | top route_4 |
 | SLVT share | 35% or less | partition 20.1%, top 13.8% | route_5, top route_3 |
 | starting utilization, partition | 52% | 51.44% (the core is rounded to the row and site grid) | route_5 |
 | top channels | 12 um or less | 11.66 um | top route_3 |
 | M6 reservation, a third of the tracks | 33.3% free or more | 54.4% free | route_5 |
-| static IR drop | 3% (0.8% partition, 2.2% top) | partition 0.77% (sign-off), 0.746% (script); top 2.74% (VDD) and 3.93% (VSS) in `signoff`, which draws each partition's power on one column (a fault of the command, see Open); 0.816% and 1.057% with the project's script, which draws it along the partitions' pins and feeds the top at the stated bumps (`make ir-drop-tislit_srx`) | route_5, top route_3 |
-| setup and hold, extracted | 0 | partition setup +16.9 ps, hold +11.3 ps; top setup -49.8 ps, hold -24.2 ps (func, FF), -309.3 ps (shift) | route_5, top route_3 |
-| routing and DRC | 0 | no router violation at either level; partition DRC passes (no marker beyond the stock ones); the top's `routing`, `lvs` and `drc` pass | route_5, top route_3 |
+| static IR drop | 3% (0.8% partition, 2.2% top) | partition 0.77% (sign-off), 0.746% (script); top 2.74% (VDD) and 3.93% (VSS) in `signoff`, which draws each partition's power on one column (a fault of the command, see Open); 0.763% and 1.103% with the project's script, which draws it along the partitions' pins and feeds the top at the stated bumps (`make ir-drop-tislit_srx`) | route_5, top route_4 |
+| setup and hold, extracted | 0 | partition setup +16.9 ps, hold +11.3 ps; top: every setup and hold item of `signoff` passes in func and shift at SS, TT and FF | route_5, top route_4 |
+| routing and DRC | 0 | no router violation at either level; partition DRC passes (no marker beyond the stock ones); the top's `routing` and `lvs` pass (route_4; its `drc` had not ended when this was written, route_3's passed) | route_5, top route_4 |
 | flat timing, func and shift | 0 | setup -94.8 ps at SS in func (into port 3's `apply_map` registers and the top's `far_valid[3]`), hold -8.5 ps at SS and -24.1 ps at FF in both modes, shift setup passes (`make flat-timing`) | top route_3 |
 | cells, `srx_port` | 24,000 estimated | 50,607 synthesized, 51,666 placed | route_5 |
 
@@ -73,23 +75,20 @@ Closed:
   the partition's steps (`runs/release_rehearsal.rst`).
 
 Open (each is in `signoff/pending`):
-- Top timing: setup -49.8 ps from `stage_rst_n` at 2 endpoints, hold -24.2 ps at FF at 2 scan inputs, and the
-  shift hold of each partition's chain 0 into its lockup latch (-309.3 ps). The partition views carry only
-  functional arcs, and the generated clocks that the shift SDC puts on their lane pins get no latency from the
-  scan trunk; a partition view with shift-mode arcs is needed. The flow now pads those steps in a hold stage
-  with the shift SDC, and repairs hold again on the global routes at FF alone.
-- Top slews: 606 pins over 320 ps at SS, the worst on the `scan_en` tree (939.9 ps), and 695 ports that meet a
-  pin with no buffer between. The flow now buffers every data port, the 672 lane ports in two rows under the
-  partitions, builds a tree for the scan enable, sets the 320 ps limit on every pin (the partition views carry
-  none) and cuts nets at 150 um, which also shortens flat timing's worst path.
-- Core skew through the hierarchy, 251.1 ps (func) against 100 ps, set by the top's core reset synchronizer on
-  the trunk nodes and the 136 ps spread of the top's own clusters. The synchronizer now has a delayed branch of
-  its own (tree trial: 364.7 ps, within the clusters' 363.9 to 478.8 ps); two trials on the clusters gave no gain.
+- Top timing passes in `signoff` on route_4 (the shift hold into the lockup latches is padded by the shift
+  hold stage, and hold is repaired again on the global routes). Flat timing across the hierarchy was last read
+  on route_3 (table); it was not run on route_4 in this session.
+- Top slews on route_4: 14 pins over 320 ps at SS (worst 368.6 ps in the merger), and 678 lane ports that meet
+  a partition pin with no buffer. The flow now builds two rows under the partitions and buffers every lane port
+  there, and builds a tree for the scan enable (both judged at global route, not yet routed).
+- Core skew through the hierarchy, 135.4 ps (func) and 271.0 ps (shift) against 100 ps on route_4, from 251.1 ps
+  on route_3 with the reset synchronizer's own branch. Two trials on the clusters gave no gain; what remains is
+  the spread of the top's own clusters and OCV on about 440 ps of latency.
 - Top IR drop: see the table. `signoff` draws each partition's power at the middle of each of its supply pin
   shapes, which puts 111 mA on one column of the top's grid; the project's script draws it along the pins.
-- The top's ECO stage swaps threshold voltages only. A detailed route on the routed top passes over the whole
-  die for any change, and the first ECO's route stopped with 417,585 violations, so cells that an ECO would
-  add (hold and slew buffers) are repaired in the stages before routing.
+- The top's ECO stage swaps threshold voltages only, and applies them to the routed database in a session
+  with no router (its first form left 243 nets open). A detailed route on the routed top passes over the whole
+  die for any change, so cells that an ECO would add (hold and slew buffers) are repaired before routing.
 - The partition's core insertion in shift is 20.4 ps over its share.
 - Release 1.0 has not been made. `make signoff` from a clean clone of 9a8f1d9 (`runs/release_run_9a8f1d9.rst`)
   rebuilt the partition to route_5's layout with SIGNOFF PASS and routed the top with no violation, and was
