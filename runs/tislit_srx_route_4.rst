@@ -61,3 +61,7 @@ Target scripts
        (shift) against 100 ps, from 251.1 ps and 278.4 ps in route_3; lane insertion 153.7 ps, skew 36.4 ps
    * - ``make ir-drop-tislit_srx``
      - 0.763% VDD, 1.103% VSS against the 2.2% share
+   * - ``make flat-timing``
+     - setup passes in both modes; hold at SS +30.1 ps (func) and +4.7 ps (shift), at FF +3.1 ps (func) and
+       -6.1 ps (shift), at the D pins of the top's ``captured_*`` health registers, which the views read as
+       passing (route_3: setup -94.8 ps, hold -24.1 ps)

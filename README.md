@@ -46,7 +46,7 @@ the run that made it: `runs/srx_port_route_5.rst` for the partition, `runs/tisli
 | static IR drop | 3% (0.8% partition, 2.2% top) | partition 0.77% (sign-off), 0.746% (script); top 2.74% (VDD) and 3.93% (VSS) in `signoff`, which draws each partition's power on one column (a fault of the command, see Open); 0.763% and 1.103% with the project's script, which draws it along the partitions' pins and feeds the top at the stated bumps (`make ir-drop-tislit_srx`) | route_5, top route_4 |
 | setup and hold, extracted | 0 | partition setup +16.9 ps, hold +11.3 ps; top: every setup and hold item of `signoff` passes in func and shift at SS, TT and FF | route_5, top route_4 |
 | routing and DRC | 0 | no router violation at either level; partition DRC passes (no marker beyond the stock ones); the top's `routing` and `lvs` pass (route_4; its `drc` had not ended when this was written, route_3's passed) | route_5, top route_4 |
-| flat timing, func and shift | 0 | setup -94.8 ps at SS in func (into port 3's `apply_map` registers and the top's `far_valid[3]`), hold -8.5 ps at SS and -24.1 ps at FF in both modes, shift setup passes (`make flat-timing`) | top route_3 |
+| flat timing, func and shift | 0 | setup passes in both modes; hold +30.1 ps (func) and +4.7 ps (shift) at SS, +3.1 ps (func) and -6.1 ps (shift, into the top's `captured_*` registers) at FF (`make flat-timing`) | top route_4 |
 | cells, `srx_port` | 24,000 estimated | 50,607 synthesized, 51,666 placed | route_5 |
 
 The partition came out at twice its estimate: the decoder alone is about 15,300 cells against 6,200, and the
@@ -76,8 +76,8 @@ Closed:
 
 Open (each is in `signoff/pending`):
 - Top timing passes in `signoff` on route_4 (the shift hold into the lockup latches is padded by the shift
-  hold stage, and hold is repaired again on the global routes). Flat timing across the hierarchy was last read
-  on route_3 (table); it was not run on route_4 in this session.
+  hold stage, and hold is repaired again on the global routes). Flat timing reads -6.1 ps of hold at FF in
+  shift into the top's `captured_*` registers, which the partition views read as passing.
 - Top slews on route_4: 14 pins over 320 ps at SS (worst 368.6 ps in the merger), and 678 lane ports that meet
   a partition pin with no buffer. The flow now builds two rows under the partitions and buffers every lane port
   there, and builds a tree for the scan enable (both judged at global route, not yet routed).
