@@ -45,8 +45,22 @@ Sign-off
    * - routing, lvs, parasitics, placement, grid, design, size, structure, equiv, corners, crossings, macros,
        bench, rtl, gatesim, coverage, power
      - pass
-   * - the rest
-     - see the verdict below
+   * - drc
+     - pass (212 of 1,056 windows, as the command draws them; 315,115 markers in 19 rules that stock blocks break
+       too are not judged)
+   * - mutants, levels, goals, sdc, clocks, constrained, exceptions
+     - pass
+   * - record
+     - failed on ``runs/signoff.csv``, which still held route_3's setup and hold; it is now written from this
+       run's report (``runs/signoff_figures.py``)
+
+Verdict::
+
+    SIGNOFF FAIL tislit_srx (not signed off): 25 passed; failed: slack, record; open: ir, electrical
+
+Both failures are records: the stale pending row for slack and the figures file. With them brought in line
+the open items are ``electrical`` and ``ir``. Figures: setup slack 0.0 ps (no path fails), hold +3.1 ps,
+388.5 mW at SS, 51,878 placed cells, 8,150.8 um2 of cells.
 
 Target scripts
 --------------

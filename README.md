@@ -15,8 +15,8 @@ DEF, netlist and LEF and the same sign-off figures (`runs/release_rehearsal.rst`
 Release 1.0 has not been made: the release run at 9a8f1d9 stopped at the top's ECO stage (see Open). The top
 that run routed, with its ECO stage fixed and run again, is route_4 (`runs/tislit_srx_route_4.rst`): every
 timing item of its `signoff` run passes in both modes and all corners, and it is open on electrical (14 slew
-pins and the lane ports' buffers) and IR (a fault of the command), with the core skew through the hierarchy
-still over its target (table below, and item by item in `signoff/pending`).
+pins and the lane ports' buffers) and IR (a fault of the command); its verdict, SIGNOFF FAIL, also named
+two stale records since brought in line. The core skew through the hierarchy is still over its target (table below, and item by item in `signoff/pending`).
 
 Since route_3 the top's flow has gained a change for each open item but IR; route_4 holds all but the last two of them (`runs/tislit_srx_stage_trials.rst`):
 port buffers, with the lane ports' buffers in two rows between the die edge and the partitions; a buffer tree
@@ -45,7 +45,7 @@ the run that made it: `runs/srx_port_route_5.rst` for the partition, `runs/tisli
 | M6 reservation, a third of the tracks | 33.3% free or more | 54.4% free | route_5 |
 | static IR drop | 3% (0.8% partition, 2.2% top) | partition 0.77% (sign-off), 0.746% (script); top 2.74% (VDD) and 3.93% (VSS) in `signoff`, which draws each partition's power on one column (a fault of the command, see Open); 0.763% and 1.103% with the project's script, which draws it along the partitions' pins and feeds the top at the stated bumps (`make ir-drop-tislit_srx`) | route_5, top route_4 |
 | setup and hold, extracted | 0 | partition setup +16.9 ps, hold +11.3 ps; top: every setup and hold item of `signoff` passes in func and shift at SS, TT and FF | route_5, top route_4 |
-| routing and DRC | 0 | no router violation at either level; partition DRC passes (no marker beyond the stock ones); the top's `routing` and `lvs` pass (route_4; its `drc` had not ended when this was written, route_3's passed) | route_5, top route_4 |
+| routing and DRC | 0 | no router violation at either level; partition DRC passes (no marker beyond the stock ones); the top's `routing`, `lvs` and `drc` pass | route_5, top route_4 |
 | flat timing, func and shift | 0 | setup passes in both modes; hold +30.1 ps (func) and +4.7 ps (shift) at SS, +3.1 ps (func) and -6.1 ps (shift, into the top's `captured_*` registers) at FF (`make flat-timing`) | top route_4 |
 | cells, `srx_port` | 24,000 estimated | 50,607 synthesized, 51,666 placed | route_5 |
 
