@@ -18,12 +18,12 @@ timing item of its `signoff` run passes in both modes and all corners, and it is
 pins and the lane ports' buffers) and IR (a fault of the command); its verdict, SIGNOFF FAIL, also named
 two stale records since brought in line. The core skew through the hierarchy is still over its target (table below, and item by item in `signoff/pending`).
 
-Since route_3 the top's flow has gained a change for each open item but IR; route_4 holds all but the last two of them (`runs/tislit_srx_stage_trials.rst`):
+Since route_3 the top's flow has gained a change for each open item but IR (`runs/tislit_srx_stage_trials.rst`):
 port buffers, with the lane ports' buffers in two rows between the die edge and the partitions; a buffer tree
 for the scan enable, which repair had strung on a chain of 70 buffers (5.9 ns); the reset synchronizer's own
 clock branch; hold stages in shift and on the global routes; the design-wide slew limit and repeaters on long
-nets. A build with all of them from synthesis reaches global route with no overflow; none of them is yet in a
-routed top. The RTL is frozen at 5dc8398 with one later change, the lockup latches at the partition boundaries
+nets. route_4 holds all of them but the first two (the strip rows and the scan enable tree), which a build from
+synthesis took to global route with no overflow and no routed top has yet. The RTL is frozen at 5dc8398 with one later change, the lockup latches at the partition boundaries
 (`runs/rtl_freeze.rst`).
 
 ## Targets and results
