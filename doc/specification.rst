@@ -893,10 +893,11 @@ The plan sized the partition at 24,200 synthesized cells. The first ORFS synthes
      - 26,600 placed in all
      - 48,507
 
-The first synthesis of ``tislit_srx`` maps the top's own logic to about 30,000 cells, against the plan's 17,100
+The top's own logic, outside the four partitions, synthesizes to 46,039 cells and is placed and routed as
+51,878 in route_4 of the top (its ``signoff`` run, ``runs/tislit_srx_route_4.rst``), against the plan's 17,100
 (merger 3,000, FIFO control and packing 3,600, descriptor FIFOs 1,500, stream pipelines 1,500, register block
-3,000, lane-health monitor 4,300, clocks and resets 200). It is not yet recorded in ``runs/``. The statement
-estimates 24,000 per partition and 16,000 for the top.
+3,000, lane-health monitor 4,300, clocks and resets 200). The statement estimates 24,000 per partition and
+16,000 for the top.
 
 We keep ``SYMBOLS_PER_CYCLE`` at 8 although both levels are about twice their estimate. At P = 4 the decoder
 could reach at most 4.5 GB/s (4 symbols per cycle at 1.125 GHz). That is exactly the least decoder rate accepted,
