@@ -73,6 +73,73 @@ inputs below were planted in scratch copies and are not committed, except where 
      - before the fix ``8 steps reported, 22 expected``; after it ``0 of 22 steps failed`` (exit 0),
        ``21 steps reported, 22 expected`` (exit 1) and ``1 of 22 steps failed`` (exit 1)
 
+The top's ECO stage
+-------------------
+
+We ran the checks of ``flow/scripts/tislit_srx_eco.tcl`` and ``flow/scripts/tislit_srx_eco_apply.tcl`` on the
+routed top of route_4 (the ``9_detail_route.odb`` of the release run at 9a8f1d9), at 23:00 to 23:41 UTC on
+2026-12-24, through the flow's ``run`` target, on one thread and with
+a results folder of our own. The bad inputs were swaps files edited by hand and faults planted in copies of the
+two scripts. None of them is committed.
+
+On the good input both scripts pass. The release's swaps file gives ``ECO: 131 swaps applied to the routed
+database, 53127 routed nets kept`` and a ``9_eco.odb`` identical to the release's. The committed ECO session,
+run again here, prints ``ECO: 131 cells swapped to another threshold voltage``, writes the release's 131 swaps
+and again ends with a ``9_eco.odb`` identical to the release's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what it printed
+   * - swap names an instance and a master (``tislit_srx_eco_apply.tcl``)
+     - the release's swaps file with its first instance renamed ``wire4114_gone``, and separately with its first
+       master changed to ``BUFx24_ASAP7_75t_SLVT``, which the kit does not have
+     - ``ECO swap: no wire4114_gone or no BUFx24_ASAP7_75t_SL`` and ``ECO swap: no wire4114 or no
+       BUFx24_ASAP7_75t_SLVT``, each with exit 2 and no ``9_eco.odb``
+   * - swap refused (same script)
+     - the first swap to ``AND2x2_ASAP7_75t_SL``, whose pins are not a buffer's
+     - ``ECO swap: wire4114 to AND2x2_ASAP7_75t_SL refused``, after ODB-0045
+   * - no net loses its wire (same script)
+     - the wire of ``net4114``, on the first swapped buffer, destroyed after the swaps, and separately the swaps
+       made between ``global_route -start_incremental`` and ``-end_incremental``, as in the first ECO of the top
+     - ``ECO swap: 1 nets lost their wires``, and ``ECO swap: 243 nets lost their wires``, the 243 open nets that
+       signoff's lvs found in that first build
+   * - the apply session's failure stops the stage (``tislit_srx_eco.tcl``)
+     - the ECO session calling the copy of the apply script that destroys the wire of ``net4114``
+     - the apply session's ``ECO swap: 1 nets lost their wires`` and ``child process exited abnormally``, and
+       no ``9_eco.odb``
+   * - every pin keeps its net (same script)
+     - repair with pin swaps and its last phase allowed, its three size-ups then put back, and separately the
+       nets of pins A and B of ``u_clock_root/_3_`` exchanged after repair
+     - ``the ECO rewired the pins of u_units/u_merger/_23089_``, one of repair's 11 pin swaps, and ``the ECO
+       rewired the pins of u_clock_root/_3_``
+   * - a changed master keeps its pin layout (same script)
+     - repair with pin swaps and its last phase allowed, as in the release run at 9a8f1d9, and separately one
+       OR3x1 made OR3x2 after repair
+     - ``u_units/u_merger/_19094_ changed from OR3x1_ASAP7_75t_L to OR3x2_ASAP7_75t_L, whose pins differ``, and
+       the same for ``u_units/g_fifo\[0\].u_fifo/_1507_`` (``_SL``)
+   * - no cell added or removed (same script)
+     - a ``BUFx2_ASAP7_75t_R`` added after repair, and separately one tap cell removed
+     - ``the ECO added eco_extra_buffer, which would need routing`` and ``the ECO removed cells``
+
+Every bad input above ended with exit 2 from make. Two copies that we expected to fail passed instead, because
+repair made no other move on this database:
+
+- with ``-skip_pin_swap`` dropped alone, repair swapped no pins
+- with ``-skip_size_down`` dropped and ``sizeup`` in the sequence, it sized no cell
+
+Both gave the release's 131 swaps. On this database the pin swaps and size-ups came only from repair's last
+phase, which the stage skips. With that phase allowed, repair swapped the pins of 11 cells, sized 3 up and
+left 73 threshold-voltage swaps, the figures of the release run at 9a8f1d9.
+
+What the checks leave out:
+
+- the apply script's error names the instance and the master together, not which of them is missing
+- the wire check asks only that each routed net still has a wire, so a net routed again differently would pass
+- the layout comparison covers pin shapes and the cell's size, not its obstructions
+
 The mutant check of ``signoff`` also found a fault that the benches had passed: the remap proposal of the
 lane-health monitor read as zeros once Yosys had read the RTL (``0x02000000`` for ``0x02000888``), fixed in
 commit 63eb9df.
