@@ -6,6 +6,54 @@ load_stage 7_3_hold_shift.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
+# FANOUT
+# Extracted, route_4's nets of more than 48 loads read up to 1.8 times the slew
+# that the global routes had given them at SS and 2.2 times at FF (median 1.12
+# and 1.21), against at most 1.42 for 33 to 48 loads and a p99 of 1.11 for 9 to
+# 32: the estimate lumps a cluster's pins at a few routing cells, where the
+# detailed route strings them on M2 and M3 (u_units/u_merger/net1939, 77
+# loads: 1.9 kohm from the driver to the far pins estimated, 2.8 kohm
+# extracted, and 345 ps at FF for 256). Such nets of the top's own logic get a
+# level of leaf buffers first, at most 32 loads each on 25 um tiles, which
+# repair then sizes. The partitions' pins, ports, tie cells and the don't-touch
+# reset chain are left alone.
+proc split_fanout {most leaf_loads tile cell} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set count 0
+    set leaves 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] <= $most} continue
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [$net isDoNotTouch]} continue
+        if {[string match TIE* [[$inst getMaster] getName]]} continue
+        set points {}
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+            lappend points [list [microns $x] [microns $y] $iterm]
+        }
+        set made [fanout_level $block $net $points $tile $leaf_loads $master fanout_split${count}]
+        incr count
+        incr leaves [llength $made]
+    }
+    puts "fanout: $count nets over $most loads split under $leaves leaf buffers"
+}
+split_fanout 48 32 25.0 BUFx12f_ASAP7_75t_R
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
 # ROUTING LAYERS
 # Signals route on M2 to M7. M8 and M9 carry only the power meshes.
 source $::env(FASTROUTE_TCL)
@@ -22,11 +70,18 @@ global_route -congestion_iterations 30 -congestion_report_file $congestion_repor
 # REPAIR ON ROUTED ESTIMATES
 # route_2 ended with 457 pins over the 320 ps slew limit at SS once extracted,
 # most of them long nets in the band that the placement estimate priced short.
-# Slew, capacitance and setup are repaired again on the global routes,
-# with the partition's margins, and the touched nets are routed again.
+# Slew, capacitance and setup are repaired again on the global routes, and the
+# touched nets are routed again. The partition's 20% of slew margin left
+# route_4 with 14 pins over the limit at SS and 27 at FF: single loads on 50 to
+# 130 um of M6 behind x1 and x2 drivers, which the estimate prices at the
+# platform's 0.176 fF/um where the extracted wire between its neighbours has up
+# to 0.28 (u_units/u_merger/_11736_: 14.5 fF estimated, 22.7 fF extracted,
+# 240 ps at the global routes and 368.6 ps at SS). Over route_4's pins the
+# extracted slew was at most 1.58 times the estimate for up to 48 loads, so the
+# repair aims at 60% of the limit, 192 ps, which leaves at most 303 ps.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
+repair_design -slew_margin 40 -cap_margin 10 -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
 # The test enables are static and held by case analysis in every signed-off
 # mode, so their flow-only bound is left out of this repair. With the enables
 # buffered at their ports it read -991.7 ps into the SE pins, and the repair's
