@@ -8,15 +8,15 @@ set_propagated_clock [all_clocks]
 
 # FANOUT
 # Extracted, route_4's nets of more than 48 loads read up to 1.8 times the slew
-# that the global routes had given them at SS and 2.2 times at FF (median 1.12
-# and 1.21), against at most 1.42 for 33 to 48 loads and a p99 of 1.11 for 9 to
-# 32: the estimate lumps a cluster's pins at a few routing cells, where the
-# detailed route strings them on M2 and M3 (u_units/u_merger/net1939, 77
-# loads: 1.9 kohm from the driver to the far pins estimated, 2.8 kohm
-# extracted, and 345 ps at FF for 256). Such nets of the top's own logic get a
-# level of leaf buffers first, at most 32 loads each on 25 um tiles, which
-# repair then sizes. The partitions' pins, ports, tie cells and the don't-touch
-# reset chain are left alone.
+# that the global routes had given them at SS and 2.2 times at FF (over 64
+# loads the median was 1.12 and 1.21), against at most 1.42 for 33 to 48 loads
+# and a p99 of 1.11 for 9 to 32: the estimate lumps a cluster's pins at a few
+# routing cells, where the detailed route strings them on M2 and M3
+# (u_units/u_merger/net1939, 77 loads: 1.9 kohm from the driver to the far pins
+# estimated, 2.8 kohm extracted, and 345 ps at FF for 256). Such nets of the
+# top's own logic get a level of leaf buffers first, at most 32 loads each on
+# 25 um tiles, which repair then sizes. The partitions' pins, ports, tie cells
+# and the don't-touch reset chain are left alone.
 proc split_fanout {most leaf_loads tile cell} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
@@ -76,9 +76,10 @@ global_route -congestion_iterations 30 -congestion_report_file $congestion_repor
 # 130 um of M6 behind x1 and x2 drivers, which the estimate prices at the
 # platform's 0.176 fF/um where the extracted wire between its neighbours has up
 # to 0.28 (u_units/u_merger/_11736_: 14.5 fF estimated, 22.7 fF extracted,
-# 240 ps at the global routes and 368.6 ps at SS). Over route_4's pins the
-# extracted slew was at most 1.58 times the estimate for up to 48 loads, so the
-# repair aims at 60% of the limit, 192 ps, which leaves at most 303 ps.
+# 233.0 ps at the global routes and 368.6 ps at SS). On nets of up to 48 loads,
+# no pin of route_4 that the estimate put at 150 ps or more was extracted at
+# over 1.58 times its estimate (those under 150 ps ended at 268 ps at most), so
+# the repair aims at 60% of the limit, 192 ps, which leaves at most 303 ps.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 40 -cap_margin 10 -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
