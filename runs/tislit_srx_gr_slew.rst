@@ -1,5 +1,5 @@
-Top global route: the extracted slews and the flat shift hold of route_4 (draft)
-================================================================================
+Top global route: the extracted slews and the flat shift hold of route_4
+========================================================================
 
 route_4 left two misses that its flow had read as met: 14 pins over the 320 ps slew limit at SS (27 at FF,
 10 at TT) in ``signoff``'s ``electrical``, and -6.1 ps of hold at FF in shift in flat timing, at the D pins of
