@@ -3,7 +3,7 @@ Tislit-SRX design review
 
 This is the result of the design review of the plan (R1 to R11), of a second reading of the fixed plan (S1 to
 S5), of faults that the benches found in the RTL (S6 to S9), and of cases found in closure on the routed layouts
-(C1 to C14). Each row gives a failing case, the fix now in the specification, the test or run that covers it, and
+(C1 to C16). Each row gives a failing case, the fix now in the specification, the test or run that covers it, and
 whether that test exists and passes.
 
 Bench runs are named by their plusargs. Both sign-off benches run every run listed in ``designs/srx_port.json``
@@ -386,3 +386,26 @@ row names the run that showed the fault.
      - placement trial: last SE pin at 0.24 ns, the partitions' pins at 0.88 ns, no slew or capacitance
        violation after repair
      - not yet routed
+   * - C15
+     - medium
+     - route_4 ended with 14 pins over the 320 ps slew limit at SS and 27 at FF, all on nets that the global
+       routes had repaired to 256 ps: single loads on 50 to 130 um of bundled M6, where the extracted
+       capacitance is up to 1.6 times the platform's, and merger selects of up to 77 loads, whose far pins the
+       detailed route strings on M2 and M3 at 47% more resistance than the estimate. The fast corner is worse
+       on those, because its input pins are about a fifth larger
+     - the global-route stage gives every net of the top's own logic with more than 48 loads a level of leaf
+       buffers (32 loads a leaf) and repairs slew to 60% of the limit, which covers the largest ratio between
+       extracted and estimated slew (1.58) seen on route_4 for up to 48 loads
+     - global-route trial (``runs/tislit_srx_gr_slew.rst``): no pin over 256 ps at either corner, two over
+       192 ps
+     - not yet routed
+   * - C16
+     - medium
+     - flat timing of route_4 read -6.1 ps of hold at FF in shift into the top's ``captured_*`` registers, which
+       the views read as +19.0 ps. In shift the partition's core registers run on its ``scan_clk`` pin behind
+       the scan trunk, but the views hang every core output on ``clk_core``, so the paths get 22.9 ps of
+       reconvergence credit for a clock trunk that launch and capture do not share
+     - the shift hold stage repairs, at the 15 ps margin, the top registers reached from a partition's
+       ``clk_core`` pin with that credit taken back and 6 ps more for the gap between a block alone and flat
+     - global-route trial: those paths at +20.3 ps at FF without the credit (-4.6 ps before), 444 buffers
+     - not yet routed, flat timing not run
