@@ -13,6 +13,11 @@ inputs below were planted in scratch copies and are not committed, except where 
    * - ``tb/unit/run_lane_rx.sh``
      - a wrong alignment offset expected, and separately a wrong full-buffer count
      - ``BENCH FAIL: alignment: bus bit 0 aligned 1 at offset 0``, and ``BENCH FAIL: full: ...`` with exit 1
+   * - ``runs/signoff_figures.py``
+     - a report whose figures are all marked as not recorded, one with a recorded figure without a value, and a
+       missing report
+     - ``no recorded figure`` and ``recorded figure x has no value``, each with exit 1, and Python's
+       ``FileNotFoundError`` with exit 1
    * - ``tb/unit/run_decoder.sh``
      - a wrong byte count expected on the first beat
      - ``BENCH FAIL beat 1 keep 00011111, expected 6 bytes``

@@ -51,8 +51,11 @@ Sign-off
    * - mutants, levels, goals, sdc, clocks, constrained, exceptions
      - pass
    * - record
-     - failed on ``runs/signoff.csv``, which still held route_3's setup and hold; it is now written from this
-       run's report (``runs/signoff_figures.py``)
+     - failed on ``runs/signoff.csv``, which still held route_3's setup and hold. The file was then written from
+       this run's report by ``runs/signoff_figures.py``, whose first form also listed ``ir_drop_pct`` and
+       ``placed_cells``, two figures that ``signoff`` measures but does not record, so ``record`` would still
+       have failed (seen in the release run at af36baa). The script now writes the figures that the report
+       marks as recorded.
 
 Verdict::
 
