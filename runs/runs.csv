@@ -33,3 +33,5 @@ tislit_srx,route_3,final,-49.8,,-24.2,0,0,,70.0,,tislit_srx_route_3.rst
 srx_port,release_rehearsal,final,16.9,0.0,11.3,0,0,7096,57.8,51666,release_rehearsal.rst
 srx_port,release_run_9a8f1d9,final,16.9,0.0,11.3,0,0,7096,57.8,51666,release_run_9a8f1d9.rst
 tislit_srx,route_4,final,0.0,,3.1,0,0,8151,,51878,tislit_srx_route_4.rst
+srx_port,release_1_0,final,16.9,0.0,11.3,0,0,7096,57.8,51666,release_1_0.rst
+tislit_srx,release_1_0,final,-26.9,-233.8,-0.5,0,0,8161,69.5,52712,release_1_0.rst

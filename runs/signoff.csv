@@ -17,28 +17,24 @@ srx_port,die_area_um2,14811.4
 srx_port,excepted_endpoints,406
 srx_port,exceptions,10
 srx_port,hold_slack_ns,0.011316
-srx_port,ir_drop_pct,0.77127
 srx_port,max_delays_ns,0.889
 srx_port,period_ns,0.88888
-srx_port,placed_cells,51666
 srx_port,power_mw,70.1141
 srx_port,setup_slack_ns,0.016856
 srx_port,synth_cells,50607
 srx_port,timed_endpoints,28903
 srx_port,wire_length_um,277069
 tislit_srx,bench_delivered_pct,100
-tislit_srx,cell_area_um2,8150.77
-tislit_srx,core_area_um2,99158
+tislit_srx,cell_area_um2,8161.26
+tislit_srx,core_area_um2,100561
 tislit_srx,die_area_um2,103413
 tislit_srx,excepted_endpoints,110
 tislit_srx,exceptions,14
-tislit_srx,hold_slack_ns,0.003123
-tislit_srx,ir_drop_pct,3.93175
+tislit_srx,hold_slack_ns,-0.000523
 tislit_srx,max_delays_ns,1.589
 tislit_srx,period_ns,0.88888
-tislit_srx,placed_cells,51878
-tislit_srx,power_mw,388.461
-tislit_srx,setup_slack_ns,0
+tislit_srx,power_mw,388.468
+tislit_srx,setup_slack_ns,-0.026914
 tislit_srx,synth_cells,46039
 tislit_srx,timed_endpoints,46386
-tislit_srx,wire_length_um,545067
+tislit_srx,wire_length_um,548798

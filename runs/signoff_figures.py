@@ -3,30 +3,30 @@
 
     python3 runs/signoff_figures.py build/signoff/srx_port/report.json build/signoff/tislit_srx/report.json > runs/signoff.csv
 
-The figures are a fixed selection; a figure missing from a report stops the script.
+A level's figures are those that its run marks as recorded, the ones that signoff's record check compares.
+A report without them, or with a recorded figure that has no value, stops the script.
 """
 import json
 import sys
-
-FIGURES = {
-    "srx_port": ["bench_decode_gbps", "bench_decode_syms_per_cycle", "bench_decode_width",
-                 "bench_deskew_pin_to_out_cycles_n1", "bench_deskew_pin_to_out_cycles_n2",
-                 "bench_deskew_pin_to_out_cycles_n4", "bench_deskew_pin_to_out_cycles_n8",
-                 "bench_steady_pin_to_out_cycles_n1", "bench_steady_pin_to_out_cycles_n2",
-                 "bench_steady_pin_to_out_cycles_n4", "bench_steady_pin_to_out_cycles_n8",
-                 "cell_area_um2", "core_area_um2", "decode_efficiency", "die_area_um2", "excepted_endpoints",
-                 "exceptions", "hold_slack_ns", "ir_drop_pct", "max_delays_ns", "period_ns", "placed_cells",
-                 "power_mw", "setup_slack_ns", "synth_cells", "timed_endpoints", "wire_length_um"],
-    "tislit_srx": ["bench_delivered_pct", "cell_area_um2", "core_area_um2", "die_area_um2", "excepted_endpoints",
-                   "exceptions", "hold_slack_ns", "ir_drop_pct", "max_delays_ns", "period_ns", "placed_cells",
-                   "power_mw", "setup_slack_ns", "synth_cells", "timed_endpoints", "wire_length_um"],
-}
 
 
 def value(number):
     if isinstance(number, float):
         return f"{number:.6g}"
     return str(number)
+
+
+def recorded(report, path):
+    figures = {}
+    for check in report["checks"].values():
+        for name, figure in (check.get("figures") or {}).items():
+            if figure.get("recorded"):
+                if figure.get("value") is None:
+                    sys.exit(f"{path}: recorded figure {name} has no value")
+                figures[name] = figure["value"]
+    if not figures:
+        sys.exit(f"{path}: no recorded figure")
+    return figures
 
 
 def main(paths):
@@ -36,14 +36,9 @@ def main(paths):
     for path in paths:
         with open(path) as handle:
             report = json.load(handle)
-        name = report["name"]
-        if name not in FIGURES:
-            sys.exit(f"{path}: no figure list for {name}")
-        missing = [figure for figure in FIGURES[name] if figure not in report["figures"]]
-        if missing:
-            sys.exit(f"{path}: missing {', '.join(missing)}")
-        for figure in FIGURES[name]:
-            print(f"{name},{figure},{value(report['figures'][figure])}")
+        figures = recorded(report, path)
+        for name in sorted(figures):
+            print(f"{report['name']},{name},{value(figures[name])}")
 
 
 if __name__ == "__main__":

@@ -7,47 +7,49 @@ port, corrects each port's stream with a singly extended Reed-Solomon code over 
 It is built in ASAP7 at a 1.125 GHz core clock as a port partition `srx_port`, hardened once and placed four times,
 under the top `tislit_srx`.
 
-![tislit_srx route_4 after detailed routing, M2 to M7: the four partitions along the south edge, the band above](runs/tislit_srx_route_4.png)
+![tislit_srx of release 1.0 after detailed routing, M2 to M7: the four partitions along the south edge, the band above](runs/tislit_srx_release_1_0.png)
 
-The block is **not signed off**. The partition's route_5 gives SIGNOFF PASS for `srx_port` in a whole `signoff`
-run (28 checks, figures in `runs/signoff.csv`), and `make signoff` from a clean checkout rebuilds it to the same
-DEF, netlist and LEF and the same sign-off figures (`runs/release_rehearsal.rst`, `runs/release_run_9a8f1d9.rst`).
-Release 1.0 has not been made: the release run at 9a8f1d9 stopped at the top's ECO stage (see Open). The top
-that run routed, with its ECO stage fixed and run again, is route_4 (`runs/tislit_srx_route_4.rst`): every
-timing item of its `signoff` run passes in both modes and all corners, and it is open on electrical (14 slew
-pins and the lane ports' buffers) and IR (a fault of the command); its verdict, SIGNOFF FAIL, also named
-two stale records since brought in line. The core skew through the hierarchy is still over its target (table below, and item by item in `signoff/pending`).
+The block is **not signed off**. Release 1.0 is one `make signoff` run from a clean clone of **af36baa**, and
+its figures are recorded in the commit after it, tagged `v1.0` (`runs/release_1_0.rst`). Neither level gives
+SIGNOFF PASS:
 
-Since route_3 the top's flow has gained a change for each open item but IR (`runs/tislit_srx_stage_trials.rst`):
-port buffers, with the lane ports' buffers in two rows between the die edge and the partitions; a buffer tree
-for the scan enable, which repair had strung on a chain of 70 buffers (5.9 ns); the reset synchronizer's own
-clock branch; hold stages in shift and on the global routes; the design-wide slew limit and repeaters on long
-nets. route_4 holds all of them but the first two (the strip rows and the scan enable tree), which a build from
-synthesis took to global route with no overflow and no routed top has yet. The RTL is frozen at 5dc8398 with one later change, the lockup latches at the partition boundaries
-(`runs/rtl_freeze.rst`).
+- `srx_port`: SIGNOFF FAIL, 27 checks passed and `record` failed, because `runs/signoff.csv` listed two figures
+  that `signoff` measures but does not record (the file is now written from the recorded ones). The partition
+  is route_5 once more, byte for byte.
+- `tislit_srx`: SIGNOFF FAIL, 24 checks passed; failed `slack` (setup -26.9 ps at SS in func on the merger's
+  select registers, hold -0.1 ps and -0.5 ps at FF), `levels` (the partition's FAIL) and `record`; open
+  `electrical` (16 slew pins at SS, worst 346.2 ps) and `ir` (a fault of the command). DRC, LVS, routing,
+  equivalence, the gate-level benches, crossings and mutants pass.
+
+This is the first routed top with two rows under the partitions for the lane port buffers and a buffer tree
+for the scan enable. The flow's later changes, judged at global route and not in the release, repair slew on
+the global routes to a margin that covers the extracted slews, and the shift hold of the partitions' core
+outputs that flat timing reads (`runs/tislit_srx_gr_slew.rst`). The RTL is frozen at 5dc8398 with one later
+change, the lockup latches at the partition boundaries (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
 Targets are those of the Statement of work: Tislit-SRX, section 4 (SS, 0.63 V, 100 C with OCV). Every figure names
-the run that made it: `runs/srx_port_route_5.rst` for the partition, `runs/tislit_srx_route_4.rst` and `runs/tislit_srx_route_3.rst` for the top.
+the run that made it: release 1.0 (`make signoff` at af36baa, `runs/release_1_0.rst`) for both levels unless
+the row says otherwise; the partition of release 1.0 is route_5 (`runs/srx_port_route_5.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | decoder rate, `srx_port` (`decode_gbps`) | 4.5 GB/s or more | 8.84 GB/s (7.857 symbols per cycle at P = 8) | route_5 sign-off bench |
-| payload delivered, four ports at line rate (`delivered_pct`) | 100% | 100% | top sign-off bench on route_3 |
-| sync detect to first aligned row | 7 core cycles or fewer | 6 cycles at N = 8, 4, 2 and 1 (`make deskew-latency`) | frozen RTL |
-| Gray pointer bus delay and spread | 889 ps, 300 ps | 250.5 ps and 87.5 ps at SS, 123.7 ps and 43.9 ps at FF, func and shift, spread counted from the launch clock's source (`make gray-buses`) | route_5, extracted |
-| core clock insertion and skew, through the hierarchy | 600 ps, 100 ps | 501.5 ps and 135.4 ps (func, the clk_reg divider left out), 530.5 ps and 271.0 ps (shift): skew misses (`make clocks-tislit_srx`). Partition share 229.8 ps (func) and 261.9 ps (shift, miss) against 241.5 ps | top route_4, route_5 |
-| lane clock insertion and skew | 350 ps, 80 ps | 153.7 ps and 36.4 ps (func), 113.7 ps and 32.2 ps (shift), through the hierarchy | top route_4 |
-| SLVT share | 35% or less | partition 20.1%, top 13.8% | route_5, top route_3 |
-| starting utilization, partition | 52% | 51.44% (the core is rounded to the row and site grid) | route_5 |
-| top channels | 12 um or less | 11.66 um | top route_3 |
-| M6 reservation, a third of the tracks | 33.3% free or more | 54.4% free | route_5 |
-| static IR drop | 3% (0.8% partition, 2.2% top) | partition 0.77% (sign-off), 0.746% (script); top 2.74% (VDD) and 3.93% (VSS) in `signoff`, which draws each partition's power on one column (a fault of the command, see Open); 0.763% and 1.103% with the project's script, which draws it along the partitions' pins and feeds the top at the stated bumps (`make ir-drop-tislit_srx`) | route_5, top route_4 |
-| setup and hold, extracted | 0 | partition setup +16.9 ps, hold +11.3 ps; top: every setup and hold item of `signoff` passes in func and shift at SS, TT and FF | route_5, top route_4 |
-| routing and DRC | 0 | no router violation at either level; partition DRC passes (no marker beyond the stock ones); the top's `routing`, `lvs` and `drc` pass | route_5, top route_4 |
-| flat timing, func and shift | 0 | setup passes in both modes; hold +30.1 ps (func) and +4.7 ps (shift) at SS, +3.1 ps (func) and -6.1 ps (shift, into the top's `captured_*` registers) at FF (`make flat-timing`) | top route_4 |
-| cells, `srx_port` | 24,000 estimated | 50,607 synthesized, 51,666 placed | route_5 |
+| payload delivered, four ports at line rate (`delivered_pct`) | 100% | 100% | release 1.0, top sign-off bench |
+| sync detect to first aligned row | 7 core cycles or fewer | 6 cycles at N = 8, 4, 2 and 1 (`make deskew-latency`) | release 1.0 |
+| Gray pointer bus delay and spread | 889 ps, 300 ps | 250.5 ps and 87.5 ps at SS, 123.7 ps and 43.9 ps at FF, func and shift, spread counted from the launch clock's source (`make gray-buses`) | release 1.0, extracted |
+| core clock insertion and skew, through the hierarchy | 600 ps, 100 ps | 497.9 ps and 136.4 ps (func, the clk_reg divider left out), 526.7 ps and 279.3 ps (shift): skew misses (`make clocks-tislit_srx`). Partition share 229.8 ps (func) and 261.9 ps (shift, miss) against 241.5 ps | release 1.0 |
+| lane clock insertion and skew | 350 ps, 80 ps | 154.4 ps and 36.4 ps (func), 113.7 ps and 32.2 ps (shift), through the hierarchy | release 1.0 |
+| SLVT share | 35% or less | partition 20.1%, top 13.4% | release 1.0 |
+| starting utilization, partition | 52% | 51.44% (the core is rounded to the row and site grid) | release 1.0 |
+| top channels | 12 um or less | 11.66 um | release 1.0 |
+| M6 reservation, a third of the tracks | 33.3% free or more | 54.4% free | release 1.0 |
+| static IR drop | 3% (0.8% partition, 2.2% top) | partition 0.77% (sign-off), 0.746% (script); top 2.73% (VDD) and 3.93% (VSS) in `signoff`, which draws each partition's power on one column (a fault of the command, see Open); 0.862% and 1.043% with the project's script, which draws it along the partitions' pins and feeds the top at the stated bumps (`make ir-drop-tislit_srx`) | release 1.0 |
+| setup and hold, extracted | 0 | partition setup +16.9 ps, hold +11.3 ps; top setup -26.9 ps at SS in func (24 endpoints in the merger), hold -0.1 ps (func) and -0.5 ps (shift) at FF, every other setup and hold item passing | release 1.0 |
+| routing and DRC | 0 | no router violation at either level; `routing`, `lvs` and `drc` pass at both levels (no marker beyond the stock ones) | release 1.0 |
+| flat timing, func and shift | 0 | setup -26.8 ps (func) and 0.0 ps (shift); hold +26.5 ps (func) and -5.1 ps (shift) at SS, -0.1 ps (func) and -10.3 ps (shift, into the top's `captured_*` registers) at FF (`make flat-timing`) | release 1.0 |
+| cells, `srx_port` | 24,000 estimated | 50,607 synthesized, 51,666 placed | release 1.0 |
 
 The partition came out at twice its estimate: the decoder alone is about 15,300 cells against 6,200, and the
 eight lane front ends about 11,200 against 8,800. `SYMBOLS_PER_CYCLE` stays at 8, because P = 4 would give exactly
@@ -66,35 +68,33 @@ Closed:
   and all of them run in `make -j4 test`.
 - Four-state reset run in Icarus on both levels (`make fourstate`).
 - Constraints of both levels in `func` and `shift`. `signoff run --early` gives SIGNOFF PARTIAL on both levels.
-- Partition route_5: every sign-off check passes at its level.
-- Top route_3: `rtl`, `equiv` (the lockup latches are in the RTL and the top's synthesis keeps register names)
-  and `gatesim` on the final netlist pass, with `structure`, `crossings`, `bench`, `coverage`, `parasitics`,
-  `corners` and the layout checks.
-- Project target scripts (`mk/targets.mk`) and the hand-off views (`make handoff`, its checks passing on route_3
-  and route_5, `runs/handoff_checks.rst`). The release flow (`make signoff`) ran from a clean checkout through
-  the partition's steps (`runs/release_rehearsal.rst`).
+- Partition route_5, rebuilt byte for byte by release 1.0: every sign-off check passes at its level but
+  `record` (above).
+- Top of release 1.0: `rtl`, `equiv` (the lockup latches are in the RTL and the top's synthesis keeps
+  register names), `gatesim` on the final netlist, `structure`, `crossings`, `bench`, `coverage`, `mutants`,
+  `parasitics`, `corners`, `routing`, `lvs` and `drc` pass.
+- Project target scripts (`mk/targets.mk`) and the hand-off views (`make handoff`, its checks passing on release
+  1.0; their bad inputs in `runs/handoff_checks.rst`). `make signoff` runs from a clean checkout to the end in 5 h 47 min
+  (`runs/release_1_0.rst`).
 
-Open (each is in `signoff/pending`):
-- Top timing passes in `signoff` on route_4 (the shift hold into the lockup latches is padded by the shift
-  hold stage, and hold is repaired again on the global routes). Flat timing reads -6.1 ps of hold at FF in
-  shift into the top's `captured_*` registers, which the partition views read as passing.
-- Top slews on route_4: 14 pins over 320 ps at SS (worst 368.6 ps in the merger), and 678 lane ports that meet
-  a partition pin with no buffer. The flow now builds two rows under the partitions and buffers every lane port
-  there, and builds a tree for the scan enable (both judged at global route, not yet routed).
-- Core skew through the hierarchy, 135.4 ps (func) and 271.0 ps (shift) against 100 ps on route_4, from 251.1 ps
-  on route_3 with the reset synchronizer's own branch. Two trials on the clusters gave no gain; what remains is
-  the spread of the top's own clusters and OCV on about 440 ps of latency.
-- Top IR drop: see the table. `signoff` draws each partition's power at the middle of each of its supply pin
-  shapes, which puts 111 mA on one column of the top's grid; the project's script draws it along the pins.
+Open (each is in `signoff/pending` or in the release record):
+- Top timing in release 1.0: setup -26.9 ps at SS in func into the merger's select registers, hold -0.1 ps and
+  -0.5 ps at FF, and in flat timing -26.8 ps of setup and -10.3 ps of hold at FF in shift into the top's
+  `captured_*` registers, which the partition views read as passing (their clock credit in shift). The flow's
+  shift hold stage now repairs those paths without the credit (judged at global route).
+- Top slews: 16 pins over 320 ps at SS (worst 346.2 ps in the merger) and one at FF in release 1.0. The
+  global-route repair now aims at 60% of the limit and splits nets of more than 48 loads, since route_4's
+  extracted slews came out up to 1.58 times its estimate (judged at global route, not yet routed).
+- Core skew through the hierarchy, 136.4 ps (func) and 279.3 ps (shift) against 100 ps. Three attempts are
+  listed in `signoff/pending`; what remains is the spread of the top's own clusters and OCV on about 440 ps of
+  latency.
+- Top IR drop in `signoff`: 2.73% and 3.93%, a fault of the command, which draws each partition's power at the
+  middle of each of its supply pin shapes and so puts 111 mA on one column of the top's grid. Tried again at
+  1.6d on route_4 with the same figures. The project's script, which draws it along the pins, passes.
 - The top's ECO stage swaps threshold voltages only, and applies them to the routed database in a session
-  with no router (its first form left 243 nets open). A detailed route on the routed top passes over the whole
-  die for any change, so cells that an ECO would add (hold and slew buffers) are repaired before routing.
+  with no router. Its session reads the flow's SDC, whose flow-only paths lead its repair.
 - The partition's core insertion in shift is 20.4 ps over its share.
-- Release 1.0 has not been made. `make signoff` from a clean clone of 9a8f1d9 (`runs/release_run_9a8f1d9.rst`)
-  rebuilt the partition to route_5's layout with SIGNOFF PASS and routed the top with no violation, and was
-  stopped once the top's ECO stage had failed its own check: its repair had sized 3 cells and swapped the pins
-  of 11 despite the threshold-voltage-only sequence (fixed in ed7a4e0). A whole run should take about
-  5 h 45 min.
+- `record` at both levels in release 1.0, from the figure list of `runs/signoff.csv`, since corrected.
 
 ## Tools
 
