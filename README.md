@@ -10,7 +10,7 @@ under the top `tislit_srx`.
 ![tislit_srx of release 1.0 after detailed routing, M2 to M7: the four partitions along the south edge, the band above](runs/tislit_srx_release_1_0.png)
 
 The block is **not signed off**. Release 1.0 is one `make signoff` run from a clean clone of **af36baa**, and
-its figures are recorded in the commit after it, tagged `v1.0` (`runs/release_1_0.rst`). Neither level gives
+its figures are recorded in the commit after it, **920fbb7**, tagged `v1.0` (`runs/release_1_0.rst`). Neither level gives
 SIGNOFF PASS:
 
 - `srx_port`: SIGNOFF FAIL, 27 checks passed and `record` failed, because `runs/signoff.csv` listed two figures
