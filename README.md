@@ -113,8 +113,9 @@ endpoint, an SDC query that matches nothing, an illegal macro or a loose supply 
 both levels, the floorplan check, which also traces the scan chains, and beside them the mutant checks of each
 level, every sign-off run from random start values over four seeds (`make random-starts`), coverage,
 `signoff run --only lock,design,bench`, the four-state reset run and the unit benches. The simulations use three
-cores each (`VERIF_CORES`). The run before this layout, at e4a5232 and run one after the other, took 86 minutes
-beside a 14-thread detailed route; the top's mutant check alone takes about 20 minutes at three cores.
+cores each (`VERIF_CORES`). `.ci/run` on a clean clone of b2dee53, with an empty HOME and
+nothing else running, took 40 min 27 s against the 20-minute aim; the top's mutant check alone takes about
+20 minutes at three cores.
 
 Other targets: `make final-srx_port` (the partition to GDS and its views), `make targets-srx_port`,
 `make scan-shift-srx_port`, `make place-tislit_srx` and the top's later stages (`mk/tislit_srx.mk`, with
