@@ -89,7 +89,22 @@ repair_design -slew_margin 40 -cap_margin 10 -max_wire_length $::env(TOP_MAX_WIR
 # incremental routing then stopped with GRT-0228 (edge usage 65535).
 set test_enables [get_ports {scan_en scan_mode}]
 set_false_path -setup -from $test_enables
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+
+# The core-clock chain steps into the partitions' scan_in pins are false paths
+# in the functional sign-off SDC and are timed on scan_clk in shift. Here they
+# read -231.8 ps, so they are held out of this repair too.
+set chain_steps {}
+foreach pin [get_pins u_port*/scan_in*] {
+    if {![regexp {scan_in\[[01]\]$} [get_full_name $pin]]} { lappend chain_steps $pin }
+}
+set_false_path -setup -to $chain_steps
+
+# Release 1.0 read select_user[0] in the merger at +2.0 ps on these routes and
+# -26.9 ps at sign-off, where the extracted coupling of its long M6 selects
+# came on top. The repair here aims 30 ps above the flow's setup margin.
+set route_setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 30}]
+repair_timing -setup -setup_margin $route_setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+unset_path_exceptions -setup -to $chain_steps
 unset_path_exceptions -setup -from $test_enables
 # The unset also takes the SDC's own flow-only setup exceptions on these ports,
 # so they are given again for the reports below (tislit_srx_func.sdc, the test
