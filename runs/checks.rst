@@ -148,3 +148,44 @@ What the checks leave out:
 The mutant check of ``signoff`` also found a fault that the benches had passed: the remap proposal of the
 lane-health monitor read as zeros once Yosys had read the RTL (``0x02000000`` for ``0x02000888``), fixed in
 commit 63eb9df.
+
+The top's ECO hold sessions
+---------------------------
+
+The hold sessions of the top's ECO stage (``flow/scripts/tislit_srx_eco_hold.tcl`` with the procedures of
+``flow/scripts/tislit_srx_eco_vt.tcl``) were run on release 1.0's routed top (``9_detail_route.odb`` of the
+release run at af36baa) at 07:25 to 07:40 UTC on 2026-12-25, in func mode at FF, through the flow's ``run``
+target on one thread, with the parasitics, swaps and setup slack table of a full ECO run of 99cd7a9's scripts on
+that database. The bad inputs were files edited by hand and one planted fault in a copy of the hold script.
+None of them is committed.
+
+On the good input the full ECO run printed ``hold: 15 cells swapped to slower flavours, 0 endpoints left under
+5.0 ps`` in func, ``ECO: 74 cells swapped to another threshold voltage`` and ``ECO: 74 swaps applied to the
+routed database, 53960 routed nets kept``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what it printed
+   * - a swap names an instance and a master (``apply_swaps``)
+     - the setup swaps with their first instance renamed ``u_units/load_slew1966_gone``
+     - ``ECO swap: no u_units/load_slew1966_gone or no BUFx16f_ASAP7_75t_SL``
+   * - a swap keeps the pin layout (same procedure)
+     - the first setup swap to ``BUFx24_ASAP7_75t_SL`` in place of ``BUFx16f_ASAP7_75t_SL``
+     - ``ECO swap: u_units/load_slew1966 and BUFx24_ASAP7_75t_SL differ in layout``
+   * - a renamed net takes a free name (``separate_net_names``)
+     - a net ``scan_en_tree_leaf_169_net`` created ahead of the renaming
+     - ``ECO: scan_en_tree_leaf_169_net exists already``
+   * - every candidate has its setup slack (``repair_hold_by_vt``)
+     - the setup slack table without the line of ``u_units/load_slew8734``, a cell that the good run swapped
+     - ``ECO hold: no setup slack for u_units/load_slew8734``
+   * - the hold session's failure stops the stage (``tislit_srx_eco.tcl``)
+     - the first version of the hold procedure, which read path points after a slack query and crashed
+       (signal 11 in ``PathExpanded::expand``)
+     - ``child killed: segmentation violation`` and make's error, with no ``9_eco.odb``
+
+The four edited inputs each ended with exit 2 from make; the crash ended the stage with make's error, whose
+exit code was not kept. Not tried on a bad input: the take-back of hold swaps that
+leave a setup miss (the good run took none back), and the ceiling of 120 ps of output slew at FF.

@@ -73,11 +73,15 @@ proc apply_swaps {swaps} {
 # instance, taken in the session that loads SS), and it is not a block, a clock
 # buffer or a don't-touch cell. The launching register counts too, since a
 # slower flavour delays its output. A swap adds a few ps to a cell, so a path
-# that needs more gets another cell in the next round, up to four on one path.
+# that needs more gets another cell in the next round, up to twelve on one
+# path. The scan steps into the lockup latches of the routed top of 9004df1
+# still missed by 2.0 ps after four rounds, each swap there taking back about
+# a picosecond. Any swap that leaves a functional setup miss is taken back by
+# the calling session.
 # Outputs with more than 120 ps of slew at FF are left, because the slower
 # flavour's weaker drive would take them towards the 320 ps limit at SS.
 set ::eco_slew_ceiling 120.0
-proc repair_hold_by_vt {margin setup_floor {rounds 4}} {
+proc repair_hold_by_vt {margin setup_floor {rounds 12}} {
     set block [ord::get_db_block]
     set swapped 0
     for {set round 0} {$round < $rounds} {incr round} {
