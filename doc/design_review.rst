@@ -3,7 +3,7 @@ Tislit-SRX design review
 
 This is the result of the design review of the plan (R1 to R11), of a second reading of the fixed plan (S1 to
 S5), of faults that the benches found in the RTL (S6 to S9), and of cases found in closure on the routed layouts
-(C1 to C16). Each row gives a failing case, the fix now in the specification, the test or run that covers it, and
+(C1 to C17). Each row gives a failing case, the fix now in the specification, the test or run that covers it, and
 whether that test exists and passes.
 
 Bench runs are named by their plusargs. Both sign-off benches run every run listed in ``designs/srx_port.json``
@@ -352,7 +352,8 @@ row names the run that showed the fault.
        cluster register; its path into the clk_reg divider keeps its setup
      - clock tree trial: 364.7 to 414.7 ps against clusters at 363.9 to 478.8 ps, divider setup +192.6 ps;
        ``make clocks-tislit_srx``
-     - not yet routed. The clusters' own range (115 ps at the tree) still exceeds 100 ps
+     - open: core skew through the hierarchy 141.2 ps in func on route_5 of the top. The clusters' own range
+       (115 ps at the tree) still exceeds 100 ps
    * - C11
      - medium
      - the chain step out of each partition into the top's lockup latch is timed only in shift, through a view
@@ -361,21 +362,23 @@ row names the run that showed the fault.
      - a hold stage with the shift SDC at FF pads these steps, which the 5 ns shift period leaves room for. A
        partition view with scan_clk arcs would remove the pessimism and is not built
      - stage trial: 14 endpoints, 132 buffers, +15 ps; ``signoff`` slack in shift
-     - not yet routed
+     - open: route_5 of the top reads -2.0 ps and -0.9 ps at FF in shift on the views at two such steps, whose cells
+       are all RVT after the ECO, and +218.4 ps and +200.3 ps in flat timing
    * - C12
      - medium
      - hold at FF fell by up to 25 ps between the hold stages and the global routes, and by 14 ps more to
        sign-off (a scan step between two clusters, -24.2 ps on top route_3)
      - hold is repaired again on the global routes in a session of the fast corner alone
      - stage trial: 121 endpoints, 123 buffers; ``signoff`` slack at FF
-     - not yet routed
+     - passes: route_5 of the top reads +5.1 ps of hold at FF in func at sign-off, after 13 threshold-voltage swaps in
+       the ECO
    * - C13
      - medium
      - the partition views carry no slew limit, so repair never saw 977 ps of slew at the far end of a 400 um
        net into port 3, the start of flat timing's worst setup path (-94.8 ps, top route_3)
      - both top SDCs set the kit's 320 ps for the whole design, and the top's repair cuts nets at 150 um
      - placement trial: 86 ps at that pin, arrival 378 ps from 492 ps; ``make flat-timing``
-     - not yet routed
+     - passes: flat timing of route_5 of the top has no setup miss at SS in either mode
    * - C14
      - medium
      - repair strung the scan enable's 10,606 loads on one chain of 70 buffers along its Steiner tree: the last
@@ -385,7 +388,7 @@ row names the run that showed the fault.
        loads on 25 um tiles, branches on 100 um tiles, the partitions' pins on the root net
      - placement trial: last SE pin at 0.24 ns, the partitions' pins at 0.88 ns, no slew or capacitance
        violation after repair
-     - not yet routed
+     - passes: the scan shift run of route_5 of the top (``make scan-shift-tislit_srx``)
    * - C15
      - medium
      - route_4 ended with 14 pins over the 320 ps slew limit at SS and 27 at FF, all on nets that the global
@@ -398,7 +401,7 @@ row names the run that showed the fault.
        extracted and estimated slew (1.58) seen on route_4 for up to 48 loads
      - global-route trial (``runs/tislit_srx_gr_slew.rst``): no pin over 256 ps at either corner, two over
        192 ps
-     - not yet routed
+     - passes: route_5 of the top has no pin over 320 ps at any corner, worst 274.8 ps at SS
    * - C16
      - medium
      - flat timing of route_4 read -6.1 ps of hold at FF in shift into the top's ``captured_*`` registers, which
@@ -408,4 +411,15 @@ row names the run that showed the fault.
      - the shift hold stage repairs, at the 15 ps margin, the top registers reached from a partition's
        ``clk_core`` pin with that credit taken back and 6 ps more for the gap between a block alone and flat
      - global-route trial: those paths at +20.3 ps at FF without the credit (-4.6 ps before), 444 buffers
-     - not yet routed, flat timing not run
+     - passes: flat timing of route_5 of the top reads +3.4 ps of hold at FF in shift
+   * - C17
+     - medium
+     - release 1.0 ended with -26.9 ps of setup at SS in func into the merger's ``select_user`` registers, which
+       its global routes, timed with the sign-off SDC, read at +2.0 ps. The path is SLVT but for its launch
+       register, so the ECO's threshold-voltage swaps could not reach it, and the ECO session read the flow's
+       SDC, where the chain steps into ``u_port2/scan_in[4]`` (-228.0 ps) led its repair
+     - setup is repaired on the global routes 30 ps above the flow's margin, with the chain steps held out as
+       in sign-off, and the ECO reads the sign-off SDC
+     - route_5 of the top: the global routes read the worst ``clk_core`` register at +25.6 ps with the sign-off
+       SDC, and ``signoff`` finds no setup miss
+     - passes
