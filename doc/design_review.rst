@@ -332,7 +332,8 @@ row names the run that showed the fault.
      - the top's ECO swaps threshold voltages only, which keeps every pin shape, so no route follows; hold
        and slew are repaired in the stages before routing
      - ``runs/tislit_srx_stage_trials.rst``: 16 swaps, session TNS from -45.6 ns to -3.4 ns
-     - not yet routed
+     - passes: route_5 of the top, 17 swaps on the routed database with every wire kept; hold at FF is now also
+       repaired there by slower flavours (C17's record)
    * - C9
      - medium
      - repair leaves a net that a top port drives unbuffered: ``scan_en`` reached 785 ps of slew at global
@@ -343,7 +344,7 @@ row names the run that showed the fault.
        under the partitions' keep-out hold the 672 lane port buffers; the die keeps its size
      - build from synthesis to global route: every lane buffer in the strip, no overflow; ``signoff``
        electrical
-     - not yet routed
+     - passes: route_5 of the top, ``port_buffers`` and every slew item of ``electrical``
    * - C10
      - high
      - the core reset synchronizer, clocked from the trunk nodes at 214.5 ps, set the core skew through the
