@@ -123,12 +123,12 @@ Clocks
    * - ``clk_core``
      - north, input
      - 888.88 ps
-     - 494.8 ps in ``func`` and 540.4 ps in ``shift`` through the hierarchy, skew 287.2 ps and 313.3 ps (top
-       route_2, ``make clocks-tislit_srx``)
+     - 508.6 ps in ``func`` and 537.4 ps in ``shift`` through the hierarchy, skew 141.2 ps and 286.5 ps (top
+       route_5, ``make clocks-tislit_srx``)
    * - ``p<k>_lane<i>_clk``
      - south, input
      - 4.3403 ns
-     - 152.3 ps, skew 38.0 ps, in ``func``; 115.3 ps and 33.9 ps in ``shift`` (top route_2)
+     - 154.4 ps, skew 36.4 ps, in ``func``; 113.7 ps and 32.2 ps in ``shift`` (top route_5)
    * - ``scan_clk``
      - north, input
      - 5.0 ns
@@ -188,8 +188,9 @@ and must not change while a clock runs.
   netlists.
 * The partition's routed netlist shifted all 8 chains in 709 to 890 cycles with no wrong bit (partition
   route_2). A trial of the whole top on placed netlists shifted 2,839 cycles on chain 0, 3,540 to 3,544 on
-  chains 1 to 7 and 2,096 to 2,097 on chains 8 to 11 (partition scan_1, top trial). No shift run of the routed
-  top is recorded yet.
+  chains 1 to 7 and 2,096 to 2,097 on chains 8 to 11 (partition scan_1, top trial). The final netlists of top
+  route_5 shifted 2,839 cycles on chain 0, 3,496 to 3,500 on chains 1 to 7 and 2,650 to 2,652 on chains 8 to
+  11, with no wrong bit.
 * The 34 flops of each partition with an asynchronous reset (the reset synchronizers and the lane reset
   chains) are on no chain.
 
@@ -255,38 +256,33 @@ grid above the bumps is not part of it.
    * - ``srx_port``
      - 0.8%
      - 0.77%
-     - partition route_4, sign-off
+     - partition route_5, sign-off
    * - ``tislit_srx``
      - 2.2%
-     - 15.4% on ``VDD`` and 14.9% on ``VSS``
-     - top route_2, sign-off, on the grid before the denser one
-   * - ``tislit_srx``, denser grid
+     - 0.859% on ``VDD`` and 1.035% on ``VSS``
+     - top route_5, ``make ir-drop-tislit_srx``, with the partitions' power drawn along their pins
+   * - ``tislit_srx``
      - 2.2%
-     - 2.7% and 3.9%, an estimate
-     - top route_2 placed database, ``make pdn-trial-tislit_srx``
+     - 2.73% and 3.93%
+     - top route_5, sign-off, which draws each partition's power on one column (see below)
 
-Power figures rest on the typical-only register file models and are estimates. Sign-off gives 70.2 mW for one
-partition and 388.5 mW for the top at SS on the sign-off workload (partition route_4, top route_2).
+Power figures rest on the typical-only register file models and are estimates. Sign-off gives 70.1 mW for one
+partition and 388.7 mW for the top at SS on the sign-off workload (partition route_5, top route_5).
 
 Open misses
 -----------
 
-Each of these is also listed in ``signoff/pending``.
+Each of these is also listed in ``signoff/pending``. The figures are those of top route_5
+(``runs/tislit_srx_route_5.rst``) on partition route_5, which signs off at its own level.
 
-* Top timing (top route_3): setup -49.8 ps from ``stage_rst_n``, hold -24.2 ps at FF on a scan step between
-  two clusters, and -309.3 ps of shift hold from each partition's ``scan_out[0]`` into the next lockup latch,
-  where the partition view starts the lane arcs with no scan trunk latency. Flat timing across the hierarchy
-  gives setup -94.8 ps into port 3's ``apply_map`` registers, at the end of a 400 um net across the band.
-* Core clock skew through the hierarchy, 251.1 ps in ``func`` against 100 ps (top route_3), and the
-  partition's core insertion in ``shift``, 261.9 ps against its 241.5 ps share (partition route_5).
-* Top static drop in ``signoff`` above the 2.2% share (2.74% on VDD, 3.93% on VSS), where the command draws
-  each partition's power on one column of the top's grid. The project's script reads 0.816% and 1.057%.
-* 606 pins over the slew limit at SS, most on the ``scan_en`` tree, and 695 ports with no buffer (top route_3).
+* Hold at FF in ``shift`` on two scan steps from a partition's ``scan_out`` pin into the top's lockup latches,
+  -2.0 ps and -0.9 ps on the views, which start these paths at the partition's lane clock pins with no latency
+  inside the partition. Flat timing reads them at +218.4 ps and +200.3 ps and passes at every corner and mode.
+* Core clock skew through the hierarchy, 141.2 ps in ``func`` and 286.5 ps in ``shift`` against 100 ps, and
+  the partition's core insertion in ``shift``, 261.9 ps against its 241.5 ps share.
+* Top static drop in ``signoff`` above the 2.2% share (2.73% on VDD, 3.93% on VSS), where the command draws
+  each partition's power on one column of the top's grid. The project's script reads 0.859% and 1.035%.
 * The Liberty views give no timing at the AXI4-Lite ports, ``irq`` or in ``shift`` (hand-off view checks).
 * The top's ECO swaps threshold voltages only, with no routing. A detailed route on the routed top passes
   over the whole die for any change, and the partition's ECO route stopped with DRT-1231 on an untouched pin
   when run on an unchanged database, so an ECO that adds cells is not available at either level.
-
-The flow changes that address the top's items (port buffers, the reset synchronizer's own clock branch, hold
-stages in shift and on the global routes, the design-wide slew limit and repeaters on long nets) are judged
-on single stages only (``runs/tislit_srx_stage_trials.rst``) and are not yet in a routed top.
