@@ -16,7 +16,7 @@ on the partition's route_5 views, with the flow of 62c596b:
 
 The stages before the shift hold stage are those of the global-route trial (built at 4 threads); the global
 routes and hold repair ran at 8 threads, the detailed route at 14. Sign-off and the project's scripts ran on
-the main build at 76464a8's parent, 08:36 to 09:43 UTC on 2026-12-25.
+the working build with the flow of 62c596b, 08:36 to 09:43 UTC on 2026-12-25.
 
 Setup at the global routes
 --------------------------
@@ -114,7 +114,16 @@ Results
      - FAIL: electrical (a pending row that covers nothing now), record (new figures); open ir, slack
 
 ``levels`` passes because the partition's own run on the same build gave SIGNOFF PASS (29 checks) with the
-recorded figures corrected after release 1.0. DRC, LVS, routing, equivalence, the gate-level benches,
+recorded figures corrected after release 1.0. With the electrical and flat-timing rows removed, the slack row
+rewritten and ``runs/signoff.csv`` written from this run (76464a8), ``signoff`` ran again on the same
+databases, 09:43 to 10:51 UTC:
+
+.. code-block:: text
+
+   OPEN  slack        44 of 45 items passed, 480 s
+   OPEN  ir           0 of 2 items passed, 1700 s
+   SIGNOFF OPEN tislit_srx (not signed off): 28 passed; open: ir, slack; not applicable: frozen, antenna, rebuilt, faults
+ DRC, LVS, routing, equivalence, the gate-level benches,
 crossings and mutants pass.
 
 What failed or went unchecked

@@ -7,49 +7,52 @@ port, corrects each port's stream with a singly extended Reed-Solomon code over 
 It is built in ASAP7 at a 1.125 GHz core clock as a port partition `srx_port`, hardened once and placed four times,
 under the top `tislit_srx`.
 
-![tislit_srx of release 1.0 after detailed routing, M2 to M7: the four partitions along the south edge, the band above](runs/tislit_srx_release_1_0.png)
+![tislit_srx route_5 after detailed routing, M2 to M7: the four partitions along the south edge, the band above](runs/tislit_srx_route_5.png)
 
-The block is **not signed off**. Release 1.0 is one `make signoff` run from a clean clone of **af36baa**, and
-its figures are recorded in the commit after it, **920fbb7**, tagged `v1.0` (`runs/release_1_0.rst`). Neither level gives
-SIGNOFF PASS:
+The block is **not signed off**, because the top cannot give SIGNOFF PASS while `signoff`'s own IR figure for
+the top stays wrong (see Open).
 
-- `srx_port`: SIGNOFF FAIL, 27 checks passed and `record` failed, because `runs/signoff.csv` listed two figures
-  that `signoff` measures but does not record (the file is now written from the recorded ones). The partition
-  is route_5 once more, byte for byte.
-- `tislit_srx`: SIGNOFF FAIL, 24 checks passed; failed `slack` (setup -26.9 ps at SS in func on the merger's
-  select registers, hold -0.1 ps and -0.5 ps at FF), `levels` (the partition's FAIL) and `record`; open
-  `electrical` (16 slew pins at SS, worst 346.2 ps) and `ir` (a fault of the command). DRC, LVS, routing,
-  equivalence, the gate-level benches, crossings and mutants pass.
+- `srx_port` (route_5): **SIGNOFF PASS**, 29 checks, in a `signoff` run on the build of 99cd7a9. Its layout is
+  the one that release 1.0 rebuilt byte for byte from a clean checkout.
+- `tislit_srx` (route_5, flow at 62c596b): **SIGNOFF OPEN**, 28 checks passed and two open on their pending
+  rows, in a `signoff` run at 76464a8 (the run before it, at 62c596b, also failed `electrical` on a pending row
+  that no longer covered a miss, and `record` on the new figures, both since corrected).
+  DRC, LVS, routing, setup, func hold, slew, equivalence, the gate-level benches, crossings and mutants pass.
+  Open: hold at FF in shift on two scan steps into the top's lockup latches (-2.0 ps and -0.9 ps), which the
+  partition views read pessimistically and flat timing reads at +218.4 ps and +200.3 ps, and `ir`, a fault
+  of the command.
 
-This is the first routed top with two rows under the partitions for the lane port buffers and a buffer tree
-for the scan enable. The flow's later changes, judged at global route and not in the release, repair slew on
-the global routes to a margin that covers the extracted slews, and the shift hold of the partitions' core
-outputs that flat timing reads (`runs/tislit_srx_gr_slew.rst`). The RTL is frozen at 5dc8398 with one later
-change, the lockup latches at the partition boundaries (`runs/rtl_freeze.rst`).
+Release 1.0 is one `make signoff` run from a clean clone of **af36baa**, recorded in **920fbb7**, tagged `v1.0`
+(`runs/release_1_0.rst`): both levels SIGNOFF FAIL there. route_5 of the top is not a `make signoff` run from a
+clean checkout: it was built from the global routes on in the working build (`runs/tislit_srx_route_5.rst`).
+The RTL is frozen at 5dc8398 with one later change, the lockup latches at the partition boundaries
+(`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
 Targets are those of the Statement of work: Tislit-SRX, section 4 (SS, 0.63 V, 100 C with OCV). Every figure names
-the run that made it: release 1.0 (`make signoff` at af36baa, `runs/release_1_0.rst`) for both levels unless
-the row says otherwise; the partition of release 1.0 is route_5 (`runs/srx_port_route_5.rst`).
+the run that made it. The partition's figures come from route_5 (`runs/srx_port_route_5.rst`), measured by
+release 1.0 (`make signoff` at af36baa, `runs/release_1_0.rst`) and by its `signoff` run at 99cd7a9; the top's
+come from route_5 of the top (`runs/tislit_srx_route_5.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| decoder rate, `srx_port` (`decode_gbps`) | 4.5 GB/s or more | 8.84 GB/s (7.857 symbols per cycle at P = 8) | route_5 sign-off bench |
-| payload delivered, four ports at line rate (`delivered_pct`) | 100% | 100% | release 1.0, top sign-off bench |
+| decoder rate, `srx_port` (`decode_gbps`) | 4.5 GB/s or more | 8.84 GB/s (7.857 symbols per cycle at P = 8) | partition sign-off bench |
+| payload delivered, four ports at line rate (`delivered_pct`) | 100% | 100% | top route_5, sign-off bench |
 | sync detect to first aligned row | 7 core cycles or fewer | 6 cycles at N = 8, 4, 2 and 1 (`make deskew-latency`) | release 1.0 |
 | Gray pointer bus delay and spread | 889 ps, 300 ps | 250.5 ps and 87.5 ps at SS, 123.7 ps and 43.9 ps at FF, func and shift, spread counted from the launch clock's source (`make gray-buses`) | release 1.0, extracted |
-| core clock insertion and skew, through the hierarchy | 600 ps, 100 ps | 497.9 ps and 136.4 ps (func, the clk_reg divider left out), 526.7 ps and 279.3 ps (shift): skew misses (`make clocks-tislit_srx`). Partition share 229.8 ps (func) and 261.9 ps (shift, miss) against 241.5 ps | release 1.0 |
-| lane clock insertion and skew | 350 ps, 80 ps | 154.4 ps and 36.4 ps (func), 113.7 ps and 32.2 ps (shift), through the hierarchy | release 1.0 |
-| SLVT share | 35% or less | partition 20.1%, top 13.4% | release 1.0 |
+| core clock insertion and skew, through the hierarchy | 600 ps, 100 ps | 508.6 ps and 141.2 ps (func, the clk_reg divider left out), 537.4 ps and 286.5 ps (shift): skew misses (`make clocks-tislit_srx`). Partition share 229.8 ps (func) and 261.9 ps (shift, miss) against 241.5 ps | top route_5; partition share release 1.0 |
+| lane clock insertion and skew | 350 ps, 80 ps | 154.4 ps and 36.4 ps (func), 113.7 ps and 32.2 ps (shift), through the hierarchy | top route_5 |
+| SLVT share | 35% or less | partition 20.1%, top 13.5% | release 1.0; top route_5 |
 | starting utilization, partition | 52% | 51.44% (the core is rounded to the row and site grid) | release 1.0 |
-| top channels | 12 um or less | 11.66 um | release 1.0 |
+| top channels | 12 um or less | 11.66 um | top route_5 |
 | M6 reservation, a third of the tracks | 33.3% free or more | 54.4% free | release 1.0 |
-| static IR drop | 3% (0.8% partition, 2.2% top) | partition 0.77% (sign-off), 0.746% (script); top 2.73% (VDD) and 3.93% (VSS) in `signoff`, which draws each partition's power on one column (a fault of the command, see Open); 0.862% and 1.043% with the project's script, which draws it along the partitions' pins and feeds the top at the stated bumps (`make ir-drop-tislit_srx`) | release 1.0 |
-| setup and hold, extracted | 0 | partition setup +16.9 ps, hold +11.3 ps; top setup -26.9 ps at SS in func (24 endpoints in the merger), hold -0.1 ps (func) and -0.5 ps (shift) at FF, every other setup and hold item passing | release 1.0 |
-| routing and DRC | 0 | no router violation at either level; `routing`, `lvs` and `drc` pass at both levels (no marker beyond the stock ones) | release 1.0 |
-| flat timing, func and shift | 0 | setup -26.8 ps (func) and 0.0 ps (shift); hold +26.5 ps (func) and -5.1 ps (shift) at SS, -0.1 ps (func) and -10.3 ps (shift, into the top's `captured_*` registers) at FF (`make flat-timing`) | release 1.0 |
-| cells, `srx_port` | 24,000 estimated | 50,607 synthesized, 51,666 placed | release 1.0 |
+| static IR drop | 3% (0.8% partition, 2.2% top) | partition 0.77% (sign-off); top 2.73% (VDD) and 3.93% (VSS) in `signoff`, which draws each partition's power on one column (a fault of the command, see Open); 0.859% and 1.035% with the project's script, which draws it along the partitions' pins and feeds the top at the stated bumps (`make ir-drop-tislit_srx`) | partition sign-off; top route_5 |
+| setup and hold, extracted | 0 | partition setup +16.9 ps, hold +11.3 ps; top: no setup miss at SS, hold +5.1 ps (func) and -2.0 ps (shift, 2 endpoints on the views) at FF | partition sign-off; top route_5 |
+| slew and capacitance | 320 ps | partition passes; top worst 274.8 ps at SS, no pin over | partition sign-off; top route_5 |
+| routing and DRC | 0 | no router violation at either level; `routing`, `lvs` and `drc` pass at both levels (no marker beyond the stock ones) | partition sign-off; top route_5 |
+| flat timing, func and shift | 0 | no setup miss at SS in either mode; hold +34.0 ps (func) and +26.5 ps (shift) at SS, +5.1 ps (func) and +3.4 ps (shift) at FF (`make flat-timing`) | top route_5 |
+| cells, `srx_port` | 24,000 estimated | 50,607 synthesized, 51,666 placed | partition sign-off |
 
 The partition came out at twice its estimate: the decoder alone is about 15,300 cells against 6,200, and the
 eight lane front ends about 11,200 against 8,800. `SYMBOLS_PER_CYCLE` stays at 8, because P = 4 would give exactly
@@ -68,33 +71,32 @@ Closed:
   and all of them run in `make -j4 test`.
 - Four-state reset run in Icarus on both levels (`make fourstate`).
 - Constraints of both levels in `func` and `shift`. `signoff run --early` gives SIGNOFF PARTIAL on both levels.
-- Partition route_5, rebuilt byte for byte by release 1.0: every sign-off check passes at its level but
-  `record` (above).
-- Top of release 1.0: `rtl`, `equiv` (the lockup latches are in the RTL and the top's synthesis keeps
-  register names), `gatesim` on the final netlist, `structure`, `crossings`, `bench`, `coverage`, `mutants`,
-  `parasitics`, `corners`, `routing`, `lvs` and `drc` pass.
+- Partition route_5: SIGNOFF PASS.
+- Top route_5: setup (no miss), func hold, slew and capacitance, flat timing at every corner and mode, `rtl`,
+  `equiv`, `gatesim`, `structure`, `crossings`, `bench`, `coverage`, `mutants`, `routing`, `lvs`, `drc` and
+  `levels` pass, and the scan shift run passes. The global routes repair setup 30 ps above the margin and the
+  ECO stage repairs the last hold misses by slower threshold voltages, each mode at FF alone, with the sign-off
+  SDC (`runs/tislit_srx_route_5.rst`).
 - Project target scripts (`mk/targets.mk`) and the hand-off views (`make handoff`, its checks passing on release
-  1.0; their bad inputs in `runs/handoff_checks.rst`). `make signoff` runs from a clean checkout to the end in 5 h 47 min
-  (`runs/release_1_0.rst`).
+  1.0; their bad inputs in `runs/handoff_checks.rst`). `make signoff` runs from a clean checkout to the end in
+  5 h 47 min (`runs/release_1_0.rst`).
 
-Open (each is in `signoff/pending` or in the release record):
-- Top timing in release 1.0: setup -26.9 ps at SS in func into the merger's select registers, hold -0.1 ps and
-  -0.5 ps at FF, and in flat timing -26.8 ps of setup and -10.3 ps of hold at FF in shift into the top's
-  `captured_*` registers, which the partition views read as passing (their clock credit in shift). The flow's
-  shift hold stage now repairs those paths without the credit (judged at global route).
-- Top slews: 16 pins over 320 ps at SS (worst 346.2 ps in the merger) and one at FF in release 1.0. The
-  global-route repair now aims at 60% of the limit and splits nets of more than 48 loads, since route_4's
-  extracted slews came out up to 1.58 times its estimate (judged at global route, not yet routed).
-- Core skew through the hierarchy, 136.4 ps (func) and 279.3 ps (shift) against 100 ps. Three attempts are
-  listed in `signoff/pending`; what remains is the spread of the top's own clusters and OCV on about 440 ps of
-  latency.
+Open (each is in `signoff/pending`):
+- Top hold at FF in shift on the views: -2.0 ps and -0.9 ps on the scan steps from `u_port1/scan_out[0]` and
+  `u_port3/scan_out[7]` into the top's lockup latches. The views have no arc from the partition's `scan_clk`
+  pin, so in shift these paths start at its lane clock pins with no latency inside it; flat timing reads
+  +218.4 ps and +200.3 ps. The ECO swapped every cell on them to RVT. A partition view with `scan_clk` arcs
+  is not built.
+- Core skew through the hierarchy, 141.2 ps (func) and 286.5 ps (shift) against 100 ps; best 136.4 ps (func) in
+  release 1.0. Three attempts are listed in `signoff/pending`; what remains is the spread of the top's own
+  clusters and OCV on about 440 ps of latency, and in shift the scan path.
 - Top IR drop in `signoff`: 2.73% and 3.93%, a fault of the command, which draws each partition's power at the
   middle of each of its supply pin shapes and so puts 111 mA on one column of the top's grid. Tried again at
-  1.6d on route_4 with the same figures. The project's script, which draws it along the pins, passes.
-- The top's ECO stage swaps threshold voltages only, and applies them to the routed database in a session
-  with no router. Its session reads the flow's SDC, whose flow-only paths lead its repair.
-- The partition's core insertion in shift is 20.4 ps over its share.
-- `record` at both levels in release 1.0, from the figure list of `runs/signoff.csv`, since corrected.
+  1.6d on route_5 with the same figures. The project's script, which draws it along the pins, passes (0.859%
+  and 1.035%).
+- The partition's core insertion in shift is 20.4 ps over its share, because `scan_clk` has no tree of its own
+  in the partition. Building one means routing and signing off the partition again, then the top.
+- route_5 of the top is not yet a `make signoff` run from a clean checkout; the next release run rebuilds it.
 
 ## Tools
 
@@ -113,8 +115,9 @@ endpoint, an SDC query that matches nothing, an illegal macro or a loose supply 
 both levels, the floorplan check, which also traces the scan chains, and beside them the mutant checks of each
 level, every sign-off run from random start values over four seeds (`make random-starts`), coverage,
 `signoff run --only lock,design,bench`, the four-state reset run and the unit benches. The simulations use three
-cores each (`VERIF_CORES`). `.ci/run` on a clean clone of b2dee53, with an empty HOME and
-nothing else running, took 40 min 27 s against the 20-minute aim; the top's mutant check alone takes about
+cores each (`VERIF_CORES`). `.ci/run` on a clean clone of 76464a8, with an empty HOME, at lower
+priority beside a `signoff` run of the top at 9 threads, passed in 47 min 38 s (on b2dee53, with nothing else
+running, 40 min 27 s) against the 20-minute aim; the top's mutant check alone takes about
 20 minutes at three cores.
 
 Other targets: `make final-srx_port` (the partition to GDS and its views), `make targets-srx_port`,
