@@ -82,12 +82,40 @@ proc unset_partition_core_uncertainty {pins} {
     if {[llength $others]} { unset_path_exceptions -hold -to $others }
 }
 
+# LOCKUP LATCHES BEHIND THE PARTITIONS
+# The chain steps from a partition's scan_out pin into the top's lockup latch
+# lost up to 26 ps of hold from this stage's placement estimate to the routed
+# views in route_5: u_port1/scan_out[0] read +19.1 ps here and -6.9 ps at FF in
+# shift after routing (-2.0 ps after the ECO's swaps, its 23 hold buffers then
+# all RVT). No later stage repairs hold in shift, so these steps are padded by
+# lockup_extra ps more than the margin, as hold uncertainty on the latches'
+# clock pins. A latch's only data input is that step, so nothing else is
+# padded. Setup keeps the clock's 130 ps, against the 5 ns scan period.
+set lockup_extra 40.0
+proc set_lockup_uncertainty {extra setup_uncertainty skip {hold_uncertainty 8.0}} {
+    set clocks {}
+    foreach cell [get_cells -quiet u_scan_lockup_port*] {
+        if {![regexp {^D[HL]Lx} [get_property $cell ref_name]]} continue
+        set clock [get_pins -quiet -of_objects $cell -filter "direction == input && is_register_clock == 1"]
+        if {[llength $clock] != 1 || $clock in $skip} continue
+        set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] $clock
+        set_clock_uncertainty -setup $setup_uncertainty $clock
+        lappend clocks $clock
+    }
+    puts "lockup latches: [llength $clocks] clock pins with [expr {$hold_uncertainty + $extra}] ps of hold uncertainty"
+    if {[llength $clocks] == 0} { error "no lockup latch found behind the partitions" }
+    return $clocks
+}
+
 set before [llength [$block getInsts]]
 set pins [set_partition_core_uncertainty $::env(HOLD_SLACK_MARGIN) 130.0]
+set lockups [set_lockup_uncertainty $lockup_extra 130.0 [lindex $pins 0]]
 set_false_path -hold -from [get_ports m_axis_tready]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_path_exceptions -hold -from [get_ports m_axis_tready]
 unset_partition_core_uncertainty $pins
+unset_clock_uncertainty -hold $lockups
+unset_clock_uncertainty -setup $lockups
 puts "partition cores: hold repair added [expr {[llength [$block getInsts]] - $before}] cells"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
