@@ -187,5 +187,46 @@ routed database, 53960 routed nets kept``.
      - ``child killed: segmentation violation`` and make's error, with no ``9_eco.odb``
 
 The four edited inputs each ended with exit 2 from make; the crash ended the stage with make's error, whose
-exit code was not kept. Not tried on a bad input: the take-back of hold swaps that
-leave a setup miss (the good run took none back), and the ceiling of 120 ps of output slew at FF.
+exit code was not kept.
+
+The take-back and the slew ceiling
+----------------------------------
+
+The take-back of hold swaps that leave a setup miss at SS, and the ceiling of 120 ps of output slew at FF, were
+run on bad inputs on 2026-12-25 between 11:56 and 12:46 UTC. Each run was the whole ECO stage of 6919387 on
+route_5's routed top (``9_detail_route.odb``) at 2 threads, from a clone with one or two values changed. All
+four runs ended with status 0 and kept every routed net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - guard
+     - bad input
+     - what it printed
+   * - take-back
+     - ``setup_floor`` at -1000.0
+     - ``hold: 17 swaps in both modes, 0 taken back for setup at SS``, the good run's swaps byte for byte
+   * - take-back
+     - ``setup_floor`` at -1000.0 and ``hold_margin`` at 40.0
+     - ``hold: 9774 cells swapped to slower flavours, 5138 endpoints left under 40.0 ps`` (func), then
+       ``hold: 9745 swaps in both modes, 127 taken back for setup at SS`` and ``slow: setup 0.0 tns 0.0``
+   * - slew ceiling
+     - ``::eco_slew_ceiling`` at 0.0
+     - ``hold, round 1: 13 endpoints under 5.0 ps, 0 cells swapped`` (func), 16 in shift, and
+       ``hold: 0 swaps in both modes``
+   * - slew ceiling
+     - ``::eco_slew_ceiling`` at 1000.0
+     - the good run's 17 swaps byte for byte
+
+A lower floor alone changes nothing, because on each failing path the hold repair takes the cell with the
+most setup slack at SS, and the 17 cells taken had 54 to 708 ps. With the 40 ps margin as well, the 127 cells
+put back had 2.2 to 53.4 ps of setup slack before hold, and after the take-back setup at SS has no miss (the
+lockup latches borrow, then ``u_units/u_merger/select_data[87]`` at +2.3 ps).
+
+What these runs leave out:
+
+- the stage prints no setup figure between the hold sessions and the take-back, nor the take-back's rounds, so
+  the size of the miss the 127 swaps made was not seen
+- the slew ceiling has acted only at 0.0. On route_5 the 17 swapped outputs read at most 24.6 ps at FF before
+  the swap and 28.0 ps after, so no real candidate over 120 ps has been turned away
+- none of the four ``9_eco.odb`` went on to the final stage or to ``signoff``
