@@ -43,9 +43,14 @@ $(call results,tislit_srx)/9_detail_route.odb: private TOP_CORES := $(TOP_ROUTE_
 .PHONY: clock-tree-srx_port global-route-srx_port detail-route-srx_port final-srx_port eco-srx_port
 
 # CI
-# The flow's chain to global placement is the longest part, so it is named
-# first, and the simulations run beside it under make -j.
-test: early floorplan-check mutants-tislit_srx mutants-srx_port random-starts coverage bench fourstate unit
+# The partition's chain to global placement is the longest part (about 25
+# minutes, most of it in the timing-driven global placement, on one core), so
+# it is named first. The top's mutants come next, on more cores, and the other
+# simulations fill the remaining job slots under make -j4.
+TOP_MUTANT_CORES ?= 6
+
+test: early-srx_port mutants-tislit_srx early-tislit_srx floorplan-check mutants-srx_port \
+	random-starts-tislit_srx random-starts-srx_port coverage bench fourstate unit
 
 unit:
 	for bench in tb/unit/run_*.sh; do \
@@ -62,12 +67,20 @@ bench:
 mutants: $(addprefix mutants-,$(LEVELS))
 
 .PHONY: $(addprefix mutants-,$(LEVELS))
-$(addprefix mutants-,$(LEVELS)): mutants-%:
-	signoff run signoff/$*.toml -j $(VERIF_CORES) --only mutants --out $(FLOW)/signoff/$*.mutants
+mutants-srx_port:
+	signoff run signoff/srx_port.toml -j $(VERIF_CORES) --only mutants --out $(FLOW)/signoff/srx_port.mutants
 
-early: $(call results,srx_port)/5_global_place.odb $(call results,tislit_srx)/1_2_yosys.v
-	signoff run signoff/srx_port.toml --early $(call results,srx_port)/5_global_place.odb
-	signoff run signoff/tislit_srx.toml --early $(call results,tislit_srx)/1_2_yosys.v
+mutants-tislit_srx:
+	signoff run signoff/tislit_srx.toml -j $(TOP_MUTANT_CORES) --only mutants --out $(FLOW)/signoff/tislit_srx.mutants
+
+.PHONY: early-srx_port early-tislit_srx
+early: early-srx_port early-tislit_srx
+
+early-srx_port: $(call results,srx_port)/5_global_place.odb
+	signoff run signoff/srx_port.toml --early $<
+
+early-tislit_srx: $(call results,tislit_srx)/1_2_yosys.v
+	signoff run signoff/tislit_srx.toml --early $<
 
 # CI stops at global placement, where the check finds the blockages but leaves
 # the cells inside them to a run on 6_place.odb.

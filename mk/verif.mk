@@ -17,9 +17,9 @@ coverage:
 
 # RANDOM START VALUES
 # Every sign-off run of both levels repeats from random register, memory and bench values over four seeds.
-.PHONY: random-starts
+.PHONY: random-starts $(addprefix random-starts-,$(LEVELS))
 
-random-starts:
-	@status=0; for level in $(LEVELS); do \
-		RANDOM_JOBS=$(VERIF_CORES) scripts/random_starts.sh $$level $(PROJECT)/$(VERIF_WORK)/random_starts/$$level || status=1; \
-	done; exit $$status
+random-starts: $(addprefix random-starts-,$(LEVELS))
+
+$(addprefix random-starts-,$(LEVELS)): random-starts-%:
+	RANDOM_JOBS=$(VERIF_CORES) scripts/random_starts.sh $* $(PROJECT)/$(VERIF_WORK)/random_starts/$*
