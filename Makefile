@@ -44,13 +44,21 @@ $(call results,tislit_srx)/9_detail_route.odb: private TOP_CORES := $(TOP_ROUTE_
 
 # CI
 # The partition's chain to global placement is the longest part (about 25
-# minutes, most of it in the timing-driven global placement, on one core), so
-# it is named first. The top's mutants come next, on more cores, and the other
-# simulations fill the remaining job slots under make -j4.
+# minutes, most of it in the timing-driven global placement, on one core). In
+# one make -j its many short key steps queue behind every waiting simulation,
+# so the chain runs in a make of its own beside the simulations' make, each
+# with its own job count. The top's mutants take more cores than the rest.
 TOP_MUTANT_CORES ?= 6
+CI_FLOW ?= early-srx_port floorplan-check
+CI_VERIF ?= mutants-tislit_srx early-tislit_srx mutants-srx_port random-starts-tislit_srx \
+	random-starts-srx_port coverage bench fourstate unit
 
-test: early-srx_port mutants-tislit_srx early-tislit_srx floorplan-check mutants-srx_port \
-	random-starts-tislit_srx random-starts-srx_port coverage bench fourstate unit
+test:
+	@$(MAKE) --no-print-directory -j2 $(CI_FLOW) & flow=$$!; \
+	$(MAKE) --no-print-directory -j3 $(CI_VERIF); verif=$$?; \
+	wait $$flow; flow=$$?; \
+	echo "test: flow part exit $$flow, simulation part exit $$verif"; \
+	[ $$flow -eq 0 ] && [ $$verif -eq 0 ]
 
 unit:
 	for bench in tb/unit/run_*.sh; do \
