@@ -112,13 +112,13 @@ The test command, which CI runs:
 
 It runs the partition flow through global placement with scan stitched (which stops on an unconstrained
 endpoint, an SDC query that matches nothing, an illegal macro or a loose supply pin), `signoff run --early` on
-both levels, the floorplan check, which also traces the scan chains, and beside them the mutant checks of each
-level, every sign-off run from random start values over four seeds (`make random-starts`), coverage,
-`signoff run --only lock,design,bench`, the four-state reset run and the unit benches. The simulations use three
-cores each (`VERIF_CORES`). `.ci/run` on a clean clone of 76464a8, with an empty HOME, at lower
-priority beside a `signoff` run of the top at 9 threads, passed in 47 min 38 s (on b2dee53, with nothing else
-running, 40 min 27 s) against the 20-minute aim; the top's mutant check alone takes about
-20 minutes at three cores.
+both levels and the floorplan check, which also traces the scan chains, in a make of its own (`-j2`). Beside it,
+a second make (`-j3`) runs the mutant checks of each level (the top's on 6 cores, the partition's on three),
+every sign-off run from random start values over four seeds (`make random-starts`, one job a level), coverage,
+`signoff run --only lock,design,bench`, the four-state reset run and the unit benches. `make test` fails when
+either make fails. The partition's chain is the longest part, about 25 minutes, most of it in its timing-driven
+global placement on one core. `.ci/run` on a clean clone of 1f5d59f, with an empty HOME, at lower priority
+beside the top's detailed route, ECO and sign-off run, passed in 36 min 48 s; the 20-minute aim is not met.
 
 Other targets: `make final-srx_port` (the partition to GDS and its views), `make targets-srx_port`,
 `make scan-shift-srx_port`, `make place-tislit_srx` and the top's later stages (`mk/tislit_srx.mk`, with
