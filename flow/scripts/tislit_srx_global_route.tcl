@@ -99,12 +99,27 @@ foreach pin [get_pins u_port*/scan_in*] {
 }
 set_false_path -setup -to $chain_steps
 
+# The steps out of the partitions end on the top's lockup latches, which borrow
+# in func and read 0.0 ps there, since the step after them is one of the false
+# paths above. Under the margin below, the repair unbuffered their shift hold
+# padding: 7 of the 39 cells of u_port1/scan_out[7]'s step went, 75 ps, and
+# sign-off read -19.1 ps of hold at FF in shift (route_6). They are held out too.
+set lockup_inputs {}
+foreach cell [get_cells -quiet u_scan_lockup_port*] {
+    if {[regexp {^D[HL]Lx} [get_property $cell ref_name]]} {
+        lappend lockup_inputs [get_pins -of_objects $cell -filter "direction == input && is_register_clock == 0"]
+    }
+}
+if {![llength $lockup_inputs]} { error "no lockup latch found behind the partitions" }
+set_false_path -setup -to $lockup_inputs
+
 # Release 1.0 read select_user[0] in the merger at +2.0 ps on these routes and
 # -26.9 ps at sign-off, where the extracted coupling of its long M6 selects
 # came on top. The repair here aims 30 ps above the flow's setup margin.
 set route_setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 30}]
 repair_timing -setup -setup_margin $route_setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 unset_path_exceptions -setup -to $chain_steps
+unset_path_exceptions -setup -to $lockup_inputs
 unset_path_exceptions -setup -from $test_enables
 # The unset also takes the SDC's own flow-only setup exceptions on these ports,
 # so they are given again for the reports below (tislit_srx_func.sdc, the test

@@ -84,14 +84,15 @@ proc unset_partition_core_uncertainty {pins} {
 
 # LOCKUP LATCHES BEHIND THE PARTITIONS
 # The chain steps from a partition's scan_out pin into the top's lockup latch
-# lost up to 26 ps of hold from this stage's placement estimate to the routed
-# views in route_5: u_port1/scan_out[0] read +19.1 ps here and -6.9 ps at FF in
-# shift after routing (-2.0 ps after the ECO's swaps, its 23 hold buffers then
-# all RVT). No later stage repairs hold in shift, so these steps are padded by
-# lockup_extra ps more than the margin, as hold uncertainty on the latches'
-# clock pins. A latch's only data input is that step, so nothing else is
-# padded. Setup keeps the clock's 130 ps, against the 5 ns scan period.
-set lockup_extra 40.0
+# lose hold between this stage's estimate and the routed views: 26 ps on the
+# padded step from u_port1/scan_out[0] in route_5, and 62 ps on the long wire
+# from u_port3/scan_out[7] in route_6 (+52.0 ps on the global routes, -9.9 ps
+# routed), whose extracted delay came out a fifth below the estimate. No later
+# stage repairs hold in shift, so these steps are padded by lockup_extra ps
+# more than the margin, as hold uncertainty on the latches' clock pins. A
+# latch's only data input is that step, so nothing else is padded. Setup keeps
+# the clock's 130 ps, against the 5 ns scan period.
+set lockup_extra 80.0
 proc set_lockup_uncertainty {extra setup_uncertainty skip {hold_uncertainty 8.0}} {
     set clocks {}
     foreach cell [get_cells -quiet u_scan_lockup_port*] {
