@@ -3,7 +3,7 @@ Tislit-SRX design review
 
 This is the result of the design review of the plan (R1 to R11), of a second reading of the fixed plan (S1 to
 S5), of faults that the benches found in the RTL (S6 to S9), and of cases found in closure on the routed layouts
-(C1 to C17). Each row gives a failing case, the fix now in the specification, the test or run that covers it, and
+(C1 to C18). Each row gives a failing case, the fix now in the specification, the test or run that covers it, and
 whether that test exists and passes.
 
 Bench runs are named by their plusargs. Both sign-off benches run every run listed in ``designs/srx_port.json``
@@ -363,8 +363,9 @@ row names the run that showed the fault.
      - a hold stage with the shift SDC at FF pads these steps, which the 5 ns shift period leaves room for. A
        partition view with scan_clk arcs would remove the pessimism and is not built
      - stage trial: 14 endpoints, 132 buffers, +15 ps; ``signoff`` slack in shift
-     - open: route_5 of the top reads -2.0 ps and -0.9 ps at FF in shift on the views at two such steps, whose cells
-       are all RVT after the ECO, and +218.4 ps and +200.3 ps in flat timing
+     - open: route_5 of the top read -2.0 ps and -0.9 ps at FF in shift on the views at two such steps, and
+       +218.4 ps and +200.3 ps in flat timing. route_6 read -19.1 ps and -9.9 ps at two others, after the cause
+       of C18
    * - C12
      - medium
      - hold at FF fell by up to 25 ps between the hold stages and the global routes, and by 14 ps more to
@@ -424,3 +425,15 @@ row names the run that showed the fault.
      - route_5 of the top: the global routes read the worst ``clk_core`` register at +25.6 ps with the sign-off
        SDC, and ``signoff`` finds no setup miss
      - passes
+   * - C18
+     - high
+     - the global-route setup repair (C17) took cells off the steps from the partitions into the top's lockup
+       latches, which borrow in func and read 0.0 ps there: 7 of the 39 hold cells of the step from
+       ``u_port1/scan_out[7]`` and the repeaters of port 3's long steps. ``signoff`` read two latch D pins at
+       325.0 and 322.2 ps of slew at SS and -19.1 ps of hold at FF in shift (top route_6)
+     - the repair holds the latches' D pins out, as it holds out the steps into the partitions, and the shift
+       hold stage pads these steps 80 ps above the margin, since a long step lost 62 ps of hold from the global
+       routes to routing
+     - global-route trial on route_6's placement: no cell removed, every lockup step at +52.0 ps or more,
+       port 3's D pins at 53.7 and 55.1 ps of slew (``runs/tislit_srx_route_6.rst``)
+     - fixed in the flow at 91f218e, not yet routed
