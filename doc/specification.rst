@@ -894,7 +894,8 @@ The plan sized the partition at 24,200 synthesized cells. The first ORFS synthes
      - 48,507
 
 The top's own logic, outside the four partitions, synthesizes to 46,039 cells and is placed and routed as
-54,230 in route_5 of the top (its ``signoff`` run, ``runs/tislit_srx_route_5.rst``; 51,878 in route_4, before
+54,245 in route_6 of the top (its ``signoff`` run in ``make signoff``, ``runs/tislit_srx_route_6.rst``; 54,230
+in route_5 and 51,878 in route_4, before
 the global routes split wide nets and repaired slew and setup with more margin), against the plan's 17,100
 (merger 3,000, FIFO control and packing 3,600, descriptor FIFOs 1,500, stream pipelines 1,500, register block
 3,000, lane-health monitor 4,300, clocks and resets 200). The statement estimates 24,000 per partition and
