@@ -77,6 +77,17 @@ inputs below were planted in scratch copies and are not committed, except where 
        commit after 33f44a2)
      - before the fix ``8 steps reported, 22 expected``; after it ``0 of 22 steps failed`` (exit 0),
        ``21 steps reported, 22 expected`` (exit 1) and ``1 of 22 steps failed`` (exit 1)
+   * - ``make test``, the flow part and the simulation part in makes of their own
+     - a goal that does not exist in each part (``CI_FLOW`` or ``CI_VERIF`` given on the command line), the
+       other part given an empty goal
+     - ``test: flow part exit 2, simulation part exit 0`` and ``test: flow part exit 0, simulation part exit
+       2``, each with make's error; with both goals empty ``exit 0, ... exit 0`` and no error
+   * - lockup latches found by the top's shift hold stage and global-route stage (``no lockup latch found
+       behind the partitions``)
+     - copies of both scripts matching ``u_scan_lockup_portX*``, run on route_6's ``7_2_hold.odb`` and
+       ``7_3_hold_shift.odb`` (2026-12-25, 4 threads)
+     - ``lockup latches: 0 clock pins`` then ``Error: tislit_srx_hold_shift.tcl, 113 no lockup latch found
+       behind the partitions``, and the same error from ``tislit_srx_global_route.tcl``, each with exit 2
 
 The top's ECO stage
 -------------------

@@ -126,8 +126,9 @@ a second make (`-j3`) runs the mutant checks of each level (the top's on 6 cores
 every sign-off run from random start values over four seeds (`make random-starts`, one job a level), coverage,
 `signoff run --only lock,design,bench`, the four-state reset run and the unit benches. `make test` fails when
 either make fails. The partition's chain is the longest part, about 25 minutes, most of it in its timing-driven
-global placement on one core. `.ci/run` on a clean clone of 1f5d59f, with an empty HOME, at lower priority
-beside the top's detailed route, ECO and sign-off run, passed in 36 min 48 s; the 20-minute aim is not met.
+global placement on one core. `.ci/run` on a clean clone of 514ca2e, with an empty HOME, at lower priority
+beside a top global-route run at 8 threads, passed in 21 min 48 s (36 min 48 s on 1f5d59f beside the top's
+detailed route at 14 threads), against the 20-minute aim.
 
 Other targets: `make final-srx_port` (the partition to GDS and its views), `make targets-srx_port`,
 `make scan-shift-srx_port`, `make place-tislit_srx` and the top's later stages (`mk/tislit_srx.mk`, with
