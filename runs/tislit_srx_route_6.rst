@@ -91,7 +91,13 @@ route_6's ``7_3_hold_shift.odb`` (8 threads) with the first change:
      - -128.7 ps
 
 With the 80 ps padding the shift hold stage on route_6's ``7_2_hold.odb`` added 540 hold cells (472 at 40 ps).
-Neither change has been routed, so the next build is their test.
+
+``make`` at 91f218e, from route_6's ``7_2_hold.odb`` on, built the global routes of the next top build
+(route_7, 16:01 UTC). There the setup repair removed no cell, the steps from ``u_port1/scan_out[7]`` and
+``u_port3/scan_out[7]`` read +124.7 ps and +118.8 ps of hold at FF in shift, the worst lockup step
+(``u_port1/scan_out[4]``) +51.6 ps, and port 3's chain 1 and 5 D pins 53.7 and 55.0 ps of slew at SS. Whether
+the worst step keeps enough after routing, given the 62 ps that port 3's long step lost in route_6, is for the
+routed build to show.
 
 Results
 -------
