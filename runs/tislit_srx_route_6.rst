@@ -95,9 +95,22 @@ With the 80 ps padding the shift hold stage on route_6's ``7_2_hold.odb`` added 
 ``make`` at 91f218e, from route_6's ``7_2_hold.odb`` on, built the global routes of the next top build
 (route_7, 16:01 UTC). There the setup repair removed no cell, the steps from ``u_port1/scan_out[7]`` and
 ``u_port3/scan_out[7]`` read +124.7 ps and +118.8 ps of hold at FF in shift, the worst lockup step
-(``u_port1/scan_out[4]``) +51.6 ps, and port 3's chain 1 and 5 D pins 53.7 and 55.0 ps of slew at SS. Whether
-the worst step keeps enough after routing, given the 62 ps that port 3's long step lost in route_6, is for the
-routed build to show.
+(``u_port1/scan_out[4]``) +51.6 ps, and port 3's chain 1 and 5 D pins 53.7 and 55.0 ps of slew at SS. The same make
+then routed it (0 violations, 555,140 um, 594,120 vias, 16:01 to 16:58 UTC) and ran the ECO stage, whose own
+sessions read the sign-off SDC with the extracted parasitics, one corner each:
+
+.. code-block:: text
+
+   func at FF before: hold -1.533995159254121 tns -1.533995159254121
+   func at FF after: hold 5.139361179403801 tns 0.0
+   shift at FF before: hold 5.1393334238280755 tns 0.0
+   hold: 7 swaps in both modes, 0 taken back for setup at SS
+   ECO: 111 cells swapped to another threshold voltage
+   slow: setup 0.0 tns 0.0
+
+A session of our own on that ECO database and its parasitics, at SS with the functional SDC, found no pin over
+the slew or capacitance limits, and port 3's chain 1 and 5 D pins at 71.6 and 76.3 ps. route_7's final stage,
+its ``signoff`` run and its target scripts were not run in this session.
 
 Results
 -------

@@ -19,7 +19,9 @@ stays wrong, and its latest layout also misses on slew and shift hold at the loc
   on two lockup latch D pins behind port 3 (325.0 and 322.2 ps of slew at SS against 320 ps), and `ir` and
   `slack` open on their pending rows (hold -19.1 ps and -9.9 ps at FF in shift on the views into two lockup
   latches, with flat timing passing). The cause of both misses is found and fixed in the flow at 91f218e,
-  judged at global route and not yet routed (`runs/tislit_srx_route_6.rst`). DRC, LVS, routing, setup, func
+  judged at global route, and routed in the next build (route_7): its ECO stage reads hold +5.1 ps at FF in
+both modes and no setup miss at SS, with no slew violator at SS, but its final stage and `signoff` run have
+not been run (`runs/tislit_srx_route_6.rst`). DRC, LVS, routing, setup, func
   hold, equivalence, the gate-level benches, crossings, mutants and `record` pass.
 - route_5 of the top (flow at 62c596b, built partly in a trial) gave SIGNOFF OPEN, with `ir` and `slack`
   (-2.0 ps in shift) open (`runs/tislit_srx_route_5.rst`).
@@ -86,15 +88,16 @@ Closed:
 Open (each is in `signoff/pending`, except the slew miss):
 - Top slew at SS on route_6: two lockup latch D pins behind port 3 at 325.0 and 322.2 ps (limit 320 ps). In
   func these latches borrow and read 0.0 ps, so the global-route setup repair took the repeaters off their
-  long steps. 91f218e holds the latches out of that repair; a global-route trial gives 53.7 and 55.1 ps there.
-  Not yet routed, so `electrical` fails on route_6.
+  long steps. 91f218e holds the latches out of that repair: route_7, routed with it, reads 71.6 and 76.3 ps
+  there and no pin over the limit at SS in a session of our own, with no `signoff` run yet.
 - Top hold at FF in shift on the views: -19.1 ps and -9.9 ps on the scan steps from `u_port1/scan_out[7]` and
   `u_port3/scan_out[7]` into the top's lockup latches (route_5: -2.0 ps and -0.9 ps on two other steps). The
   views have no arc from the partition's `scan_clk` pin, so in shift these steps start at its lane clock pins
   with no latency inside it, and flat timing passes. On route_6 the same global-route repair took 7 hold cells
   off the first step, and the second, a long wire, lost 62 ps of hold from the global routes to routing.
-  91f218e holds the latches out of the repair and pads these steps 80 ps above the margin (trial: every step
-  at +52.0 ps or more on the global routes); not yet routed. A partition view with `scan_clk` arcs is not built.
+  91f218e holds the latches out of the repair and pads these steps 80 ps above the margin. route_7, routed with
+  that flow, reads +5.1 ps at FF in shift in its ECO stage; it has no `signoff` run yet. A partition view with
+  `scan_clk` arcs is not built.
 - Core skew through the hierarchy, 138.9 ps (func) and 285.1 ps (shift) against 100 ps on route_6; best
   136.4 ps (func) in release 1.0. Three attempts are listed in `signoff/pending`; what remains is the spread of
   the top's own clusters and OCV on about 440 ps of latency, and in shift the scan path.
