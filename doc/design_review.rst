@@ -436,4 +436,5 @@ row names the run that showed the fault.
        routes to routing
      - global-route trial on route_6's placement: no cell removed, every lockup step at +52.0 ps or more,
        port 3's D pins at 53.7 and 55.1 ps of slew (``runs/tislit_srx_route_6.rst``)
-     - fixed in the flow at 91f218e, not yet routed
+     - fixed in the flow at 91f218e. route_7, routed with it, reads +5.1 ps of hold at FF in both modes in its
+       ECO stage and no slew violator at SS; its ``signoff`` run is not done
