@@ -286,9 +286,12 @@ row names the run that showed the fault.
      - placement left the core clock multiplexer's scan input behind the port buffer of the net that runs to the
        eight lane multiplexers. The partition's core insertion in shift was 311.9 ps against 231.3 ps in func
        (route_4), so the top could not balance both modes within 100 ps
-     - the partition's tree stage moves that input onto the ``scan_clk`` pin net
-     - ``make clocks-srx_port``: 261.9 ps in shift and 229.8 ps in func on route_5
-     - shift still 20.4 ps over the 241.5 ps share
+     - the partition's tree stage moves that input onto the ``scan_clk`` pin net. The AND2 on ``scan_clk`` then
+       still drove the wire from the pins to the root buffer, so the stage also replaces it and the AO21 behind it
+       by one AO22
+     - ``make clocks-srx_port``: 261.9 ps in shift and 229.8 ps in func on route_5; with the AO22, 232.6 ps and
+       226.8 ps at the tree's placement estimate
+     - shift 20.4 ps over the 241.5 ps share on route_5; the AO22 is not yet routed
    * - C4
      - medium
      - with both corners in one session the divided ``clk_reg`` took the slow latency up to its divider at FF

@@ -90,6 +90,33 @@ while {$old_net ne $scan_net && ![llength [$old_net getBTerms]]} {
     set old_net $input
 }
 
+# ONE GATE FOR BOTH CLOCKS
+# Synthesis maps the multiplexer to an AND gate on the scan clock ahead of the
+# AO21 that clk_core enters. The tree builder then moves the AO21 to the root
+# buffer and leaves the AND gate at the pins driving that wire, so shift took
+# 32 ps more than func in route_5 (261.9 against 229.8 ps). One AO22 takes both
+# clocks through one gate.
+set scan_gate [$core_scan_input getInst]
+set scan_product [[$scan_gate findITerm Y] getNet]
+set output_gate ""
+foreach iterm [$scan_product getITerms] {
+    if {[$iterm isInputSignal]} { set output_gate [$iterm getInst] }
+}
+if {![string match AND2x* [[$scan_gate getMaster] getName]] || $output_gate eq ""
+    || ![string match AO21x* [[$output_gate getMaster] getName]] || [[$output_gate findITerm B] getNet] ne $scan_product} {
+    error "the core multiplexer is no AND2 into an AO21"
+}
+set select [odb::dbInst_create $block [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL] u_core_clock_mux/select]
+foreach {pin gate gate_pin} [list A1 $output_gate A1 A2 $output_gate A2 B1 $scan_gate A B2 $scan_gate B Y $output_gate Y] {
+    [$select findITerm $pin] connect [[$gate findITerm $gate_pin] getNet]
+}
+$select setLocation {*}[$output_gate getLocation]
+$select setPlacementStatus PLACED
+puts "[$scan_gate getName] and [$output_gate getName] replaced by [$select getName]"
+odb::dbInst_destroy $scan_gate
+odb::dbInst_destroy $output_gate
+odb::dbNet_destroy $scan_product
+
 # CLOCK TREE
 # SLVT buffers: the LVT tree was about 20 ps over the 230 ps insertion budget.
 set clock_buffer BUFx12_ASAP7_75t_SL

@@ -105,8 +105,11 @@ Open (each is in `signoff/pending`, except the slew miss):
   middle of each of its supply pin shapes and so puts 111 mA on one column of the top's grid. Tried again at
   1.6d on route_5 and route_6 with the same figures. The project's script, which draws it along the pins,
   passes (0.832% and 1.041% on route_6).
-- The partition's core insertion in shift is 20.4 ps over its share, because `scan_clk` has no tree of its own
-  in the partition. Building one means routing and signing off the partition again, then the top.
+- The partition's core insertion in shift is 20.4 ps over its share on route_5, because the core multiplexer's
+  AND2 on `scan_clk` drove the wire to the tree's root buffer. The clock-tree stage now replaces it and the AO21
+  behind it by one AO22, which reads 232.6 ps in shift at the tree's placement estimate
+  (`runs/srx_port_cts_3.rst`); the partition has not been routed with it, so every later figure here comes from
+  route_5.
 - route_6 rebuilt the top by `make signoff` but kept the partition's route_5 stages, so no single run from a
   clean checkout has built both levels of the current flow; the next release run does.
 
