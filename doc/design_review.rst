@@ -366,9 +366,9 @@ row names the run that showed the fault.
      - a hold stage with the shift SDC at FF pads these steps, which the 5 ns shift period leaves room for. A
        partition view with scan_clk arcs would remove the pessimism and is not built
      - stage trial: 14 endpoints, 132 buffers, +15 ps; ``signoff`` slack in shift
-     - open: route_5 of the top read -2.0 ps and -0.9 ps at FF in shift on the views at two such steps, and
-       +218.4 ps and +200.3 ps in flat timing. route_6 read -19.1 ps and -9.9 ps at two others, after the cause
-       of C18
+     - passes on route_7 (+5.1 ps at FF in shift on the views). route_5 of the top read -2.0 ps and -0.9 ps
+       there at two such steps, and route_6 -19.1 ps and -9.9 ps at two others, after the cause of C18. The
+       views' pessimism stays
    * - C12
      - medium
      - hold at FF fell by up to 25 ps between the hold stages and the global routes, and by 14 ps more to
@@ -439,5 +439,5 @@ row names the run that showed the fault.
        routes to routing
      - global-route trial on route_6's placement: no cell removed, every lockup step at +52.0 ps or more,
        port 3's D pins at 53.7 and 55.1 ps of slew (``runs/tislit_srx_route_6.rst``)
-     - fixed in the flow at 91f218e. route_7, routed with it, reads +5.1 ps of hold at FF in both modes in its
-       ECO stage and no slew violator at SS; its ``signoff`` run is not done
+     - fixed in the flow at 91f218e. ``signoff`` on route_7, routed with it, passes ``slack`` (+5.1 ps of hold
+       at FF in both modes) and ``electrical`` (``runs/tislit_srx_route_7.rst``)

@@ -123,12 +123,12 @@ Clocks
    * - ``clk_core``
      - north, input
      - 888.88 ps
-     - 510.6 ps in ``func`` and 539.6 ps in ``shift`` through the hierarchy, skew 138.9 ps and 285.1 ps (top
-       route_6, ``make clocks-tislit_srx``)
+     - 506.9 ps in ``func`` and 535.8 ps in ``shift`` through the hierarchy, skew 142.2 ps and 287.1 ps (top
+       route_7, ``make clocks-tislit_srx``)
    * - ``p<k>_lane<i>_clk``
      - south, input
      - 4.3403 ns
-     - 154.4 ps, skew 36.4 ps, in ``func``; 113.7 ps and 32.2 ps in ``shift`` (top route_6)
+     - 154.4 ps, skew 36.4 ps, in ``func``; 113.7 ps and 32.2 ps in ``shift`` (top route_7)
    * - ``scan_clk``
      - north, input
      - 5.0 ns
@@ -189,7 +189,7 @@ and must not change while a clock runs.
 * The partition's routed netlist shifted all 8 chains in 709 to 890 cycles with no wrong bit (partition
   route_2). A trial of the whole top on placed netlists shifted 2,839 cycles on chain 0, 3,540 to 3,544 on
   chains 1 to 7 and 2,096 to 2,097 on chains 8 to 11 (partition scan_1, top trial). The final netlists of top
-  route_5 and route_6 shifted 2,839 cycles on chain 0, 3,496 to 3,500 on chains 1 to 7 and 2,650 to 2,652 on
+  route_5, route_6 and route_7 shifted 2,839 cycles on chain 0, 3,496 to 3,500 on chains 1 to 7 and 2,650 to 2,652 on
   chains 8 to 11, with no wrong bit.
 * The 34 flops of each partition with an asynchronous reset (the reset synchronizers and the lane reset
   chains) are on no chain.
@@ -259,32 +259,33 @@ grid above the bumps is not part of it.
      - partition route_5, sign-off
    * - ``tislit_srx``
      - 2.2%
-     - 0.832% on ``VDD`` and 1.041% on ``VSS``
-     - top route_6, ``make ir-drop-tislit_srx``, with the partitions' power drawn along their pins
+     - 0.898% on ``VDD`` and 1.070% on ``VSS``
+     - top route_7, ``make ir-drop-tislit_srx``, with the partitions' power drawn along their pins
    * - ``tislit_srx``
      - 2.2%
      - 2.73% and 3.93%
-     - top route_6, sign-off, which draws each partition's power on one column (see below)
+     - top route_7, sign-off, which draws each partition's power on one column (see below)
 
 Power figures rest on the typical-only register file models and are estimates. Sign-off gives 70.1 mW for one
-partition and 388.7 mW for the top at SS on the sign-off workload (partition route_5, top route_6).
+partition and 388.6 mW for the top at SS on the sign-off workload (partition route_5, top route_7).
 
 Open misses
 -----------
 
-The figures are those of top route_6 (``make signoff`` at 6919387, ``runs/tislit_srx_route_6.rst``) on
-partition route_5, which signs off at its own level. Each is listed in ``signoff/pending`` but the first.
+The figures are those of top route_7 (flow at 91f218e, ``make signoff`` at 1a3dad1,
+``runs/tislit_srx_route_7.rst``) on partition route_5, which signs off at its own level. Setup, hold, slew and
+capacitance pass at the top. Each of the first three is listed in ``signoff/pending``.
 
-* Slew at SS on two lockup latch D pins behind port 3, 325.0 and 322.2 ps against 320 ps, at the end of long
-  steps whose repeaters the global-route setup repair removed. The flow holds these latches out of that repair
-  at 91f218e, which has not yet been routed.
-* Hold at FF in ``shift`` on two scan steps from a partition's ``scan_out`` pin into the top's lockup latches,
-  -19.1 ps and -9.9 ps on the views, which start these paths at the partition's lane clock pins with no latency
-  inside the partition. Flat timing passes at every corner and mode.
-* Core clock skew through the hierarchy, 138.9 ps in ``func`` and 285.1 ps in ``shift`` against 100 ps, and
-  the partition's core insertion in ``shift``, 261.9 ps against its 241.5 ps share.
+* Core clock skew through the hierarchy, 142.2 ps in ``func`` and 287.1 ps in ``shift`` against 100 ps. In
+  ``shift`` the ``clk_reg`` divider, an ordinary scan flop there, is clocked about 140 ps ahead of the other
+  sinks; without it the spread is about 145 ps in both modes.
+* The partition's core insertion in ``shift``, 261.9 ps against its 241.5 ps share. The partition's clock-tree
+  stage has a fix that is not yet routed.
 * Top static drop in ``signoff`` above the 2.2% share (2.73% on VDD, 3.93% on VSS), where the command draws
-  each partition's power on one column of the top's grid. The project's script reads 0.832% and 1.041%.
+  each partition's power on one column of the top's grid. The project's script reads 0.898% and 1.070%.
+* The timing views have no arc from the partition's ``scan_clk`` pin, so in ``shift`` the top times the steps
+  from each partition's ``scan_out`` pins into its lockup latches from the lane clock pins, with no latency
+  inside the partition. This is pessimistic for hold; flat timing passes at every corner and mode.
 * The Liberty views give no timing at the AXI4-Lite ports, ``irq`` or in ``shift`` (hand-off view checks).
 * The top's ECO swaps threshold voltages only, with no routing. A detailed route on the routed top passes
   over the whole die for any change, and the partition's ECO route stopped with DRT-1231 on an untouched pin

@@ -793,10 +793,14 @@ As built (``flow/scripts/tislit_srx_clock_tree.tcl``):
 * In ``shift`` the core figures apply from ``scan_clk`` and the lane figures from each lane's multiplexer. Skew
   between domains in ``shift`` is taken up by lockup latches.
 
-In top route_3 (on route_5's views) the core insertion through the hierarchy is 493.5 ps in ``func`` and
-521.3 ps in ``shift``, within the 600 ps, and the skew 251.1 ps and 278.4 ps, over the 100 ps: the top's own
-clusters spread from 329 to 465 ps, and the partition's share is 229.8 ps (``func``) and 261.9 ps (``shift``,
-over its 241.5 ps). The lane trees give 153.7 ps and 36.4 ps.
+In top route_7 the core insertion through the hierarchy is 506.9 ps in ``func`` and 535.8 ps in ``shift``,
+within the 600 ps, and the skew 142.2 ps and 287.1 ps, over the 100 ps. The top's own clusters spread by about
+145 ps in both modes (the FIFO write data registers early, the merger's output registers late). In ``shift``
+the ``clk_reg`` divider, clocked from the trunk node for the register clock's sake, is an ordinary scan flop
+and arrives about 140 ps ahead of every other sink. The partition's share is 229.8 ps (``func``) and 261.9 ps
+(``shift``, over its 241.5 ps) on route_5. Its clock-tree stage now takes both clocks through one AO22 at the
+core multiplexer, which gave 232.6 ps in ``shift`` at the tree's placement estimate and is not yet routed. The
+lane trees give 154.4 ps and 36.4 ps.
 
 Power
 -----
@@ -894,8 +898,8 @@ The plan sized the partition at 24,200 synthesized cells. The first ORFS synthes
      - 48,507
 
 The top's own logic, outside the four partitions, synthesizes to 46,039 cells and is placed and routed as
-54,245 in route_6 of the top (its ``signoff`` run in ``make signoff``, ``runs/tislit_srx_route_6.rst``; 54,230
-in route_5 and 51,878 in route_4, before
+54,333 in route_7 of the top (its ``signoff`` run in ``make signoff``, ``runs/tislit_srx_route_7.rst``; 54,245
+in route_6, 54,230 in route_5 and 51,878 in route_4, before
 the global routes split wide nets and repaired slew and setup with more margin), against the plan's 17,100
 (merger 3,000, FIFO control and packing 3,600, descriptor FIFOs 1,500, stream pipelines 1,500, register block
 3,000, lane-health monitor 4,300, clocks and resets 200). The statement estimates 24,000 per partition and

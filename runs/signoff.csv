@@ -25,16 +25,16 @@ srx_port,synth_cells,50607
 srx_port,timed_endpoints,28903
 srx_port,wire_length_um,277069
 tislit_srx,bench_delivered_pct,100
-tislit_srx,cell_area_um2,8349.65
+tislit_srx,cell_area_um2,8353.73
 tislit_srx,core_area_um2,100561
 tislit_srx,die_area_um2,103413
 tislit_srx,excepted_endpoints,110
 tislit_srx,exceptions,14
-tislit_srx,hold_slack_ns,-0.019113
+tislit_srx,hold_slack_ns,0.005139
 tislit_srx,max_delays_ns,1.589
 tislit_srx,period_ns,0.88888
-tislit_srx,power_mw,388.662
+tislit_srx,power_mw,388.645
 tislit_srx,setup_slack_ns,0
 tislit_srx,synth_cells,46039
 tislit_srx,timed_endpoints,46386
-tislit_srx,wire_length_um,555430
+tislit_srx,wire_length_um,555141

@@ -58,8 +58,12 @@ so ``shift`` comes within 6 ps of ``func``. The stage now makes that replacement
 the function of the multiplexer is unchanged. The 84 hold cells more are for scan paths, which the flow times
 with ``scan_clk`` beside the functional clocks.
 
+The global routes of a ``make signoff`` run from a clean clone of eaf494c, read the same way, gave 226.9 ps in
+``func`` and 230.8 ps in ``shift``.
+
 Not run
 -------
 
-The global route, detailed route, ECO, final stage, views and ``signoff`` of a partition with this tree, and
-the top on its views. The share is judged on the routed partition, so the pending row stays until then.
+The detailed route, ECO, final stage, views and ``signoff`` of a partition with this tree, and the top on its
+views, had not ended when this was written. The share is judged on the routed partition, so the pending row
+stays until then.

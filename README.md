@@ -7,28 +7,29 @@ port, corrects each port's stream with a singly extended Reed-Solomon code over 
 It is built in ASAP7 at a 1.125 GHz core clock as a port partition `srx_port`, hardened once and placed four times,
 under the top `tislit_srx`.
 
-![tislit_srx route_6 after detailed routing, M2 to M7: the four partitions along the south edge, the band above](runs/tislit_srx_route_6.png)
+![tislit_srx route_7 after detailed routing, M2 to M7: the four partitions along the south edge, the band above](runs/tislit_srx_route_7.png)
 
 The block is **not signed off**. The top cannot give SIGNOFF PASS while `signoff`'s own IR figure for the top
-stays wrong, and its latest layout also misses on slew and shift hold at the lockup latches (see Open).
+stays wrong; every other check of its latest layout passes (see Open).
 
-- `srx_port` (route_5): **SIGNOFF PASS**, 29 checks, in a `signoff` run on the build of 99cd7a9, and again
-  (28 checks, `lock` not applicable outside the project's folder) in the `make signoff` run of route_6. Its
-  layout is the one that release 1.0 rebuilt byte for byte from a clean checkout.
-- `tislit_srx` (route_6, `make signoff` at 6919387): **SIGNOFF FAIL**, 26 checks passed, `electrical` failed
-  on two lockup latch D pins behind port 3 (325.0 and 322.2 ps of slew at SS against 320 ps), and `ir` and
-  `slack` open on their pending rows (hold -19.1 ps and -9.9 ps at FF in shift on the views into two lockup
-  latches, with flat timing passing). The cause of both misses is found and fixed in the flow at 91f218e,
-  judged at global route, and routed in the next build (route_7): its ECO stage reads hold +5.1 ps at FF in
-both modes and no setup miss at SS, with no slew violator at SS, but its final stage and `signoff` run have
-not been run (`runs/tislit_srx_route_6.rst`). DRC, LVS, routing, setup, func
-  hold, equivalence, the gate-level benches, crossings, mutants and `record` pass.
-- route_5 of the top (flow at 62c596b, built partly in a trial) gave SIGNOFF OPEN, with `ir` and `slack`
-  (-2.0 ps in shift) open (`runs/tislit_srx_route_5.rst`).
+- `srx_port` (route_5): **SIGNOFF PASS**, 29 checks, in the `make signoff` run of route_7 (make at 1a3dad1),
+  as in its `signoff` run on the build of 99cd7a9. Its layout is the one that release 1.0 rebuilt byte for
+  byte from a clean checkout.
+- `tislit_srx` (route_7, flow at 91f218e, final stage and sign-off by `make signoff` at 1a3dad1): **SIGNOFF
+  FAIL** in that run, 27 checks passed, with `slack` and `record` failed only on the project's stale records of
+  route_6 (a pending row under which nothing failed any more, and the recorded hold figure) and `ir` open.
+  With the row removed and `runs/signoff.csv` written from the run, a whole `signoff` run on the same build
+  gives **SIGNOFF OPEN**, 29 checks passed and `ir` open (`runs/tislit_srx_route_7.rst`). Setup, hold at every corner in both modes
+  (+5.1 ps at FF), slew and capacitance, DRC, LVS, routing, equivalence, the gate-level benches, crossings,
+  mutants and `record` pass.
+- route_6 of the top (`make signoff` at 6919387) gave SIGNOFF FAIL on slew and shift hold at the lockup
+  latches, whose cause 91f218e fixed (`runs/tislit_srx_route_6.rst`).
 
 Release 1.0 is one `make signoff` run from a clean clone of **af36baa**, recorded in **920fbb7**, tagged `v1.0`
 (`runs/release_1_0.rst`): both levels SIGNOFF FAIL there. route_6 is `make signoff` from a clone of 6919387
 whose `build/` held only the partition's route_5 stages; it rebuilt the top from synthesis in 3 h 31 min.
+route_7 kept route_6's stages up to the func hold stage, was routed by `make` at 91f218e, and got its final
+stage, sign-off runs and target scripts from `make signoff` at 1a3dad1 on that build in 1 h 26 min.
 The RTL is frozen at 5dc8398 with one later change, the lockup latches at the partition boundaries
 (`runs/rtl_freeze.rst`).
 
@@ -36,26 +37,27 @@ The RTL is frozen at 5dc8398 with one later change, the lockup latches at the pa
 
 Targets are those of the Statement of work: Tislit-SRX, section 4 (SS, 0.63 V, 100 C with OCV). Every figure names
 the run that made it. The partition's figures come from route_5 (`runs/srx_port_route_5.rst`), measured by
-release 1.0 (`make signoff` at af36baa, `runs/release_1_0.rst`) and by its `signoff` run at 99cd7a9; the top's
-come from route_6 of the top (`make signoff` at 6919387, `runs/tislit_srx_route_6.rst`).
+release 1.0 (`make signoff` at af36baa, `runs/release_1_0.rst`), by its `signoff` run at 99cd7a9 and by the
+`make signoff` run of route_7; the top's come from route_7 of the top (flow at 91f218e, `make signoff` at
+1a3dad1, `runs/tislit_srx_route_7.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | decoder rate, `srx_port` (`decode_gbps`) | 4.5 GB/s or more | 8.84 GB/s (7.857 symbols per cycle at P = 8) | partition sign-off bench |
-| payload delivered, four ports at line rate (`delivered_pct`) | 100% | 100% | top route_6, sign-off bench |
+| payload delivered, four ports at line rate (`delivered_pct`) | 100% | 100% | top route_7, sign-off bench |
 | sync detect to first aligned row | 7 core cycles or fewer | 6 cycles at N = 8, 4, 2 and 1 (`make deskew-latency`) | release 1.0 |
 | Gray pointer bus delay and spread | 889 ps, 300 ps | 250.5 ps and 87.5 ps at SS, 123.7 ps and 43.9 ps at FF, func and shift, spread counted from the launch clock's source (`make gray-buses`) | release 1.0, extracted |
-| core clock insertion and skew, through the hierarchy | 600 ps, 100 ps | 510.6 ps and 138.9 ps (func, the clk_reg divider left out), 539.6 ps and 285.1 ps (shift): skew misses (`make clocks-tislit_srx`). Partition share 229.8 ps (func) and 261.9 ps (shift, miss) against 241.5 ps | top route_6; partition share release 1.0 and route_6 |
-| lane clock insertion and skew | 350 ps, 80 ps | 154.4 ps and 36.4 ps (func), 113.7 ps and 32.2 ps (shift), through the hierarchy | top route_6 |
-| SLVT share | 35% or less | partition 20.1%, top 13.6% | release 1.0; top route_6 |
+| core clock insertion and skew, through the hierarchy | 600 ps, 100 ps | 506.9 ps and 142.2 ps (func, the clk_reg divider left out), 535.8 ps and 287.1 ps (shift, where the divider is a scan flop and sets the earliest arrival; 147.0 ps without it): skew misses (`make clocks-tislit_srx`). Partition share 229.8 ps (func) and 261.9 ps (shift, miss) against 241.5 ps | top route_7; partition share release 1.0 and route_7 |
+| lane clock insertion and skew | 350 ps, 80 ps | 154.4 ps and 36.4 ps (func), 113.7 ps and 32.2 ps (shift), through the hierarchy | top route_7 |
+| SLVT share | 35% or less | partition 20.1%, top 13.7% | release 1.0 and route_7; top route_7 |
 | starting utilization, partition | 52% | 51.44% (the core is rounded to the row and site grid) | release 1.0 |
-| top channels | 12 um or less | 11.66 um | top route_6 |
+| top channels | 12 um or less | 11.66 um | top route_7 |
 | M6 reservation, a third of the tracks | 33.3% free or more | 54.4% free | release 1.0 |
-| static IR drop | 3% (0.8% partition, 2.2% top) | partition 0.77% (sign-off); top 2.73% (VDD) and 3.93% (VSS) in `signoff`, which draws each partition's power on one column (a fault of the command, see Open); 0.832% and 1.041% with the project's script, which draws it along the partitions' pins and feeds the top at the stated bumps (`make ir-drop-tislit_srx`) | partition sign-off; top route_6 |
-| setup and hold, extracted | 0 | partition setup +16.9 ps, hold +11.3 ps; top: no setup miss at SS, hold +5.1 ps (func) and -19.1 ps (shift, 2 endpoints into lockup latches, on the views) at FF | partition sign-off; top route_6 |
-| slew and capacitance | 320 ps | partition passes; top 2 pins over at SS, worst 325.0 ps (lockup latch D pins behind port 3; route_5 had none over, worst 274.8 ps) | partition sign-off; top route_6 |
-| routing and DRC | 0 | no router violation at either level; `routing`, `lvs` and `drc` pass at both levels (no marker beyond the stock ones) | partition sign-off; top route_6 |
-| flat timing, func and shift | 0 | no setup miss at SS in either mode; hold +34.2 ps at SS and +5.2 ps at FF in both modes (`make flat-timing`) | top route_6 |
+| static IR drop | 3% (0.8% partition, 2.2% top) | partition 0.77% (sign-off); top 2.73% (VDD) and 3.93% (VSS) in `signoff`, which draws each partition's power on one column (a fault of the command, see Open); 0.898% and 1.070% with the project's script, which draws it along the partitions' pins and feeds the top at the stated bumps (`make ir-drop-tislit_srx`) | partition sign-off; top route_7 |
+| setup and hold, extracted | 0 | partition setup +16.9 ps, hold +11.3 ps; top: no setup miss at any corner, hold +34.3 ps (SS), +16.3 ps (TT) and +5.1 ps (FF) in both modes | partition sign-off; top route_7 |
+| slew and capacitance | 320 ps | both levels pass (route_6 of the top had 2 pins over at SS, 325.0 ps at worst) | partition sign-off; top route_7 |
+| routing and DRC | 0 | no router violation at either level; `routing`, `lvs` and `drc` pass at both levels (no marker beyond the stock ones) | partition sign-off; top route_7 |
+| flat timing, func and shift | 0 | no setup miss at SS in either mode; hold +34.3 ps at SS and +5.2 ps at FF in both modes (`make flat-timing`) | top route_7 |
 | cells, `srx_port` | 24,000 estimated | 50,607 synthesized, 51,666 placed | partition sign-off |
 
 The partition came out at twice its estimate: the decoder alone is about 15,300 cells against 6,200, and the
@@ -76,42 +78,35 @@ Closed:
 - Four-state reset run in Icarus on both levels (`make fourstate`).
 - Constraints of both levels in `func` and `shift`. `signoff run --early` gives SIGNOFF PARTIAL on both levels.
 - Partition route_5: SIGNOFF PASS.
-- Top route_6 (`make signoff` at 6919387): setup (no miss), func hold, capacitance, flat timing at every corner
-  and mode, `rtl`, `equiv`, `gatesim`, `structure`, `crossings`, `bench`, `coverage`, `mutants`, `routing`,
-  `lvs`, `drc`, `levels` and `record` pass, and the scan shift runs pass. The global routes repair setup 30 ps
-  above the margin and the ECO stage repairs the last hold misses by slower threshold voltages, each mode at FF
-  alone, with the sign-off SDC (`runs/tislit_srx_route_6.rst`).
+- Top route_7 (flow at 91f218e, `make signoff` at 1a3dad1): setup (no miss), hold at SS, TT and FF in both
+  modes, slew and capacitance, flat timing at every corner and mode, `rtl`, `equiv`, `gatesim`, `structure`,
+  `crossings`, `bench`, `coverage`, `mutants`, `routing`, `lvs`, `drc`, `levels` and `clocks` pass, and the
+  scan shift runs pass. The global routes repair setup 30 ps above the margin with the lockup latches held
+  out, and the ECO stage repairs the last misses by other threshold voltages, each mode at one corner alone,
+  with the sign-off SDC (`runs/tislit_srx_route_7.rst`).
 - Project target scripts (`mk/targets.mk`) and the hand-off views (`make handoff`, its checks passing on release
-  1.0 and on route_6; their bad inputs in `runs/handoff_checks.rst`). `make signoff` runs from a clean checkout
-  to the end in 5 h 47 min (`runs/release_1_0.rst`).
+  1.0, route_6 and route_7; their bad inputs in `runs/handoff_checks.rst`). `make signoff` runs from a clean
+  checkout to the end in 5 h 47 min (`runs/release_1_0.rst`).
 
-Open (each is in `signoff/pending`, except the slew miss):
-- Top slew at SS on route_6: two lockup latch D pins behind port 3 at 325.0 and 322.2 ps (limit 320 ps). In
-  func these latches borrow and read 0.0 ps, so the global-route setup repair took the repeaters off their
-  long steps. 91f218e holds the latches out of that repair: route_7, routed with it, reads 71.6 and 76.3 ps
-  there and no pin over the limit at SS in a session of our own, with no `signoff` run yet.
-- Top hold at FF in shift on the views: -19.1 ps and -9.9 ps on the scan steps from `u_port1/scan_out[7]` and
-  `u_port3/scan_out[7]` into the top's lockup latches (route_5: -2.0 ps and -0.9 ps on two other steps). The
-  views have no arc from the partition's `scan_clk` pin, so in shift these steps start at its lane clock pins
-  with no latency inside it, and flat timing passes. On route_6 the same global-route repair took 7 hold cells
-  off the first step, and the second, a long wire, lost 62 ps of hold from the global routes to routing.
-  91f218e holds the latches out of the repair and pads these steps 80 ps above the margin. route_7, routed with
-  that flow, reads +5.1 ps at FF in shift in its ECO stage; it has no `signoff` run yet. A partition view with
-  `scan_clk` arcs is not built.
-- Core skew through the hierarchy, 138.9 ps (func) and 285.1 ps (shift) against 100 ps on route_6; best
-  136.4 ps (func) in release 1.0. Three attempts are listed in `signoff/pending`; what remains is the spread of
-  the top's own clusters and OCV on about 440 ps of latency, and in shift the scan path.
+Open (each is in `signoff/pending`):
 - Top IR drop in `signoff`: 2.73% and 3.93%, a fault of the command, which draws each partition's power at the
   middle of each of its supply pin shapes and so puts 111 mA on one column of the top's grid. Tried again at
-  1.6d on route_5 and route_6 with the same figures. The project's script, which draws it along the pins,
-  passes (0.832% and 1.041% on route_6).
+  1.6d on route_5, route_6 and route_7 with the same figures. The project's script, which draws it along the
+  pins, passes (0.898% and 1.070% on route_7). This row alone keeps the top from SIGNOFF PASS.
+- Core skew through the hierarchy, 142.2 ps (func) and 287.1 ps (shift) against 100 ps on route_7; best
+  136.4 ps (func) in release 1.0. Three attempts are listed in `signoff/pending`. What remains is the spread of
+  the top's own clusters (about 145 ps in both modes) and, in shift, the `clk_reg` divider, which the tree
+  clocks from the trunk node for the register clock's sake and which is an ordinary scan flop in shift.
 - The partition's core insertion in shift is 20.4 ps over its share on route_5, because the core multiplexer's
-  AND2 on `scan_clk` drove the wire to the tree's root buffer. The clock-tree stage now replaces it and the AO21
-  behind it by one AO22, which reads 232.6 ps in shift at the tree's placement estimate
+  AND2 on `scan_clk` drove the wire to the tree's root buffer. The clock-tree stage now (eaf494c) replaces it
+  and the AO21 behind it by one AO22, which reads 232.6 ps in shift at the tree's placement estimate
   (`runs/srx_port_cts_3.rst`); the partition has not been routed with it, so every later figure here comes from
   route_5.
-- route_6 rebuilt the top by `make signoff` but kept the partition's route_5 stages, so no single run from a
-  clean checkout has built both levels of the current flow; the next release run does.
+- No single run from a clean checkout has built both levels of the current flow: route_7 kept route_6's
+  early stages and the partition's route_5, and the partition's clock-tree change is not yet built.
+- A partition view with `scan_clk` arcs is not built, so the top times the steps from the partitions into its
+  lockup latches in shift from the partitions' lane clock pins with no latency inside them (pessimistic; flat
+  timing reads the true figure).
 
 ## Tools
 
