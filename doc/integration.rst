@@ -189,8 +189,8 @@ and must not change while a clock runs.
 * The partition's routed netlist shifted all 8 chains in 709 to 890 cycles with no wrong bit (partition
   route_2). A trial of the whole top on placed netlists shifted 2,839 cycles on chain 0, 3,540 to 3,544 on
   chains 1 to 7 and 2,096 to 2,097 on chains 8 to 11 (partition scan_1, top trial). The final netlists of top
-  route_5, route_6 and route_7 shifted 2,839 cycles on chain 0, 3,496 to 3,500 on chains 1 to 7 and 2,650 to 2,652 on
-  chains 8 to 11, with no wrong bit.
+  route_5, route_6 and route_7 shifted 2,839 cycles on chain 0, 3,496 to 3,500 on chains 1 to 7 and 2,650 to
+  2,652 on chains 8 to 11, with no wrong bit.
 * The 34 flops of each partition with an asynchronous reset (the reset synchronizers and the lane reset
   chains) are on no chain.
 
