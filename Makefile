@@ -163,13 +163,15 @@ final-srx_port: $(call results,srx_port)/6_final.gds $(PORT_LIBS) $(call results
 
 # ECO
 # The last violations are repaired on the routed database with the parasitics
-# that sign-off extracts from its final stage. When the ECO repaired something
-# it leaves 9_eco.repaired, and the final stage, the GDS and the views are
-# written again from 9_eco.odb, so that the top reads them. When it repaired
-# nothing, the files of the routed database stand unchanged, which keeps the
-# top's view keys. After an earlier repair the final files are the repaired
-# ones, so they are first written again from the routed database. The stage is
-# redone only when the routed database, the final stage or the ECO changes.
+# that sign-off extracts from its final stage. Setup misses that only the
+# sign-off reading of the SDC shows are then mended by faster flavours on the
+# extracted routes. When the ECO repaired something it leaves 9_eco.repaired,
+# and the final stage, the GDS and the views are written again from 9_eco.odb,
+# so that the top reads them. When it repaired nothing, the files of the routed
+# database stand unchanged, which keeps the top's view keys. After an earlier
+# repair the final files are the repaired ones, so they are first written again
+# from the routed database. The stage is redone only when the routed database,
+# the final stage or the ECO changes.
 ECO_PARASITICS := build/signoff/srx_port.eco
 port_final = $(call orfs,srx_port) run RUN_SCRIPT=$(PROJECT)/flow/scripts/srx_port_final.tcl \
 	STAGE_SDC=$(PROJECT)/constraints/srx_port_func.sdc
@@ -179,7 +181,7 @@ port_views = for corner in slow typical fast; do \
 	done
 
 $(KEYS)/srx_port.eco: $(KEYS)/srx_port.final FORCE
-	@$(call update_key,$@,$< flow/scripts/srx_port_eco.tcl)
+	@$(call update_key,$@,$< flow/scripts/srx_port_eco.tcl flow/scripts/srx_port_eco_setup.tcl flow/scripts/tislit_srx_eco_vt.tcl)
 
 $(call results,srx_port)/9_eco.odb: $(KEYS)/srx_port.eco $(call results,srx_port)/9_detail_route.odb
 	if [ -e $(@D)/9_eco.repaired ]; then \
@@ -190,6 +192,8 @@ $(call results,srx_port)/9_eco.odb: $(KEYS)/srx_port.eco $(call results,srx_port
 	$(call orfs,srx_port) run RUN_SCRIPT=$(PROJECT)/flow/scripts/srx_port_eco.tcl \
 		ECO_SPEF_DIR=$(PROJECT)/$(ECO_PARASITICS)/parasitics \
 		STAGE_SDC=$(PROJECT)/constraints/srx_port_func.sdc RUN_LOG_NAME_STEM=9_eco
+	$(call orfs,srx_port) run RUN_SCRIPT=$(PROJECT)/flow/scripts/srx_port_eco_setup.tcl \
+		STAGE_SDC=$(PROJECT)/constraints/srx_port_func.sdc RUN_LOG_NAME_STEM=9_eco_setup
 	if [ -e $(@D)/9_eco.repaired ]; then \
 		$(port_final) FINAL_SOURCE=9_eco.odb RUN_LOG_NAME_STEM=10_final_eco && $(call orfs,srx_port) do-gds && \
 		$(port_views); \

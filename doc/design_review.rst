@@ -3,7 +3,7 @@ Tislit-SRX design review
 
 This is the result of the design review of the plan (R1 to R11), of a second reading of the fixed plan (S1 to
 S5), of faults that the benches found in the RTL (S6 to S9), and of cases found in closure on the routed layouts
-(C1 to C18). Each row gives a failing case, the fix now in the specification, the test or run that covers it, and
+(C1 to C19). Each row gives a failing case, the fix now in the specification, the test or run that covers it, and
 whether that test exists and passes.
 
 Bench runs are named by their plusargs. Both sign-off benches run every run listed in ``designs/srx_port.json``
@@ -291,7 +291,7 @@ row names the run that showed the fault.
        by one AO22
      - ``make clocks-srx_port``: 261.9 ps in shift and 229.8 ps in func on route_5; with the AO22, 232.6 ps and
        226.8 ps at the tree's placement estimate
-     - shift 20.4 ps over the 241.5 ps share on route_5; the AO22 is not yet routed
+     - passes on route_6 (238.5 ps in shift, 229.0 ps in func); the top still uses route_5, 20.4 ps over
    * - C4
      - medium
      - with both corners in one session the divided ``clk_reg`` took the slow latency up to its divider at FF
@@ -441,3 +441,14 @@ row names the run that showed the fault.
        port 3's D pins at 53.7 and 55.1 ps of slew (``runs/tislit_srx_route_6.rst``)
      - fixed in the flow at 91f218e. ``signoff`` on route_7, routed with it, passes ``slack`` (+5.1 ps of hold
        at FF in both modes) and ``electrical`` (``runs/tislit_srx_route_7.rst``)
+   * - C19
+     - medium
+     - the layout flow holds the scan inputs' setup paths false, while sign-off bounds the steps from
+       ``scan_in[0]`` and ``scan_in[1]`` into the lane 0 flops as core-to-lane crossings of 889 ps. After C3's
+       AO22 the flow's shift hold repair padded one such step with six more buffers, and ``signoff`` read
+       -26.6 ps of setup at SS (partition route_6) with 58.2 ps of hold to spare at FF in shift
+     - the partition's ECO stage reads setup as sign-off does on its extracted routes and moves the cells of each
+       path under 5 ps one threshold-voltage flavour faster, keeping the wires
+     - session on route_6's ECO database: setup from -26.5 ps to +12.3 ps, hold at FF unchanged in both modes
+       (``runs/srx_port_route_6.rst``)
+     - open: no ``signoff`` run of the partition with it yet

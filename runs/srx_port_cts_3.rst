@@ -61,9 +61,9 @@ with ``scan_clk`` beside the functional clocks.
 The global routes of a ``make signoff`` run from a clean clone of eaf494c, read the same way, gave 226.9 ps in
 ``func`` and 230.8 ps in ``shift``.
 
-Not run
--------
+Routed
+------
 
-The detailed route, ECO, final stage, views and ``signoff`` of a partition with this tree, and the top on its
-views, had not ended when this was written. The share is judged on the routed partition, so the pending row
-stays until then.
+The same run routed the partition as route_6 (``runs/srx_port_route_6.rst``). There ``make clocks-srx_port``
+reads 238.5 ps in ``shift`` and 229.0 ps in ``func``, both within the share. Its ``signoff`` run failed on one
+setup path, a scan input's step that the flow's hold repair had padded further, which the ECO stage now mends.

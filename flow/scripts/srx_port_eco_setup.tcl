@@ -1,0 +1,100 @@
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/tislit_srx_eco_vt.tcl
+
+# SIGN-OFF READING
+# The layout flow holds the setup paths from the scan inputs false, while
+# sign-off bounds the steps from scan_in[0] and scan_in[1] into the lane 0
+# flops as core-to-lane crossings of 889 ps. At eaf494c the flow's shift hold
+# repair padded one such step with eight buffers, and sign-off read -26.6 ps of
+# setup there at SS with 58.2 ps of hold to spare at FF in shift. Setup is read
+# here as sign-off reads it, on the extracted routes, and mended by faster
+# flavours of the cells on each failing path, which keep the routed wires.
+unset ::flow_stage
+set ::clock_tree_built 1
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db [file join $::env(RESULTS_DIR) 9_eco.odb]
+set ::eco_db [ord::get_db]
+set block [ord::get_db_block]
+
+# The parasitics go ahead of the SDC, whose port delays follow the mean clock arrival.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/9_eco_setup.spef
+write_spef $spef
+read_spef $spef
+read_checked_sdc $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
+
+proc report_scenes {} {
+    foreach scene {slow fast} {
+        puts "$scene: setup [sta::worst_slack -max -scene $scene] tns [sta::total_negative_slack -max -scene $scene],\
+            hold [sta::worst_slack -min -scene $scene] tns [sta::total_negative_slack -min -scene $scene]"
+    }
+}
+
+proc routed_nets {block} {
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} { lappend names [$net getName] }
+    }
+    return $names
+}
+
+# The next faster flavour of a cell (RVT, LVT, SLVT), or "" for none.
+proc faster_master {master} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem flavour]} { return "" }
+    set next [$::eco_db findMaster ${stem}[dict get {R L L SL} $flavour]]
+    if {$next eq "NULL" || ![same_layout $master $next]} { return "" }
+    return $next
+}
+
+puts "before the setup swaps"
+report_scenes
+set wires [routed_nets $block]
+
+# SWAPS
+# Each round moves every combinational cell on each path under the margin one
+# flavour faster. Sign-off read that path 2.7 ps better than such a session, so
+# the margin is a few ps above zero.
+set margin 5.0
+set swapped 0
+for {set round 1} {$round <= 4} {incr round} {
+    set paths [find_timing_paths -path_delay max -scenes slow -slack_max $margin -group_path_count 1000 \
+        -endpoint_path_count 1]
+    if {![llength $paths]} break
+    set cells {}
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst eq "NULL" || [[$inst getMaster] isSequential]} continue
+            dict set cells [$inst getName] $inst
+        }
+    }
+    set changed 0
+    dict for {name inst} $cells {
+        set next [faster_master [$inst getMaster]]
+        if {$next eq ""} continue
+        if {![$inst swapMaster $next]} { error "ECO setup: $name to [$next getName] refused" }
+        incr changed
+    }
+    puts "setup, round $round: [llength $paths] endpoints under $margin ps, $changed cells swapped"
+    incr swapped $changed
+    if {!$changed} break
+}
+if {[routed_nets $block] ne $wires} { error "ECO setup: the swaps took wires off" }
+
+# REPORTS
+# Hold in shift is not read here: sign-off reads it.
+puts "after the setup swaps"
+report_scenes
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+puts "ECO setup: $swapped cells swapped to faster flavours"
+
+if {$swapped} {
+    save_stage 9_eco.odb
+    close [open $::env(RESULTS_DIR)/9_eco.repaired w]
+}

@@ -1,0 +1,124 @@
+srx_port route_6: the AO22 core multiplexer routed, shift share met, one setup miss on a scan input
+===================================================================================================
+
+route_6 is the partition built by ``make signoff`` from a clean clone of eaf494c, started at 19:09 UTC on
+2026-12-25 at the pinned thread counts. Its only change against route_5 is the clock-tree stage's AO22 at the
+core multiplexer (``runs/srx_port_cts_3.rst``). The partition's stages, its ECO and its ``signoff`` run ended at
+22:00 UTC (detailed route 1 h 04 min at 6 threads); the top of the same run was still being built when this was
+written.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route_5
+     - route_6
+   * - core insertion, partition share (``make clocks-srx_port``), func / shift
+     - 229.8 ps / 261.9 ps (shift misses 241.5 ps)
+     - 229.0 ps / 238.5 ps (both pass)
+   * - core skew, func / shift
+     - 51.8 ps / 58.7 ps
+     - 56.2 ps / 59.3 ps
+   * - lane insertion and skew, func
+     - 153.1 ps, 36.3 ps
+     - 153.4 ps, 37.0 ps
+   * - placed cells, cell area, utilization
+     - 51,666, 7,096 um2, 57.8%
+     - 51,726, 7,099.9 um2, 57.8%
+   * - setup at SS (``signoff``)
+     - +16.9 ps
+     - -26.6 ps, one endpoint
+   * - hold (``signoff``), worst
+     - +11.3 ps
+     - +11.2 ps (FF, both modes)
+   * - static IR drop, power
+     - 0.77%, 70.1 mW
+     - 0.77%, 70.1 mW
+
+Every other target script of the partition passed in that run (Gray buses, deskew latency, SLVT share, starting
+utilization, M6 reservation, IR drop). The ECO stage found one slew violation, added one buffer and rerouted
+247 nets around it in 23 minutes with no violation left.
+
+``signoff`` failed
+------------------
+
+.. code-block:: text
+
+   SIGNOFF FAIL srx_port (not signed off): 26 passed; failed: slack, record; not applicable: lock, frozen,
+   antenna, rebuilt, levels, faults
+   fail setup/func/SS: -0.026615 ns (at least 0), scan_in[1] to g_lane[0].u_lane_rx/window[13]$_SDFFE_PN0P_/SI;
+   1 of 14256 endpoints miss, by 0.02661 ns in all
+   fail setup_slack_ns: -0.026615, recorded as 0.016856 (within 0.0178)
+
+``record`` fails on the new layout's setup figure. ``lock`` is not applicable in a clone outside the
+project's folder.
+
+Cause
+-----
+
+Sign-off bounds the step from ``scan_in[1]`` into the lane 0 flops as a core-to-lane crossing of 889 ps from
+the mean core arrival, which leaves 289 ps after the port's 400 ps input delay. The layout flow holds the scan
+inputs' setup paths false, so only its shift hold repair acts on them, with their delays counted from the
+mean ``scan_clk`` arrival. The AO22 brings that clock to the core registers earlier, which moves the mean, and
+the flow's hold repair gave this step six buffers more than in route_5 (the tree stage added 2,083 hold cells
+against 1,999). The path at SS in func::
+
+      0.4000    0.6001 v input external delay
+      0.0031    0.6032 v scan_in[1] (in)
+      0.0304    0.6336 v hold6497/Y (BUFx2_ASAP7_75t_R)
+      ...
+      0.0405    0.8990 v g_lane[0].u_lane_rx/hold6390/Y (BUFx2_ASAP7_75t_R)
+                0.8996   data arrival time
+      0.8890    0.8890   max_delay
+                -0.0266   slack (VIOLATED)
+
+At FF in shift the same step had 58.2 ps of hold to spare in a session of our own with the sign-off SDC.
+
+Fix
+---
+
+The partition's ECO stage gets a second session (``flow/scripts/srx_port_eco_setup.tcl``). It reads the ECO's
+database with the sign-off reading of the SDC and its own extraction, and moves every combinational cell on a
+path under 5 ps of setup at SS one threshold-voltage flavour faster, a round at a time. A swap keeps the cell's
+size and pins, so the routed wires stand, which the session checks. Run on route_6's ``9_eco.odb``:
+
+.. code-block:: text
+
+   before the setup swaps
+   slow: setup -26.485203025531227 tns -26.485203025531227, hold 34.89814007284971 tns 0.0
+   fast: setup 214.03867652741317 tns 0.0, hold 10.491219046569952 tns 0.0
+   setup, round 1: 2 endpoints under 5.0 ps, 7 cells swapped
+   after the setup swaps
+   slow: setup 12.341461235652211 tns 0.0, hold 34.89814007284971 tns 0.0
+   fast: setup 226.60751143941718 tns 0.0, hold 10.491219046569952 tns 0.0
+
+Sessions of our own on the swapped database, one corner and mode each, with the project's target session and
+the sign-off SDC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - before the swaps
+     - after
+   * - setup at SS, func, worst
+     - -29.3 ps (this session reads 2.7 ps under ``signoff``)
+     - +12.3 ps (``u_remap/row_data[4]``); the scan input's step +15.9 ps
+   * - hold at FF, func, worst
+     - +11.2 ps
+     - +11.2 ps
+   * - hold at FF, shift, worst
+     - +6.7 ps (an output port, read 4.5 ps under ``signoff``)
+     - +6.7 ps, the same port
+   * - hold at FF, shift, the scan input's step
+     - +58.2 ps
+     - +47.2 ps
+
+Not run
+-------
+
+The final stage, views and ``signoff`` of the partition with the swaps, and the top on them. The next
+``make signoff`` builds both.

@@ -14,7 +14,12 @@ stays wrong; every other check of its latest layout passes (see Open).
 
 - `srx_port` (route_5): **SIGNOFF PASS**, 29 checks, in the `make signoff` run of route_7 (make at 1a3dad1),
   as in its `signoff` run on the build of 99cd7a9. Its layout is the one that release 1.0 rebuilt byte for
-  byte from a clean checkout.
+  byte from a clean checkout. Every top figure here rests on it.
+- `srx_port` route_6 (`make signoff` from a clean clone of eaf494c, with one gate at the core clock
+  multiplexer): meets its shift share of the core insertion (238.5 ps against 241.5 ps), but gave SIGNOFF FAIL
+  on one setup path, -26.6 ps from `scan_in[1]` into a lane 0 flop, which the flow's shift hold repair had
+  padded. The partition's ECO stage now mends such paths by faster threshold voltages (+12.3 ps in a session of
+  our own on route_6); the partition has not been signed off with it (`runs/srx_port_route_6.rst`).
 - `tislit_srx` (route_7, flow at 91f218e, final stage and sign-off by `make signoff` at 1a3dad1): **SIGNOFF
   FAIL** in that run, 27 checks passed, with `slack` and `record` failed only on the project's stale records of
   route_6 (a pending row under which nothing failed any more, and the recorded hold figure) and `ir` open.
@@ -47,7 +52,7 @@ release 1.0 (`make signoff` at af36baa, `runs/release_1_0.rst`), by its `signoff
 | payload delivered, four ports at line rate (`delivered_pct`) | 100% | 100% | top route_7, sign-off bench |
 | sync detect to first aligned row | 7 core cycles or fewer | 6 cycles at N = 8, 4, 2 and 1 (`make deskew-latency`) | release 1.0 |
 | Gray pointer bus delay and spread | 889 ps, 300 ps | 250.5 ps and 87.5 ps at SS, 123.7 ps and 43.9 ps at FF, func and shift, spread counted from the launch clock's source (`make gray-buses`) | release 1.0, extracted |
-| core clock insertion and skew, through the hierarchy | 600 ps, 100 ps | 506.9 ps and 142.2 ps (func, the clk_reg divider left out), 535.8 ps and 287.1 ps (shift, where the divider is a scan flop and sets the earliest arrival; 147.0 ps without it): skew misses (`make clocks-tislit_srx`). Partition share 229.8 ps (func) and 261.9 ps (shift, miss) against 241.5 ps | top route_7; partition share release 1.0 and route_7 |
+| core clock insertion and skew, through the hierarchy | 600 ps, 100 ps | 506.9 ps and 142.2 ps (func, the clk_reg divider left out), 535.8 ps and 287.1 ps (shift, where the divider is a scan flop and sets the earliest arrival; 147.0 ps without it): skew misses (`make clocks-tislit_srx`). Partition share 229.8 ps (func) and 261.9 ps (shift, miss) against 241.5 ps on route_5; 229.0 ps and 238.5 ps on route_6 | top route_7; partition share route_5 (release 1.0 and route_7's run) and route_6 (`make signoff` at eaf494c) |
 | lane clock insertion and skew | 350 ps, 80 ps | 154.4 ps and 36.4 ps (func), 113.7 ps and 32.2 ps (shift), through the hierarchy | top route_7 |
 | SLVT share | 35% or less | partition 20.1%, top 13.7% | release 1.0 and route_7; top route_7 |
 | starting utilization, partition | 52% | 51.44% (the core is rounded to the row and site grid) | release 1.0 |
@@ -97,13 +102,13 @@ Open (each is in `signoff/pending`):
   136.4 ps (func) in release 1.0. Three attempts are listed in `signoff/pending`. What remains is the spread of
   the top's own clusters (about 145 ps in both modes) and, in shift, the `clk_reg` divider, which the tree
   clocks from the trunk node for the register clock's sake and which is an ordinary scan flop in shift.
-- The partition's core insertion in shift is 20.4 ps over its share on route_5, because the core multiplexer's
-  AND2 on `scan_clk` drove the wire to the tree's root buffer. The clock-tree stage now (eaf494c) replaces it
-  and the AO21 behind it by one AO22, which reads 232.6 ps in shift at the tree's placement estimate
-  (`runs/srx_port_cts_3.rst`); the partition has not been routed with it, so every later figure here comes from
-  route_5.
-- No single run from a clean checkout has built both levels of the current flow: route_7 kept route_6's
-  early stages and the partition's route_5, and the partition's clock-tree change is not yet built.
+- The partition's core insertion in shift is 20.4 ps over its share on route_5, the partition that the top
+  uses. route_6 meets it with one AO22 at the core multiplexer (238.5 ps), but missed setup by 26.6 ps on a
+  scan input's step; the ECO fix for that (`runs/srx_port_route_6.rst`) has no `signoff` run yet.
+- No single run from a clean checkout has built both levels of the current flow. route_7 kept route_6's early
+  stages and the partition's route_5. A `make signoff` from a clean clone of eaf494c built the partition
+  (route_6) and ran its sign-off, but had not finished the top when this was written, and the partition's ECO
+  has changed since.
 - A partition view with `scan_clk` arcs is not built, so the top times the steps from the partitions into its
   lockup latches in shift from the partitions' lane clock pins with no latency inside them (pessimistic; flat
   timing reads the true figure).
