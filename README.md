@@ -132,9 +132,9 @@ a second make (`-j3`) runs the mutant checks of each level (the top's on 6 cores
 every sign-off run from random start values over four seeds (`make random-starts`, one job a level), coverage,
 `signoff run --only lock,design,bench`, the four-state reset run and the unit benches. `make test` fails when
 either make fails. The partition's chain is the longest part, about 25 minutes, most of it in its timing-driven
-global placement on one core. `.ci/run` on a clean clone of 514ca2e, with an empty HOME, at lower priority
-beside a top global-route run at 8 threads, passed in 21 min 48 s (36 min 48 s on 1f5d59f beside the top's
-detailed route at 14 threads), against the 20-minute aim.
+global placement on one core. `.ci/run` on a clean clone of ac82f6e, with an empty HOME, beside the
+partition's detailed route at 6 threads, passed in 23 min 22 s (21 min 48 s on 514ca2e beside a top
+global-route run at 8 threads), against the 20-minute aim.
 
 Other targets: `make final-srx_port` (the partition to GDS and its views), `make targets-srx_port`,
 `make scan-shift-srx_port`, `make place-tislit_srx` and the top's later stages (`mk/tislit_srx.mk`, with
