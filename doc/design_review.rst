@@ -451,4 +451,6 @@ row names the run that showed the fault.
        path under 5 ps one threshold-voltage flavour faster, keeping the wires
      - session on route_6's ECO database: setup from -26.5 ps to +12.3 ps, hold at FF unchanged in both modes
        (``runs/srx_port_route_6.rst``)
-     - open: no ``signoff`` run of the partition with it yet
+     - open: with the swapped database saved from the extracting session, ``signoff`` passed ``slack`` but
+       failed ``routing``, ``drc`` and ``lvs`` (the extraction had rewritten the wires); the swaps are now
+       applied in a session of their own, with no ``signoff`` run yet

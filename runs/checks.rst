@@ -241,3 +241,10 @@ What these runs leave out:
 - the slew ceiling has acted only at 0.0. On route_5 the 17 swapped outputs read at most 24.6 ps at FF before
   the swap and 28.0 ps after, so no real candidate over 120 ps has been turned away
 - none of the four ``9_eco.odb`` went on to the final stage or to ``signoff``
+
+Partition ECO setup swaps
+-------------------------
+
+``flow/scripts/srx_port_eco_apply.tcl`` stops when the count of wire entries of the ECO's database changes
+while the swaps are applied. A test session that ran extraction on route_6's ``9_eco.odb`` in place of the
+swaps took the count from 2,504,581 to 465,178, so the check fails there; the swaps alone keep it at 2,504,581.

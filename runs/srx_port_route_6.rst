@@ -117,8 +117,29 @@ the sign-off SDC:
      - +58.2 ps
      - +47.2 ps
 
+The stage as first written (87a50e6) saved the database of that session. ``make eco-srx_port`` at 87a50e6 on
+route_6's routed database, then ``signoff`` (12 cores), gave:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 158 s
+   FAIL  lvs          6 of 7 items passed, 313 s
+   FAIL  drc          2 of 7 items passed, 609 s
+   FAIL  routing      5 of 21 items passed, 676 s
+   SIGNOFF FAIL srx_port (not signed off): 25 passed; failed: routing, drc, lvs
+
+with 23,403 router markers (corner spacing on M2 to M5 all over the die). The extraction in that session
+rewrites the wires of the database it reads and drops the router's patches: the DEF of route_6's ECO database
+has 1,142,834 lines of nets, the same database after the session 274,799. The session now writes its swaps
+to a file and a fresh session applies them to the ECO's own database (``srx_port_eco_apply.tcl``), which stops
+if the count of wire entries changes. Run again on route_6's ``9_eco.odb``: the same 7 swaps, 2,504,581 wire
+entries kept, and its DEF differs from the ECO's only in the 7 cells' masters. The count check fails on a bad
+input: extraction in a test session took the same database from 2,504,581 entries to 465,178.
+
+``make clocks-srx_port`` on that run again read 229.0 ps in ``func`` and 238.5 ps in ``shift``.
+
 Not run
 -------
 
-The final stage, views and ``signoff`` of the partition with the swaps, and the top on them. The next
-``make signoff`` builds both.
+The final stage, views and ``signoff`` of the partition with the swaps applied this way, and the top on them.
+The next ``make signoff`` builds both.

@@ -16,6 +16,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db [file join $::env(RESULTS_DIR) 9_eco.odb]
 set ::eco_db [ord::get_db]
 set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+}
 
 # The parasitics go ahead of the SDC, whose port delays follow the mean clock arrival.
 define_process_corner -ext_model_index 0 X
@@ -33,14 +37,6 @@ proc report_scenes {} {
     }
 }
 
-proc routed_nets {block} {
-    set names {}
-    foreach net [$block getNets] {
-        if {[$net getWire] ne "NULL"} { lappend names [$net getName] }
-    }
-    return $names
-}
-
 # The next faster flavour of a cell (RVT, LVT, SLVT), or "" for none.
 proc faster_master {master} {
     if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem flavour]} { return "" }
@@ -51,7 +47,6 @@ proc faster_master {master} {
 
 puts "before the setup swaps"
 report_scenes
-set wires [routed_nets $block]
 
 # SWAPS
 # Each round moves every combinational cell on each path under the margin one
@@ -84,7 +79,6 @@ for {set round 1} {$round <= 4} {incr round} {
     incr swapped $changed
     if {!$changed} break
 }
-if {[routed_nets $block] ne $wires} { error "ECO setup: the swaps took wires off" }
 
 # REPORTS
 # Hold in shift is not read here: sign-off reads it.
@@ -94,7 +88,12 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 puts "ECO setup: $swapped cells swapped to faster flavours"
 
+# The swaps go onto 9_eco.odb in a session of its own, since extraction has
+# rewritten the wires of this one.
 if {$swapped} {
-    save_stage 9_eco.odb
+    set swaps [file join $::env(RESULTS_DIR) 9_eco_setup_swaps.txt]
+    write_swaps $swaps $masters
+    set ::env(ECO_SWAPS) $swaps
+    puts [exec [info nameofexecutable] -exit -no_init -threads 1 $::env(PROJECT_ROOT)/flow/scripts/srx_port_eco_apply.tcl 2>@1]
     close [open $::env(RESULTS_DIR)/9_eco.repaired w]
 }

@@ -19,7 +19,8 @@ stays wrong; every other check of its latest layout passes (see Open).
   multiplexer): meets its shift share of the core insertion (238.5 ps against 241.5 ps), but gave SIGNOFF FAIL
   on one setup path, -26.6 ps from `scan_in[1]` into a lane 0 flop, which the flow's shift hold repair had
   padded. The partition's ECO stage now mends such paths by faster threshold voltages (+12.3 ps in a session of
-  our own on route_6); the partition has not been signed off with it (`runs/srx_port_route_6.rst`).
+  our own on route_6). Its first form passed `slack` in `signoff` but broke the routed wires; the form now in
+  the flow keeps them and has not been signed off (`runs/srx_port_route_6.rst`).
 - `tislit_srx` (route_7, flow at 91f218e, final stage and sign-off by `make signoff` at 1a3dad1): **SIGNOFF
   FAIL** in that run, 27 checks passed, with `slack` and `record` failed only on the project's stale records of
   route_6 (a pending row under which nothing failed any more, and the recorded hold figure) and `ir` open.
