@@ -25,9 +25,9 @@ stays wrong; every other check of its latest layout passes (see Open).
   FAIL** in that run, 27 checks passed, with `slack` and `record` failed only on the project's stale records of
   route_6 (a pending row under which nothing failed any more, and the recorded hold figure) and `ir` open.
   With the row removed and `runs/signoff.csv` written from the run, a whole `signoff` run on the same build
-  gives **SIGNOFF OPEN**, 29 checks passed and `ir` open (`runs/tislit_srx_route_7.rst`). Setup, hold at every corner in both modes
-  (+5.1 ps at FF), slew and capacitance, DRC, LVS, routing, equivalence, the gate-level benches, crossings,
-  mutants and `record` pass.
+  gives **SIGNOFF OPEN**, 29 checks passed and `ir` open (`runs/tislit_srx_route_7.rst`). Setup, hold at every
+  corner in both modes (+5.1 ps at FF), slew and capacitance, DRC, LVS, routing, equivalence, the gate-level
+  benches, crossings, mutants and `record` pass.
 - route_6 of the top (`make signoff` at 6919387) gave SIGNOFF FAIL on slew and shift hold at the lockup
   latches, whose cause 91f218e fixed (`runs/tislit_srx_route_6.rst`).
 
