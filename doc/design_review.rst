@@ -452,5 +452,5 @@ row names the run that showed the fault.
      - session on route_6's ECO database: setup from -26.5 ps to +12.3 ps, hold at FF unchanged in both modes
        (``runs/srx_port_route_6.rst``)
      - open: with the swapped database saved from the extracting session, ``signoff`` passed ``slack`` but
-       failed ``routing``, ``drc`` and ``lvs`` (the extraction had rewritten the wires); the swaps are now
-       applied in a session of their own, with no ``signoff`` run yet
+       failed ``routing``, ``drc`` and ``lvs`` (the extraction had rewritten the wires). Applied in a session of
+       their own, the same swaps give SIGNOFF PASS on route_6, with the final stage run by hand

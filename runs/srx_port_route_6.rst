@@ -1,5 +1,5 @@
-srx_port route_6: the AO22 core multiplexer routed, shift share met, one setup miss on a scan input
-===================================================================================================
+srx_port route_6: the AO22 core multiplexer routed, shift share met, signed off after an ECO fix
+===============================================================================================
 
 route_6 is the partition built by ``make signoff`` from a clean clone of eaf494c, started at 19:09 UTC on
 2026-12-25 at the pinned thread counts. Its only change against route_5 is the clock-tree stage's AO22 at the
@@ -138,8 +138,23 @@ input: extraction in a test session took the same database from 2,504,581 entrie
 
 ``make clocks-srx_port`` on that run again read 229.0 ps in ``func`` and 238.5 ps in ``shift``.
 
+Sign-off with the swaps
+-----------------------
+
+The ECO script is unchanged since eaf494c, so route_6's ``9_eco.odb`` is what ``make`` gives ahead of the
+setup session. That database with the 7 swaps applied as above went through the final stage
+(``FINAL_SOURCE=9_eco.odb``) and the GDS step by hand in the same clone at 4b2a339, and then ``signoff``
+(14 cores, 23:28 to 23:41 UTC):
+
+.. code-block:: text
+
+   SIGNOFF PASS srx_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Setup +12.3 ps and hold +11.2 ps, 51,726 cells, 276,871 um of wire. ``lock`` is not applicable in a clone
+outside the project's folder.
+
 Not run
 -------
 
-The final stage, views and ``signoff`` of the partition with the swaps applied this way, and the top on them.
+The views of this partition were not written, and ``make`` has not rebuilt it in one run, nor the top on it.
 The next ``make signoff`` builds both.

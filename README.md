@@ -18,9 +18,10 @@ stays wrong; every other check of its latest layout passes (see Open).
 - `srx_port` route_6 (`make signoff` from a clean clone of eaf494c, with one gate at the core clock
   multiplexer): meets its shift share of the core insertion (238.5 ps against 241.5 ps), but gave SIGNOFF FAIL
   on one setup path, -26.6 ps from `scan_in[1]` into a lane 0 flop, which the flow's shift hold repair had
-  padded. The partition's ECO stage now mends such paths by faster threshold voltages (+12.3 ps in a session of
-  our own on route_6). Its first form passed `slack` in `signoff` but broke the routed wires; the form now in
-  the flow keeps them and has not been signed off (`runs/srx_port_route_6.rst`).
+  padded. The partition's ECO stage now mends such paths by faster threshold voltages. Its first form passed
+  `slack` but broke the routed wires; with the form now in the flow, route_6's ECO database gives **SIGNOFF
+  PASS** (28 checks, setup +12.3 ps, hold +11.2 ps) after a final stage run by hand at 4b2a339. `make` has not
+  yet rebuilt it in one run, and the top does not use it yet (`runs/srx_port_route_6.rst`).
 - `tislit_srx` (route_7, flow at 91f218e, final stage and sign-off by `make signoff` at 1a3dad1): **SIGNOFF
   FAIL** in that run, 27 checks passed, with `slack` and `record` failed only on the project's stale records of
   route_6 (a pending row under which nothing failed any more, and the recorded hold figure) and `ir` open.
