@@ -153,8 +153,51 @@ setup session. That database with the 7 swaps applied as above went through the 
 Setup +12.3 ps and hold +11.2 ps, 51,726 cells, 276,871 um of wire. ``lock`` is not applicable in a clone
 outside the project's folder.
 
-Not run
--------
+Rebuilt by one ``make signoff``
+-------------------------------
 
-The views of this partition were not written, and ``make`` has not rebuilt it in one run, nor the top on it.
-The next ``make signoff`` builds both.
+``make signoff`` from a clean clone of 23c7696 (started 00:08 UTC on 2026-12-26, pinned thread counts) rebuilt
+the partition from synthesis. Its logs from synthesis to the hold ECO equal those of the eaf494c run line for
+line, apart from paths and run times, so the routed database is route_6's. Synthesis to GDS took 94 minutes
+and the ECO stage 33 minutes, which applied the same 7 setup swaps in its own session::
+
+   ECO setup: 7 cells swapped to faster flavours
+   ECO setup: 7 swaps applied, 2504581 wire entries kept
+
+and wrote the final stage, the GDS and the three timing views (one session a corner) again from
+``9_eco.odb``. The partition's ``signoff`` run (4 cores, 29 minutes) beside the top's layout gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS srx_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route_6, rebuilt by ``make signoff`` at 23c7696
+   * - setup, worst (``signoff``)
+     - +12.3 ps (func, SS); shift +998.4 ps
+   * - hold, worst (``signoff``)
+     - +11.2 ps (FF, both modes); SS +34.9 ps (func) and +13.8 ps (shift)
+   * - placed cells, cell area, utilization
+     - 51,726, 7,099.9 um2, 57.8%
+   * - wire, vias, router violations
+     - 276,871 um, 557,779, 0
+   * - power, static IR drop (``signoff``)
+     - 70.1 mW, 0.77%
+   * - core insertion, partition share, func / shift (``make clocks-srx_port``)
+     - 229.0 ps / 238.5 ps (share 241.5 ps), skew 56.2 ps / 59.3 ps
+   * - lane insertion and skew, func / shift
+     - 153.4 ps and 37.0 ps / 114.1 ps and 32.9 ps
+   * - Gray buses, delay and spread, SS / FF
+     - 300.5 ps and 101.0 ps / 148.1 ps and 49.4 ps (limits 889 ps and 300 ps)
+   * - deskew latency, SLVT share, starting utilization, M6 free
+     - 6 cycles, 20.1%, 51.44%, 53.1%
+   * - IR drop, project script
+     - 0.746% (VSS)
+
+.. image:: srx_port_route_6.png
+
+Every target script of the partition passed in that run. ``lock`` is not applicable in a clone outside the
+project's folder; it passes in the project's own checkout.
