@@ -103,7 +103,7 @@ Review of the plan
      - the M6 reservation becomes stripes over the whole height. The split is 0.8% in the partition and 2.2% at
        the top, with bumps assumed on a 40 um pitch and checked by the first top-level IR run
      - ``signoff`` IR of srx_port and tislit_srx at SS with the macro powers and the stated bumps
-     - srx_port 0.77% (route_5, passes). The top: see C7
+     - srx_port 0.77% (route_5 and route_6, passes). The top: see C7
    * - R9
      - medium
      - a rising-edge capture behind a lane tree of 350 ps misses hold by about 160 ps against the 0.15 ns PHY
@@ -111,8 +111,8 @@ Review of the plan
      - capture on the falling lane clock edge (at least 290 ps of setup before the flop, about 2 ns of hold)
      - ``signoff`` timing of srx_port at SS and FF with the PHY ports against the pin, and no hold buffer on a
        lane data net in the run record
-     - srx_port passes setup (+16.9 ps) and hold (+11.3 ps) at SS and FF (route_5). Hold buffers on lane data
-       nets were not counted
+     - srx_port passes setup and hold at SS and FF (+16.9 ps and +11.3 ps on route_5, +12.3 ps and +11.2 ps on
+       route_6). Hold buffers on lane data nets were not counted
    * - R10
      - medium
      - every macro input needs 50 ps of hold, about five buffers each: 2,700 buffers in a partition and 3,200 at
@@ -291,7 +291,8 @@ row names the run that showed the fault.
        by one AO22
      - ``make clocks-srx_port``: 261.9 ps in shift and 229.8 ps in func on route_5; with the AO22, 232.6 ps and
        226.8 ps at the tree's placement estimate
-     - passes on route_6 (238.5 ps in shift, 229.0 ps in func); the top still uses route_5, 20.4 ps over
+     - passes on route_6 (238.5 ps in shift, 229.0 ps in func), rebuilt by ``make signoff`` at 23c7696, which
+       builds the top on it
    * - C4
      - medium
      - with both corners in one session the divided ``clk_reg`` took the slow latency up to its divider at FF
@@ -451,6 +452,6 @@ row names the run that showed the fault.
        path under 5 ps one threshold-voltage flavour faster, keeping the wires
      - session on route_6's ECO database: setup from -26.5 ps to +12.3 ps, hold at FF unchanged in both modes
        (``runs/srx_port_route_6.rst``)
-     - open: with the swapped database saved from the extracting session, ``signoff`` passed ``slack`` but
-       failed ``routing``, ``drc`` and ``lvs`` (the extraction had rewritten the wires). Applied in a session of
-       their own, the same swaps give SIGNOFF PASS on route_6, with the final stage run by hand
+     - passes: with the swapped database saved from the extracting session, ``signoff`` failed ``routing``,
+       ``drc`` and ``lvs`` (the extraction had rewritten the wires). Applied in a session of their own, the same
+       swaps give SIGNOFF PASS on route_6 in ``make signoff`` from a clean clone of 23c7696
