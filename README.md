@@ -12,16 +12,13 @@ under the top `tislit_srx`.
 The block is **not signed off**. The top cannot give SIGNOFF PASS while `signoff`'s own IR figure for the top
 stays wrong; every other check of its latest layout passes (see Open).
 
-- `srx_port` (route_5): **SIGNOFF PASS**, 29 checks, in the `make signoff` run of route_7 (make at 1a3dad1),
-  as in its `signoff` run on the build of 99cd7a9. Its layout is the one that release 1.0 rebuilt byte for
-  byte from a clean checkout. Every top figure here rests on it.
-- `srx_port` route_6 (`make signoff` from a clean clone of eaf494c, with one gate at the core clock
-  multiplexer): meets its shift share of the core insertion (238.5 ps against 241.5 ps), but gave SIGNOFF FAIL
-  on one setup path, -26.6 ps from `scan_in[1]` into a lane 0 flop, which the flow's shift hold repair had
-  padded. The partition's ECO stage now mends such paths by faster threshold voltages. Its first form passed
-  `slack` but broke the routed wires; with the form now in the flow, route_6's ECO database gives **SIGNOFF
-  PASS** (28 checks, setup +12.3 ps, hold +11.2 ps) after a final stage run by hand at 4b2a339. `make` has not
-  yet rebuilt it in one run, and the top does not use it yet (`runs/srx_port_route_6.rst`).
+- `srx_port` route_6: **SIGNOFF PASS**, 28 checks, in `make signoff` from a clean clone of 23c7696
+  (`runs/srx_port_route_6.rst`): setup +12.3 ps, hold +11.2 ps, and every partition target script passes,
+  among them its share of the core insertion in shift (238.5 ps against 241.5 ps). It has one gate at the core
+  clock multiplexer more than route_5, and its ECO stage mends one scan input's setup step by faster threshold
+  voltages.
+- `srx_port` route_5: **SIGNOFF PASS**, 29 checks, in the `make signoff` run of route_7 (make at 1a3dad1). Every
+  top figure here still rests on it; it misses its share of the core insertion in shift by 20.4 ps.
 - `tislit_srx` (route_7, flow at 91f218e, final stage and sign-off by `make signoff` at 1a3dad1): **SIGNOFF
   FAIL** in that run, 27 checks passed, with `slack` and `record` failed only on the project's stale records of
   route_6 (a pending row under which nothing failed any more, and the recorded hold figure) and `ir` open.
@@ -33,10 +30,12 @@ stays wrong; every other check of its latest layout passes (see Open).
   latches, whose cause 91f218e fixed (`runs/tislit_srx_route_6.rst`).
 
 Release 1.0 is one `make signoff` run from a clean clone of **af36baa**, recorded in **920fbb7**, tagged `v1.0`
-(`runs/release_1_0.rst`): both levels SIGNOFF FAIL there. route_6 is `make signoff` from a clone of 6919387
-whose `build/` held only the partition's route_5 stages; it rebuilt the top from synthesis in 3 h 31 min.
-route_7 kept route_6's stages up to the func hold stage, was routed by `make` at 91f218e, and got its final
-stage, sign-off runs and target scripts from `make signoff` at 1a3dad1 on that build in 1 h 26 min.
+(`runs/release_1_0.rst`): both levels SIGNOFF FAIL there. route_7 of the top kept route_6's stages up to the
+func hold stage, was routed by `make` at 91f218e, and got its final stage, sign-off runs and target scripts from
+`make signoff` at 1a3dad1. The last run from a clean checkout, `make signoff` at 23c7696
+(`runs/release_run_23c7696.rst`), rebuilt and signed off the partition, and stopped in the top's global route
+stage on a router fault (GRT-0183), which c556a4e cures by taking the clock tree's root rules off before
+routing. The top has not yet been built to the end on partition route_6.
 The RTL is frozen at 5dc8398 with one later change, the lockup latches at the partition boundaries
 (`runs/rtl_freeze.rst`).
 
@@ -84,7 +83,7 @@ Closed:
   and all of them run in `make -j4 test`.
 - Four-state reset run in Icarus on both levels (`make fourstate`).
 - Constraints of both levels in `func` and `shift`. `signoff run --early` gives SIGNOFF PARTIAL on both levels.
-- Partition route_5: SIGNOFF PASS.
+- Partition route_5 and route_6: SIGNOFF PASS, route_6 in one `make signoff` from a clean checkout (23c7696).
 - Top route_7 (flow at 91f218e, `make signoff` at 1a3dad1): setup (no miss), hold at SS, TT and FF in both
   modes, slew and capacitance, flat timing at every corner and mode, `rtl`, `equiv`, `gatesim`, `structure`,
   `crossings`, `bench`, `coverage`, `mutants`, `routing`, `lvs`, `drc`, `levels` and `clocks` pass, and the
@@ -95,7 +94,7 @@ Closed:
   1.0, route_6 and route_7; their bad inputs in `runs/handoff_checks.rst`). `make signoff` runs from a clean
   checkout to the end in 5 h 47 min (`runs/release_1_0.rst`).
 
-Open (each is in `signoff/pending`):
+Open (the first two are in `signoff/pending`):
 - Top IR drop in `signoff`: 2.73% and 3.93%, a fault of the command, which draws each partition's power at the
   middle of each of its supply pin shapes and so puts 111 mA on one column of the top's grid. Tried again at
   1.6d on route_5, route_6 and route_7 with the same figures. The project's script, which draws it along the
@@ -104,16 +103,14 @@ Open (each is in `signoff/pending`):
   136.4 ps (func) in release 1.0. Three attempts are listed in `signoff/pending`. What remains is the spread of
   the top's own clusters (about 145 ps in both modes) and, in shift, the `clk_reg` divider, which the tree
   clocks from the trunk node for the register clock's sake and which is an ordinary scan flop in shift.
-- The partition's core insertion in shift is 20.4 ps over its share on route_5, the partition that the top
-  uses. route_6 meets it with one AO22 at the core multiplexer (238.5 ps), but missed setup by 26.6 ps on a
-  scan input's step; the ECO fix for that (`runs/srx_port_route_6.rst`) has no `signoff` run yet.
-- No single run from a clean checkout has built both levels of the current flow. route_7 kept route_6's early
-  stages and the partition's route_5. A `make signoff` from a clean clone of eaf494c built the partition
-  (route_6) and ran its sign-off, but had not finished the top when this was written, and the partition's ECO
-  has changed since.
+- The top on partition route_6, and so one run from a clean checkout that builds both levels of the current
+  flow to the end. route_7's figures rest on route_5, whose core insertion in shift is 20.4 ps over its share.
 - A partition view with `scan_clk` arcs is not built, so the top times the steps from the partitions into its
   lockup latches in shift from the partitions' lane clock pins with no latency inside them (pessimistic; flat
   timing reads the true figure).
+- Since c556a4e the top's clock root nets route at the default spacing, because with the tree builder's
+  double-spacing rules on them the global router stopped (GRT-0183). Crosstalk is analysed neither by the flow
+  nor by `signoff`.
 
 ## Tools
 
