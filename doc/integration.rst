@@ -279,14 +279,15 @@ capacitance pass at the top. Each of the first three is listed in ``signoff/pend
 * Core clock skew through the hierarchy, 142.2 ps in ``func`` and 287.1 ps in ``shift`` against 100 ps. In
   ``shift`` the ``clk_reg`` divider, an ordinary scan flop there, is clocked about 140 ps ahead of the other
   sinks; without it the spread is about 145 ps in both modes.
-* The partition's core insertion in ``shift``, 261.9 ps against its 241.5 ps share. The partition's clock-tree
-  stage has a fix that is not yet routed.
+* The partition's core insertion in ``shift``, 261.9 ps against its 241.5 ps share on route_5. route_6, which
+  signs off in ``make signoff`` from a clean checkout at 23c7696, meets it (238.5 ps), but the top has not yet
+  been built on it.
 * Top static drop in ``signoff`` above the 2.2% share (2.73% on VDD, 3.93% on VSS), where the command draws
   each partition's power on one column of the top's grid. The project's script reads 0.898% and 1.070%.
 * The timing views have no arc from the partition's ``scan_clk`` pin, so in ``shift`` the top times the steps
   from each partition's ``scan_out`` pins into its lockup latches from the lane clock pins, with no latency
   inside the partition. This is pessimistic for hold; flat timing passes at every corner and mode.
 * The Liberty views give no timing at the AXI4-Lite ports, ``irq`` or in ``shift`` (hand-off view checks).
-* The top's ECO swaps threshold voltages only, with no routing. A detailed route on the routed top passes
-  over the whole die for any change, and the partition's ECO route stopped with DRT-1231 on an untouched pin
-  when run on an unchanged database, so an ECO that adds cells is not available at either level.
+* The top's ECO swaps threshold voltages only, with no routing, since a detailed route on the routed top
+  passes over the whole die for any change. The partition's ECO does add cells: on route_6 it added one buffer
+  and routed 247 nets again in 23 minutes with no violation left.
