@@ -455,3 +455,15 @@ row names the run that showed the fault.
      - passes: with the swapped database saved from the extracting session, ``signoff`` failed ``routing``,
        ``drc`` and ``lvs`` (the extraction had rewritten the wires). Applied in a session of their own, the same
        swaps give SIGNOFF PASS on route_6 in ``make signoff`` from a clean clone of 23c7696
+   * - C20
+     - medium
+     - with the partition's route_6 views the top's placement moved slightly, and the global route stage's setup
+       repair stopped in its first pass with GRT-0183 (heap underflow in 3D maze routing) on a signal net of the
+       band (``make signoff`` at 23c7696). Repeating ``-resistance_aware`` on the incremental start changed
+       nothing, and leaving it off cost the reset chain to ``u_port3`` its margin
+     - the global route stage takes the tree builder's root rules (double spacing on 16 root nets) off before
+       its first pass, so the root nets route at the default spacing
+     - trial of the stage on the same placement: no stop, -127.8 ps after repair on 9 flow-only endpoints
+       against route_6's -131.6 ps (``runs/release_run_23c7696.rst``)
+     - fixed in the flow at c556a4e. ``make signoff`` at c556a4e repeated the trial's stage exactly; the top's
+       later stages on it are recorded with their run
