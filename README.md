@@ -35,7 +35,9 @@ func hold stage, was routed by `make` at 91f218e, and got its final stage, sign-
 `make signoff` at 1a3dad1. The last run from a clean checkout, `make signoff` at 23c7696
 (`runs/release_run_23c7696.rst`), rebuilt and signed off the partition, and stopped in the top's global route
 stage on a router fault (GRT-0183), which c556a4e cures by taking the clock tree's root rules off before
-routing. The top has not yet been built to the end on partition route_6.
+routing. route_8, the top on partition route_6 from `make signoff` at c556a4e on that build, routed with one
+short left against the partition's abstract at `u_port3`'s `lane1_clk` pin (`runs/tislit_srx_route_8.rst`);
+its later steps had not ended when this was written.
 The RTL is frozen at 5dc8398 with one later change, the lockup latches at the partition boundaries
 (`runs/rtl_freeze.rst`).
 
@@ -105,6 +107,9 @@ Open (the first two are in `signoff/pending`):
   clocks from the trunk node for the register clock's sake and which is an ordinary scan flop in shift.
 - The top on partition route_6, and so one run from a clean checkout that builds both levels of the current
   flow to the end. route_7's figures rest on route_5, whose core insertion in shift is 20.4 ps over its share.
+  route_8, the top on route_6, leaves one M5 short at `u_port3/lane1_clk`, where the top's wire runs 35 nm into
+  the abstract's obstruction over the pin's end (the same net in the merged layout). The top's ECO stage does
+  not route, so it cannot yet mend it.
 - A partition view with `scan_clk` arcs is not built, so the top times the steps from the partitions into its
   lockup latches in shift from the partitions' lane clock pins with no latency inside them (pessimistic; flat
   timing reads the true figure).
