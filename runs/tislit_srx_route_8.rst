@@ -32,13 +32,22 @@ end, where the partition's own wire of that net leaves the pin. The top's wire r
 into that obstruction. In the merged layout both shapes belong to the same net, so it is a short only against
 the abstract; route_5's abstract has the same pin and obstruction, and route_7 was routed without it.
 
-The top's ECO stage swaps threshold voltages only and does not route, so the short stays in the final
-database. Repairing it needs an ECO step that takes the net's wires off and routes it again, as the
-partition's ECO stage does.
+ECO and final stages
+--------------------
+
+The ECO stage (05:52 to 05:58 UTC) read setup at SS on the extracted routes with the sign-off SDC at
+-241.5 ps on 10 endpoints, the steps into the top's lockup latches as in route_7 (-242.9 ps there), and hold at
+FF in func at -2.1 ps. It swapped 117 cells to other threshold voltages (105 for setup, 12 for hold), which left
+setup at 0.0 ps at SS and FF and hold at FF at +4.4 ps in both modes in its own sessions, and applied them to the
+routed database with its 55,540 routed nets kept. It does not route, so the short stays in the final database.
+Repairing it needs an ECO step that takes the net's wires off and routes it again, as the partition's ECO
+stage does. The final stage and the merged GDS were written at 06:01 UTC.
+
+.. image:: tislit_srx_route_8.png
 
 Not yet run
 -----------
 
-The ECO and final stages, the top's ``signoff`` run, its target scripts, the scan shift runs and the hand-off
-views of this ``make signoff`` were still running when this was written, and no figure of them is recorded
-here.
+The top's ``signoff`` run, its target scripts and the hand-off views of this ``make signoff`` (phase 3, from
+06:01 UTC) were still running when this was written, and no figure of them is recorded here. The partition's
+scan shift run passed.
