@@ -1,5 +1,5 @@
-Top route_8: the top on partition route_6, one short left by the router
-========================================================================
+Top route_8: the top on partition route_6, one router short and a flat hold miss in shift
+==========================================================================================
 
 route_8 is the top of ``make signoff`` at c556a4e on the ``build/`` of the clean run at 23c7696
 (``runs/release_run_23c7696.rst``), which holds partition route_6 and the top's stages up to the shift hold
@@ -45,9 +45,52 @@ stage does. The final stage and the merged GDS were written at 06:01 UTC.
 
 .. image:: tislit_srx_route_8.png
 
-Not yet run
------------
+Sign-off and target scripts
+---------------------------
 
-The top's ``signoff`` run, its target scripts and the hand-off views of this ``make signoff`` (phase 3, from
-06:01 UTC) were still running when this was written, and no figure of them is recorded here. The partition's
-scan shift run passed.
+Phase 3 of the run ended at 06:53 UTC (``make signoff`` reported 3 of its 22 steps failed). The top's
+``signoff`` run (``-j 9``, 52 minutes):
+
+.. code-block:: text
+
+   SIGNOFF FAIL tislit_srx (not signed off): 27 passed; failed: routing; open: ir; not applicable: lock, frozen,
+   antenna, rebuilt, faults
+   fail rules/Short/M5: 1 in build/signoff/tislit_srx/routing/violations.txt: inst:u_port3 and p3_lane1_clk at
+   699.132 2.369 um
+   fail drop/VDD: 2.7344 % (at most 2.2), 17.2 mV at u_port0 (106.125, 30.152) [open: tool: ...]
+   fail drop/VSS: 3.9306 % (at most 2.2), 24.8 mV at u_port1 (325.512, 37.92) [open: tool: ...]
+
+``slack`` (45 of 45 items: setup 0.0 ps, hold +4.4 ps at FF), ``electrical``, ``drc``, ``lvs`` and ``record``
+pass, with 54,292 placed cells, 8,353.0 um2 of cells (69.6%) and 388.6 mW. ``ir`` was tried again on its ``tool:`` row and reads the same figures at the same places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - route_8
+   * - ``clocks-tislit_srx``
+     - fails on the listed core skew: insertion 508.3 ps (func) and 537.4 ps (shift), skew 142.0 ps and
+       288.3 ps; lane clocks 154.9 ps and 37.1 ps (func), 114.2 ps and 32.9 ps (shift)
+   * - ``flat-timing``
+     - fails: hold at FF in shift -6.5 ps at ``u_units/captured_realign[18]`` D (five top registers fed from
+       the partitions miss); setup 0.0 ps, hold at SS +34.9 ps (func) and +3.3 ps (shift), at FF +4.4 ps (func)
+   * - ``ir-drop-tislit_srx``
+     - 0.813% (VDD) and 1.037% (VSS) against the 2.2% share
+   * - ``slvt-share-tislit_srx``, ``channels``
+     - 13.7%, 11.66 um
+   * - ``scan-shift-srx_port``, ``scan-shift-tislit_srx``, ``handoff``
+     - pass
+
+The flat hold miss is new against route_7 (+5.2 ps). ``signoff`` times the top on the partitions' views,
+which are written from the func SDC and have no ``scan_clk`` arc, and reads +4.4 ps. Partition route_6
+reaches its core registers 23.4 ps earlier in shift than route_5 (238.5 ps against 261.9 ps), so its outputs
+launch earlier in shift than the views say, and the top's shift hold repair does not see it. The miss is
+listed in ``signoff/pending``.
+
+What is open
+------------
+
+* The short at ``u_port3/lane1_clk``: an ECO step that takes the net's wires off and routes it again.
+* Flat hold at FF in shift: partition views with ``scan_clk`` arcs, or a shift hold margin at the top
+  registers fed from the partitions.
+* ``ir`` (the command's fault) and the core skew through the hierarchy, as in route_7.

@@ -35,9 +35,10 @@ func hold stage, was routed by `make` at 91f218e, and got its final stage, sign-
 `make signoff` at 1a3dad1. The last run from a clean checkout, `make signoff` at 23c7696
 (`runs/release_run_23c7696.rst`), rebuilt and signed off the partition, and stopped in the top's global route
 stage on a router fault (GRT-0183), which c556a4e cures by taking the clock tree's root rules off before
-routing. route_8, the top on partition route_6 from `make signoff` at c556a4e on that build, routed with one
-short left against the partition's abstract at `u_port3`'s `lane1_clk` pin (`runs/tislit_srx_route_8.rst`);
-its later steps had not ended when this was written.
+routing. route_8, the top on partition route_6 from `make signoff` at c556a4e on that build, gives **SIGNOFF
+FAIL** on `routing` alone (27 passed, `ir` open): one M5 short left against the partition's abstract at
+`u_port3`'s `lane1_clk` pin. Its flat timing misses hold at FF in shift by 6.5 ps, which `signoff` on the views
+does not see (`runs/tislit_srx_route_8.rst`). route_7 stays the top's best layout.
 The RTL is frozen at 5dc8398 with one later change, the lockup latches at the partition boundaries
 (`runs/rtl_freeze.rst`).
 
@@ -110,6 +111,7 @@ Open (the first two are in `signoff/pending`):
   route_8, the top on route_6, leaves one M5 short at `u_port3/lane1_clk`, where the top's wire runs 35 nm into
   the abstract's obstruction over the pin's end (the same net in the merged layout). The top's ECO stage does
   not route, so it cannot yet mend it.
+- Flat hold at FF in shift on route_8, -6.5 ps at top registers fed from the partitions (in `signoff/pending`).
 - A partition view with `scan_clk` arcs is not built, so the top times the steps from the partitions into its
   lockup latches in shift from the partitions' lane clock pins with no latency inside them (pessimistic; flat
   timing reads the true figure).
