@@ -97,7 +97,7 @@ Closed:
   1.0, route_6 and route_7; their bad inputs in `runs/handoff_checks.rst`). `make signoff` runs from a clean
   checkout to the end in 5 h 47 min (`runs/release_1_0.rst`).
 
-Open (the first two are in `signoff/pending`):
+Open (the IR, core skew and flat hold items are in `signoff/pending`):
 - Top IR drop in `signoff`: 2.73% and 3.93%, a fault of the command, which draws each partition's power at the
   middle of each of its supply pin shapes and so puts 111 mA on one column of the top's grid. Tried again at
   1.6d on route_5, route_6 and route_7 with the same figures. The project's script, which draws it along the
