@@ -2,7 +2,7 @@ Tislit-SRX design review
 ========================
 
 This is the result of the design review of the plan (R1 to R11), of a second reading of the fixed plan (S1 to
-S5), of faults that the benches found in the RTL and constraints (S6 to S16), and of cases found in closure on
+S5), of faults that the benches found in the RTL and constraints (S6 to S17), and of cases found in closure on
 the routed layouts (C1 to C22). Each row gives a failing case, the fix now in the specification, the test or
 run that covers it, and whether that test exists and passes.
 
@@ -304,6 +304,15 @@ Found by the benches
        half-cycle lane path, and the integration notes require a high and low time of at least 45%
      - ``signoff`` timing of both levels, with the locked lane period of 4.3394 ns
      - see the README for the run
+   * - S17
+     - high
+     - one lane leads every other active lane by 8 words and byte 0 of one sync word on it is damaged into a data
+       byte: that lane had no copy to pass over, found the next sync code first and passed over it, so the port
+       lost the packet behind it and charged that lane a no-word event at the hold limit
+     - a lane's pass-over ends after 32 words read, between the 29 words within which a copy lies and the 64
+       words to the next sync code
+     - srx_port bench run ``test=syncloss`` (``test_damaged_sync`` at N = 8, 4 and 2)
+     - passes. It fails on the earlier deskew
 
 The port core unit testbench (``tb/unit/run_srx_port_core.sh``) is not part of sign-off. It measures a deskew
 latency of exactly 6 cycles, and its stopped-lane check now expects exactly the 4 no-word events that the

@@ -340,10 +340,12 @@ discarded, and raise no health event.
   its way to the transport register.
 * Every later sync word must leave every active lane in the same common read. Otherwise the port raises a deskew
   error, closes any open packet with an error and deskews again from the next sync code. The lanes that carried
-  the sync word in the failed read search on from the next word. Every other active lane passes over the next
-  sync word that it finds, which is its own copy of that one, so a lane that slipped a word is charged only the
-  deskew error. The first lane to hold a sync word, a restart, a lane that is not ready or a read timeout ends
-  the pass-over.
+  the sync word in the failed read search on from the next word. Every other active lane passes over a sync
+  word that it finds among the first 32 words it reads after the failed read, which is its own copy of that
+  one, so a lane that slipped a word is charged only the deskew error. A copy lies at most 29 words of a lane's
+  stream after the failed read, and the next sync code at least 64, so the pass-over never takes the next sync
+  code, even on a lane whose sync word was damaged and which leads the other lanes. The 32nd word read, the
+  first lane to hold a sync word, a restart, a lane that is not ready or a read timeout ends the pass-over.
 * While any active lane is not ready, every active buffer is emptied as it fills and the deskew waits, so the
   port deskews once, after the last lane is ready. Because the ready bit comes a word's pipeline time after the
   lane's release, the words that the other lanes took in before that release are emptied too. A lane that stays
@@ -396,7 +398,8 @@ Events
    * - deskew error
      - a sync word that does not leave every active lane in the same read, charged to the lanes that disagree
        with the majority, or to every active lane on a tie. The lanes without the sync word then pass over their
-       copy of it
+       copy of it, if it comes within their next 32 words, and a lane whose sync word was damaged takes no
+       further event for it
    * - code, disparity, re-alignment
      - per word taken by a common read that carries the flag, and never for words discarded by the search
 

@@ -1083,6 +1083,7 @@ module srx_port_tb;
       u_sensor.stop();
     end
     test_word_slips();
+    test_damaged_sync();
   endtask
 
   // NO-WORD SPACING
@@ -1687,6 +1688,85 @@ module srx_port_tb;
     wait_sensor_idle();
     repeat (400) @(negedge clk_core);
     u_sensor.stop();
+  endtask
+
+  // One lane leads every other active lane by 8 words, and byte 0 of one sync word on it is damaged into a
+  // data byte of the same running disparity. The port must deskew on the next sync code, deliver the packet
+  // right behind it, and charge that lane its code error and its deskew error only.
+  task automatic test_damaged_sync();
+    localparam int D0_1 = 8'h20;   // flips the running disparity as K28.5 does
+    int codes [3] = '{3, 2, 1};
+    logic [31:0] errors_old;
+    logic [31:0] errors_new;
+    logic [23:0] map;
+    string what;
+    int target;
+    int lead;
+    int last;
+    int expected;
+    int code [8];
+
+    foreach (codes[k]) begin
+      map = random_map();
+      pulse_reset(16);
+      u_sensor.setup_generator(4.3403, codes[k], map, 256, 0);
+      lead = u_sensor.physical_lane($urandom_range((1 << codes[k]) - 1));
+      for (int i = 0; i < 8; i++) begin
+        if (i != lead) begin
+          repeat (32) u_sensor.symbols[i].push_back(IDLE);
+          u_sensor.skew_words[i] += 8;
+        end
+      end
+      u_sensor.sync_gap = $urandom_range(400, 300);
+      reg_write_word(CW_LENGTH, 32'd256);
+      apply_remap(codes[k], map);
+      u_sensor.start();
+      what = $sformatf("damaged sync word on leading lane %0d at N = %0d", lead, 1 << codes[k]);
+      queue_traffic(3, 100, 400);
+      wait_exact(3, 20.0, {what, ", start-up"});
+      wait_sensor_idle();
+
+      // byte 0 of the next sync word on the leading lane
+      clear_health();
+      reg_read(DESKEW_ERRORS, errors_old);
+      target = u_sensor.syncs_sent + 1;
+      while (u_sensor.syncs_sent < target) begin
+        @(negedge clk_core);
+      end
+      last = u_sensor.symbols[lead].size() - 4;
+      if (last < 0 || u_sensor.symbols[lead][last] != K28_5) begin
+        fail({what, ": the sync word was not found in the lane queue"});
+      end else begin
+        u_sensor.symbols[lead][last] = D0_1;
+      end
+
+      // a packet right behind the next sync code
+      target = u_sensor.syncs_sent + 1;
+      while (u_sensor.syncs_sent < target) begin
+        @(negedge clk_core);
+      end
+      u_sensor.send(u_sensor.make_packet($urandom_range(400, 100)));
+      wait_exact(1, 10.0, {what, ": the packet behind the next sync code"});
+      wait_sensor_idle();
+      repeat (400) @(negedge clk_core);
+
+      reg_read(DESKEW_ERRORS, errors_new);
+      if (errors_new != errors_old + 1) begin
+        fail($sformatf("%s: DESKEW_ERRORS went from %0d to %0d, expected one more", what, errors_old, errors_new));
+      end
+      // at N = 2 the error is a tie, which is charged to both lanes
+      for (int i = 0; i < 8; i++) begin
+        expected = int'(i == lead || (codes[k] == 1 && (i == u_sensor.physical_lane(0) || i == u_sensor.physical_lane(1))));
+        if (count_noword[i] != 0 || count_deskew[i] != expected) begin
+          fail($sformatf("%s: lane %0d raised %0d no-word and %0d deskew events, expected 0 and %0d", what, i,
+                         count_noword[i], count_deskew[i], expected));
+        end
+      end
+      code = '{default: 0};
+      code[lead] = 1;
+      check_line_events(what, code, '{default: 0});
+      u_sensor.stop();
+    end
   endtask
 
   // RUN

@@ -143,8 +143,31 @@ module srx_deskew #(
   // SYNC WORD SKIP
   // A deskew error leaves the lanes that carried the sync word past it, while a late lane still has its own
   // copy ahead. The lanes without the sync word in the failed read pass over the next one they find, so the
-  // search starts from a sync word that every lane still has. The first lane to hold ends every skip,
-  // because a lane whose sync word was corrupted has no copy left to pass over.
+  // search starts from a sync word that every lane still has. A copy lies within 29 words of a lane's own
+  // stream after the failed read and the next sync code at least 64 words after it, so a lane's skip ends
+  // after 32 words read. A lane whose sync word was damaged has no copy, and that limit keeps it from passing
+  // over the next sync code when it leads the other lanes.
+  logic [LANES-1:0][4:0] skip_words;   // words read since the deskew error
+  logic [LANES-1:0]      skip_ended;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      skip_ended[lane] = search_result[lane] & (&skip_words[lane]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n || sync_error) begin
+      skip_words <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (skipping[lane] && search_result[lane]) begin
+          skip_words[lane] <= skip_words[lane] + 5'd1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       skipping <= '0;
@@ -153,7 +176,7 @@ module srx_deskew #(
     end else if (restart || waiting_ready || timeout || |found) begin
       skipping <= '0;
     end else begin
-      skipping <= skipping & ~sync_seen;
+      skipping <= skipping & ~sync_seen & ~skip_ended;
     end
   end
 

@@ -109,9 +109,6 @@ Open (the items with a row in `signoff/pending` are marked so):
   extracted parasitics, as the ECO's first session does, which read that removal at +26.5 ps.
 - A partition view with `scan_clk` arcs is not built, so the top times the steps from the partitions in shift
   through the functional arcs.
-- After a deskew error the lanes without the sync word pass over their next one. A lane whose sync word was
-  corrupted rather than late can then pass over a good sync word and take one no-word event more, when its copy
-  comes ahead of every other lane's. No test covers that case.
 - The top's mutant check passes with 7 survivors: 23 and 28 act only in scan mode, which the top bench does not
   enter, and 11, 18, 94, 97 and 102 are in partition logic that the top bench does not reach (the partition's own
   mutant check passes).
