@@ -4,7 +4,7 @@ source $::env(PROJECT_ROOT)/flow/scripts/tislit_srx_load.tcl
 # corners loaded clk_reg takes the slow latency up to its divider at FF too. In
 # route_3 a scan step between two clusters (captured_row_data[486] SI) read
 # +15 ps after the hold stages, -9.8 ps on the global routes and -24.2 ps at
-# sign-off. The margin is the hold stages' own.
+# sign-off.
 set ::env(CORNERS) fast
 set ::clock_tree_built 1
 load_stage 8_0_global_route.odb
@@ -28,7 +28,7 @@ report_scene
 set before [llength [$block getInsts]]
 global_route -start_incremental
 set_false_path -hold -from [get_ports {rst_n m_axis_tready}]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 unset_path_exceptions -hold -from [get_ports {rst_n m_axis_tready}]
 set_placement_padding -global -left 1 -right 1
 detailed_placement

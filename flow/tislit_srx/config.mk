@@ -50,6 +50,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/srx_port_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/srx_port_fast.lib
 export HOLD_SLACK_MARGIN = 15
+# Hold on the global routes gets 10 ps more, because detailed routing took
+# route_9's FF hold from the 15 ps margin there to -6.9 ps before its ECO.
+export ROUTE_HOLD_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
 
 # FLOORPLAN AND PLACEMENT
