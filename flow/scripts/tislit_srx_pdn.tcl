@@ -32,6 +32,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.76 -offset [expr {3.0 + $strip}]
+# The strip's M5 straps end below the partition keepout, where no core M6 strap
+# runs. One M6 pair centred between the core edge and the keepout (y 0.76 to
+# 1.44 um) takes them up to M7. Without it channel repair laid M6 straps of its
+# own, in the lane pin band and over the partitions.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.76 -offset 0.368 \
+    -number_of_straps 1
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.9 -pitch 5.0 -offset [expr {1.0 + $strip}]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 5.066 -pitch 13.332 -offset 17.04
@@ -60,7 +66,27 @@ add_pdn_stripe -grid fifos -layer M5 -width 0.216 -spacing 0.144 -pitch 1.2 -off
 add_pdn_connect -grid fifos -layers {M4 M5}
 add_pdn_connect -grid fifos -layers {M5 M6}
 
+# PARTITION KEEPOUT
+# The partition abstract obstructs M4 to M6 only where it has metal, so the core
+# M5 and M6 straps ran on into the footprints, and the stubs they left drew
+# channel repair straps on M6 across the lane pins (route_9's south edge
+# violations). Blockages over each partition and 0.5 um south of it keep the top
+# grid out. They are removed after pdngen so that the router still reaches the
+# lane pins.
+set block [ord::get_db_block]
+set keepout {}
+foreach inst [masters_of srx_port] {
+    set box [$inst getBBox]
+    set south [expr {[$box yMin] - [dbu 0.5]}]
+    foreach name {M4 M5 M6} {
+        set layer [[ord::get_db_tech] findLayer $name]
+        lappend keepout [odb::dbObstruction_create $block $layer [$box xMin] $south [$box xMax] [$box yMax]]
+    }
+}
+
 pdngen
+foreach obstruction $keepout { odb::dbObstruction_destroy $obstruction }
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 check_supplies
