@@ -77,6 +77,10 @@ Changes after the freeze
        credit flag from the next entry count
      - srx_port bench run ``test=saturate`` at ``CW_LENGTH`` = 9: three back-to-back 16,384-byte packets at line
        rate lost, and the decoder unit bench: 3.13 symbols per cycle at n = 9
+   * - bbeb99c
+     - a lane's pass-over after a deskew error ends after 32 words read
+     - srx_port bench run ``test=syncloss`` (``test_damaged_sync``): a leading lane whose sync word was damaged
+       passed over the next sync code, and the packet behind it was lost
 
 On the RTL with these changes (c5284d9), ``signoff run --only design,bench`` passes at both levels. Each change's
 own branch passed ``design``, ``bench``, ``coverage`` (100% of lines and branches at the partition) and the
