@@ -905,7 +905,9 @@ the top, because the drops of the two levels add. Both are analysed at SS.
 * Top: M7 straps landing on the partition pins, and M8 and M9 meshes fed at the bumps. We assume bumps on a
   40 um pitch for each rail, at the positions given in the integration notes. As built
   (``flow/scripts/tislit_srx_pdn.tcl``): M1 and M2 rails, M5 straps of 0.12 um every 5.4 um and M6 straps of
-  0.288 um every 5.76 um in the band and channels, as in the partition; M7 straps of 0.544 um every 5.4 um
+  0.288 um every 5.76 um in the band and channels, as in the partition, with one M6 pair along the strip of lane
+  buffers below the partitions; no top power on M4 to M6 over a partition or within 0.5 um south of it, where
+  the lane nets reach their pins; M7 straps of 0.544 um every 5.4 um
   over the whole die, crossing every partition M6 supply pin; M8 straps of 1.6 um every 5 um; and M9 straps of
   1.6 um on a third of the bump pitch (13.332 um), with VSS 6.67 um east of VDD, so that every bump column of
   either rail has a strap of its own rail under it. The M9 straps are the block's supply pins. On the 40 um
