@@ -44,7 +44,7 @@ $(eval $(call top_stage,hold_shift,hold_slow,flow/scripts/tislit_srx_hold_shift.
 $(eval $(call top_stage,global_route,hold_shift,flow/scripts/tislit_srx_global_route.tcl,8_0_global_route.odb,7_3_hold_shift.odb))
 $(eval $(call top_stage,route_hold,global_route,flow/scripts/tislit_srx_route_hold.tcl,8_global_route.odb,8_0_global_route.odb))
 $(eval $(call top_stage,detail_route,route_hold,flow/scripts/detail_route.tcl,9_detail_route.odb,8_global_route.odb))
-$(eval $(call top_stage,eco,detail_route,flow/scripts/tislit_srx_eco.tcl flow/scripts/tislit_srx_eco_apply.tcl flow/scripts/tislit_srx_eco_vt.tcl flow/scripts/tislit_srx_eco_hold.tcl constraints/tislit_srx_shift.sdc,9_eco.odb,9_detail_route.odb))
+$(eval $(call top_stage,eco,detail_route,flow/scripts/tislit_srx_eco.tcl flow/scripts/tislit_srx_eco_apply.tcl flow/scripts/tislit_srx_eco_vt.tcl flow/scripts/tislit_srx_eco_hold.tcl constraints/tislit_srx_shift.sdc flow/tislit_srx/eco_swaps.txt,9_eco.odb,9_detail_route.odb))
 $(eval $(call top_stage,final,eco,flow/scripts/tislit_srx_final.tcl,6_final.odb,9_eco.odb))
 
 # The partition's GDS is merged into the top's by the flow's own stream step.

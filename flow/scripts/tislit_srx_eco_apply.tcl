@@ -3,7 +3,9 @@
 # router open, and the router's incremental pass then drops the detailed wires
 # of every net it marked: 243 nets were left open in the first build of the
 # top with this stage (signoff lvs). Here no router runs, so every wire stands.
-# Reads ECO_SWAPS (lines of "instance master"); writes 9_eco.odb.
+# Reads ECO_SWAPS and the named swaps (lines of "instance master"); writes
+# 9_eco.odb.
+source $::env(PROJECT_ROOT)/flow/scripts/tislit_srx_eco_vt.tcl
 read_db [file join $::env(RESULTS_DIR) 9_detail_route.odb]
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -17,18 +19,28 @@ proc routed_nets {block} {
 }
 set before [routed_nets $block]
 
-set handle [open $::env(ECO_SWAPS)]
+# NAMED SWAPS
+# flow/tislit_srx/eco_swaps.txt lists swaps read off sign-off's own reports of
+# this layout, which repair can't make: scan flops are dont_use, and it swaps
+# no clock buffer. Each must keep its pins, and a name that the layout
+# doesn't hold stops the stage.
 set count 0
-foreach line [split [read $handle] \n] {
-    if {[string trim $line] eq ""} continue
-    lassign $line name master_name
-    set inst [$block findInst $name]
-    set master [$db findMaster $master_name]
-    if {$inst eq "NULL" || $master eq "NULL"} { error "ECO swap: no $name or no $master_name" }
-    if {![$inst swapMaster $master]} { error "ECO swap: $name to $master_name refused" }
-    incr count
+foreach list [list $::env(ECO_SWAPS) $::env(PROJECT_ROOT)/flow/tislit_srx/eco_swaps.txt] {
+    set handle [open $list]
+    foreach line [split [read $handle] \n] {
+        if {[string trim $line] eq ""} continue
+        lassign $line name master_name
+        set inst [$block findInst $name]
+        set master [$db findMaster $master_name]
+        if {$inst eq "NULL" || $master eq "NULL"} { error "ECO swap: no $name or no $master_name" }
+        if {![same_layout [$inst getMaster] $master]} {
+            error "ECO swap: $name from [[$inst getMaster] getName] to $master_name changes its pins"
+        }
+        if {![$inst swapMaster $master]} { error "ECO swap: $name to $master_name refused" }
+        incr count
+    }
+    close $handle
 }
-close $handle
 
 set after [routed_nets $block]
 if {$after ne $before} {
