@@ -44,7 +44,7 @@ before its shift removal ECO, with that run's `signoff` run and target scripts.
 | decoder rate, `srx_port` (`decode_gbps`) | 4.5 GB/s or more | 8.84 GB/s (7.857 symbols per cycle at P = 8, n = 256); 5.07 GB/s at the shortest codewords (n = 9), which eight lanes at +200 ppm load to 73% | partition sign-off bench; decoder unit bench at every n |
 | payload delivered, four ports at line rate (`delivered_pct`) | 100% | 100% | top route_9, sign-off bench |
 | sync detect to first aligned row | 7 core cycles or fewer | 6 cycles at N = 8, 4, 2 and 1 (`make deskew-latency`) | `make signoff` at ac6d670 |
-| Gray pointer bus delay and spread | 889 ps, 300 ps | 328.5 ps and 97.5 ps at SS, 159.1 ps and 48.9 ps at FF, func and shift (`make gray-buses`) | partition route_7 |
+| Gray pointer bus delay and spread | 889 ps, 300 ps | 319.2 ps and 94.9 ps at SS, 157.6 ps and 46.8 ps at FF, func and shift (`make gray-buses`) | partition route_8 |
 | core clock insertion and skew, through the hierarchy | 600 ps, 100 ps | 512.9 ps and 148.5 ps (func), 542.1 ps and 290.6 ps (shift): skew misses (`make clocks-tislit_srx`) | top route_9 |
 | lane clock insertion and skew, through the hierarchy | 350 ps, 80 ps | 176.4 ps and 59.5 ps (func), 139.4 ps and 54.9 ps (shift) | top route_9 |
 | SLVT share, top | 35% or less | 12.9% | top route_9 |
@@ -53,15 +53,15 @@ before its shift removal ECO, with that run's `signoff` run and target scripts.
 | setup and hold, extracted, top | 0 | setup: no miss at any corner; hold at FF -0.109 ps on one endpoint (`u_units/row_data[469]`) in both modes, which the ECO's slower flavours could not mend | top route_9 |
 | routing and DRC, top | 0 | 4 router violations at the partitions' south edge (`routing` fails); `lvs` fails on one of them, a short of `p1_lane1_clk` to VSS on M6 | top route_9 |
 | flat timing, func and shift | 0 | no setup miss in either mode; hold at SS +32.8 ps (func) and +1.0 ps (shift); hold at FF -0.2 ps (func) and -7.9 ps (shift) miss (`make flat-timing`) | top route_9 |
-| SLVT share, partition | 35% or less | 21.5% | partition route_7 |
-| starting utilization, partition | 52% | 51.69% (the core is rounded to the row and site grid) | partition route_7 |
-| M6 reservation, a third of the tracks | 33.3% free or more | 53.0% free | partition route_7 |
-| core insertion, partition share | 241.5 ps | 223.0 ps (func), 232.8 ps (shift), skew 57.5 ps and 57.6 ps (`make clocks-srx_port`) | partition route_7 |
-| lane clock insertion and skew, partition | 350 ps, 80 ps | 175.6 ps and 59.4 ps (func), 139.3 ps and 54.9 ps (shift) | partition route_7 |
-| static IR drop, partition | 0.8% | 0.77% (`signoff`), 0.676% and 0.690% with the project's script | partition route_7 |
-| setup and hold, extracted, partition | 0 | setup +27.6 ps; hold +0.023 ps (shift, FF), +8.5 ps (func, FF), +5.7 ps (shift, SS) | partition route_7 |
-| slew, capacitance, routing, DRC, LVS, partition | 0 | all pass, no router violation | partition route_7 |
-| cells, `srx_port` | 24,000 estimated | 50,909 synthesized | partition route_7 |
+| SLVT share, partition | 35% or less | 21.8% | partition route_8 |
+| starting utilization, partition | 52% | 51.79% (the core is rounded to the row and site grid) | partition route_8 |
+| M6 reservation, a third of the tracks | 33.3% free or more | 52.8% free | partition route_8 |
+| core insertion, partition share | 241.5 ps | 223.5 ps (func), 227.7 ps (shift), skew 49.2 ps and 51.7 ps (`make clocks-srx_port`) | partition route_8 |
+| lane clock insertion and skew, partition | 350 ps, 80 ps | 163.6 ps and 51.8 ps (func), 128.8 ps and 47.4 ps (shift) | partition route_8 |
+| static IR drop, partition | 0.8% | 0.77% (`signoff`), 0.768% and 0.748% with the project's script | partition route_8 |
+| setup and hold, extracted, partition | 0 | setup +36.6 ps; hold +6.8 ps (func, FF), +8.8 ps (shift, FF), +17.1 ps (func, SS), +26.7 ps (shift, SS) | partition route_8 |
+| slew, capacitance, routing, DRC, LVS, partition | 0 | all pass, no router violation | partition route_8 |
+| cells, `srx_port` | 24,000 estimated | 51,155 synthesized, 52,502 placed | partition route_8 |
 
 The partition came out at twice its estimate: the decoder alone is about 15,300 cells against 6,200, and the
 eight lane front ends about 11,200 against 8,800. `SYMBOLS_PER_CYCLE` stays at 8, because P = 4 would give exactly
@@ -81,7 +81,7 @@ Closed:
   length from 8 to 256.
 - Four-state reset run in Icarus on both levels (`make fourstate`).
 - Constraints of both levels in `func` and `shift`. `signoff run --early` gives SIGNOFF PARTIAL on both levels.
-- Partition route_7: SIGNOFF PASS and every partition target script.
+- Partition route_8: SIGNOFF PASS and every partition target script.
 - Release 1.0, on the RTL before the mends, is tagged `v1.0` (`runs/release_1_0.rst`).
 - Project target scripts (`mk/targets.mk`) and the hand-off views (`make handoff`, their bad inputs in
   `runs/handoff_checks.rst`).
@@ -104,9 +104,6 @@ Open (the items with a row in `signoff/pending` are marked so):
 - Flat hold at FF on route_9: -7.9 ps in shift at top registers fed from the partitions, and -0.2 ps in func
   (`signoff/pending`). The partition views carry no `scan_clk` arc, so the top's shift hold repair times those
   steps on the functional arcs.
-- The partition's hold at FF in shift is +0.023 ps after its ECO: no slower flavour is left on those paths, and
-  hold buffers there would need an ECO route. The flow's stages before that session read the SDC before any
-  extracted parasitics, as the ECO's first session does, which read that removal at +26.5 ps.
 - A partition view with `scan_clk` arcs is not built, so the top times the steps from the partitions in shift
   through the functional arcs.
 - The top's mutant check passes with 7 survivors: 23 and 28 act only in scan mode, which the top bench does not
