@@ -3,7 +3,7 @@ Tislit-SRX design review
 
 This is the result of the design review of the plan (R1 to R11), of a second reading of the fixed plan (S1 to
 S5), of faults that the benches found in the RTL and constraints (S6 to S17), and of cases found in closure on
-the routed layouts (C1 to C22). Each row gives a failing case, the fix now in the specification, the test or
+the routed layouts (C1 to C23). Each row gives a failing case, the fix now in the specification, the test or
 run that covers it, and whether that test exists and passes.
 
 Bench runs are named by their plusargs. Both sign-off benches run every run listed in ``designs/srx_port.json``
@@ -549,7 +549,19 @@ row names the run that showed the fault.
    * - C22
      - medium
      - four router violations within 0.35 um of the partitions' south edge on the top's lane nets, against VSS
-       shapes and ``u_port3``'s abstract on M4 to M6 (top route_9); route_8 left one such short
-     - none yet
-     - ``signoff`` routing of the top
-     - open, listed in ``signoff/pending``
+       shapes and ``u_port3``'s abstract on M4 to M6 (top route_9); route_8 left one such short. The partition
+       abstract blocks M4 to M6 only where it has metal, so the top's M5 and M6 straps ran into the footprints
+       and pdngen's channel repair laid M6 straps across the lane pins
+     - the top grid blocks M4 to M6 over each partition and 0.5 um south of it while pdngen runs, and one M6
+       pair along the strip of lane buffers carries its M5 straps up (1cdf78c)
+     - ``signoff`` routing and lvs of the top
+     - pass on top route_10: no router violation and no short
+   * - C23
+     - medium
+     - on top route_10 sign-off read setup -25.5 ps at SS from the health monitor's registered reset and hold
+       -2.0 ps at FF into ``g_fifo[3].u_fifo/row_user[0]``; the ECO's repair could not swap the scan flops on
+       those paths (dont_use in the flow) and swaps no clock buffer
+     - five named threshold-voltage swaps applied by the ECO stage with its own (968ed91): both flops of the
+       setup path and the launch flop's leaf clock buffer to SLVT, the hold path's capture flop to RVT
+     - ``signoff`` slack of the top
+     - passes on route_10 with the swaps (hold +0.98 ps at FF in sessions of our own)

@@ -7,52 +7,50 @@ port, corrects each port's stream with a singly extended Reed-Solomon code over 
 It is built in ASAP7 at a 1.125 GHz core clock as a port partition `srx_port`, hardened once and placed four times,
 under the top `tislit_srx`.
 
-![tislit_srx route_9 after detailed routing, M2 to M7: the four partitions along the south edge, the band above](runs/tislit_srx_route_9.png)
+![tislit_srx route_10 after detailed routing, M2 to M7: the four partitions along the south edge, the band above](runs/tislit_srx_route_10.png)
 
-The block is **not signed off**. The RTL and constraints of c5284d9 mend five faults found at the ports (the
-decoder's rate at short codewords, the health monitor's threshold timing, K bytes in data positions, deskew
-restarts after a lane reset or a deskew error, a false overflow on a lane reset), and time the lane clocks at
-4,339.4 ps with every half-cycle lane path at a 45% high time (design review S10 to S16). The partition is laid out
-and signed off on them; the top is laid out on them and not signed off.
+The block is **not signed off**. The RTL of bbeb99c mends six faults found at the ports (the decoder's rate at
+short codewords, the health monitor's threshold timing, K bytes in data positions, deskew restarts after a lane
+reset or a deskew error, a false overflow on a lane reset, and a pass-over of the next sync code after a
+damaged sync word), and the constraints time the lane clocks at 4,339.4 ps with every half-cycle lane path at a
+45% high time (design review S10 to S17). Both levels are laid out on them by one `make signoff` in a clean
+clone, its partition stages built at 9c84546 and the rest at 968ed91 and 2becb84, which changed no partition
+input.
 
-- `srx_port` route_7: **SIGNOFF PASS**, 28 checks, on the build of `make signoff` at ac6d670 from a clean clone,
-  with the ECO stage of 7b2c0eb, which mends removal in `shift` at the lane reset chains by four slower cells
-  (`runs/srx_port_route_7.rst`). Setup +27.6 ps, hold +0.023 ps (shift, FF). `make signoff` at ac6d670 alone
-  gave SIGNOFF FAIL on that removal (-7.8 ps). Every partition target script passes on it.
-- `tislit_srx`: route_9, the top on the mended RTL, laid out by the same `make signoff` at ac6d670 on the
-  partition's views before that ECO (`runs/tislit_srx_route_9.rst`): **SIGNOFF FAIL**. `slack` (hold
-  -0.109 ps at FF on one endpoint), `routing` (4 violations at the partitions' south edge) and `lvs` (one of
-  them, a real short of `p1_lane1_clk` to VSS on M6) fail, and `ir` is open on the command's fault. `levels`
-  failed on the partition's report of that build, made before the partition's ECO, and `mutants` (25 of 30
-  caught) on that commit's top bench, which 1221ef2 answers with a check of `s_axil_aclk` in reset (the top's
-  mutant check passes in CI at 1221ef2 and later). Setup, `drc`, `electrical`, `equiv`, `bench`, `gatesim`,
-  `coverage`, `crossings`, `clocks`, `power` and `record` pass.
+- `srx_port` route_8: **SIGNOFF PASS**, 28 checks, with no ECO change (`runs/srx_port_route_8.rst`). Setup
+  +36.6 ps, hold +6.8 ps (func, FF). Every partition target script passes on it.
+- `tislit_srx` route_10, on route_8's views (`runs/tislit_srx_route_10.rst`): **SIGNOFF FAIL**. `slack` passes
+  (setup and hold at every corner in both modes, after the ECO's five named threshold-voltage swaps), and so do
+  `routing`, `lvs`, `drc`, `bench`, `gatesim`, `equiv`, `mutants` and `levels`. `electrical` is open on one slew
+  miss of 5 ps and `ir` on the command's fault (both in `signoff/pending`), and `record` failed on the cell
+  area, which the global-route hold stage's 7,470 hold buffers raised; `runs/signoff.csv` now holds this run's
+  figures.
 - The top's last complete layout on the earlier RTL is route_7 (flow at 91f218e, `make signoff` at 1a3dad1,
-  `runs/tislit_srx_route_7.rst`), which gave SIGNOFF OPEN with `ir` open; route_8 (`runs/tislit_srx_route_8.rst`)
-  left one router short at a partition pin.
+  `runs/tislit_srx_route_7.rst`), which gave SIGNOFF OPEN with `ir` open. Route_9 (`runs/tislit_srx_route_9.rst`),
+  the first top on the mended RTL, left four router violations at the partitions' south edge, which the grid
+  change of 1cdf78c removes.
 
 ## Targets and results
 
 Targets are those of the Statement of work: Tislit-SRX, section 4 (SS, 0.63 V, 100 C with OCV). Every figure names
-the run that made it. Partition figures come from route_7 (`runs/srx_port_route_7.rst`): the `signoff` run at
-7b2c0eb on the build of `make signoff` at ac6d670 and the target scripts on the same build. Top figures come from
-route_9 (`runs/tislit_srx_route_9.rst`), the top of the same `make signoff` at ac6d670, on the partition's views
-before its shift removal ECO, with that run's `signoff` run and target scripts.
+the run that made it. Partition figures come from route_8 (`runs/srx_port_route_8.rst`) and top figures from
+route_10 (`runs/tislit_srx_route_10.rst`), both from the same `make signoff` in a clean clone (top stages and
+sign-off at 968ed91 and 2becb84), with that run's `signoff` runs and target scripts.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | decoder rate, `srx_port` (`decode_gbps`) | 4.5 GB/s or more | 8.84 GB/s (7.857 symbols per cycle at P = 8, n = 256); 5.07 GB/s at the shortest codewords (n = 9), which eight lanes at +200 ppm load to 73% | partition sign-off bench; decoder unit bench at every n |
-| payload delivered, four ports at line rate (`delivered_pct`) | 100% | 100% | top route_9, sign-off bench |
-| sync detect to first aligned row | 7 core cycles or fewer | 6 cycles at N = 8, 4, 2 and 1 (`make deskew-latency`) | `make signoff` at ac6d670 |
+| payload delivered, four ports at line rate (`delivered_pct`) | 100% | 100% | top route_10, sign-off bench |
+| sync detect to first aligned row | 7 core cycles or fewer | 6 cycles at N = 8, 4, 2 and 1 (`make deskew-latency`) | `make signoff` at 968ed91 |
 | Gray pointer bus delay and spread | 889 ps, 300 ps | 319.2 ps and 94.9 ps at SS, 157.6 ps and 46.8 ps at FF, func and shift (`make gray-buses`) | partition route_8 |
-| core clock insertion and skew, through the hierarchy | 600 ps, 100 ps | 512.9 ps and 148.5 ps (func), 542.1 ps and 290.6 ps (shift): skew misses (`make clocks-tislit_srx`) | top route_9 |
-| lane clock insertion and skew, through the hierarchy | 350 ps, 80 ps | 176.4 ps and 59.5 ps (func), 139.4 ps and 54.9 ps (shift) | top route_9 |
-| SLVT share, top | 35% or less | 12.9% | top route_9 |
-| top channels | 12 um or less | 11.66 um | top route_9 |
-| static IR drop, top | 2.2% | 2.78% (VDD) and 3.84% (VSS) in `signoff`, which draws each partition's power on one column (a fault of the command, see Open); 0.833% (VDD) and 1.130% (VSS) with the project's script, which draws it along the partitions' pins and feeds the top at the stated bumps (`make ir-drop-tislit_srx`) | top route_9 |
-| setup and hold, extracted, top | 0 | setup: no miss at any corner; hold at FF -0.109 ps on one endpoint (`u_units/row_data[469]`) in both modes, which the ECO's slower flavours could not mend | top route_9 |
-| routing and DRC, top | 0 | 4 router violations at the partitions' south edge (`routing` fails); `lvs` fails on one of them, a short of `p1_lane1_clk` to VSS on M6 | top route_9 |
-| flat timing, func and shift | 0 | no setup miss in either mode; hold at SS +32.8 ps (func) and +1.0 ps (shift); hold at FF -0.2 ps (func) and -7.9 ps (shift) miss (`make flat-timing`) | top route_9 |
+| core clock insertion and skew, through the hierarchy | 600 ps, 100 ps | 517.6 ps and 145.7 ps (func), 546.8 ps and 295.4 ps (shift): skew misses (`make clocks-tislit_srx`) | top route_10 |
+| lane clock insertion and skew, through the hierarchy | 350 ps, 80 ps | 164.4 ps and 51.9 ps (func), 128.8 ps and 47.4 ps (shift) | top route_10 |
+| SLVT share, top | 35% or less | 11.4% | top route_10 |
+| top channels | 12 um or less | 11.66 um | top route_10 |
+| static IR drop, top | 2.2% | 2.82% (VDD) and 2.88% (VSS) in `signoff`, which draws each partition's power on one column (a fault of the command, see Open); 0.765% (VDD) and 1.243% (VSS) with the project's script, which draws it along the partitions' pins and feeds the top at the stated bumps (`make ir-drop-tislit_srx`) | top route_10 |
+| setup and hold, extracted, top | 0 | no miss at any corner in either mode (`slack` passes, 45 of 45), after the ECO's named swaps; hold at FF +0.98 ps at `g_fifo[3].u_fifo/row_user[0]` in our own reading | top route_10 |
+| routing, LVS and slew, top | 0 | no router violation, `routing` and `lvs` pass; slew 0.325 ns against 0.32 ns at one pin (`u_units/_6108_/B`, driven from `u_port2/reg_rdata[11]`), so `electrical` misses | top route_10 |
+| flat timing, func and shift | 0 | no setup miss in either mode; hold at SS +26.5 ps (func) and +9.8 ps (shift), at FF +1.0 ps (func); hold at FF in shift -4.1 ps at five top registers fed from the partitions misses (`make flat-timing`) | top route_10 |
 | SLVT share, partition | 35% or less | 21.8% | partition route_8 |
 | starting utilization, partition | 52% | 51.79% (the core is rounded to the row and site grid) | partition route_8 |
 | M6 reservation, a third of the tracks | 33.3% free or more | 52.8% free | partition route_8 |
@@ -82,33 +80,34 @@ Closed:
 - Four-state reset run in Icarus on both levels (`make fourstate`).
 - Constraints of both levels in `func` and `shift`. `signoff run --early` gives SIGNOFF PARTIAL on both levels.
 - Partition route_8: SIGNOFF PASS and every partition target script.
+- Top route_10: no router violation or short, and setup and hold met at every corner in both modes.
 - Release 1.0, on the RTL before the mends, is tagged `v1.0` (`runs/release_1_0.rst`).
 - Project target scripts (`mk/targets.mk`) and the hand-off views (`make handoff`, their bad inputs in
   `runs/handoff_checks.rst`).
 
 Open (the items with a row in `signoff/pending` are marked so):
-- Top on the mended RTL: route_9 leaves 4 router violations within 0.35 um of the partitions' south edge, on lane
-  nets against VSS shapes and `u_port3`'s abstract (`signoff/pending`). One of the four is a real short
-  (`p1_lane1_clk` to VSS on M6, which `lvs` reports): there a top VSS stripe on M6 lies over `u_port1` just above
-  its south edge, where the lane pins end. The other three were not looked at, no repair was tried, and the top's
-  ECO stage does not route. Hold at FF misses by 0.109 ps on one endpoint, which the ECO's slower flavours could
-  not mend (`signoff/pending`).
-- The top has not been laid out on the partition's signed-off views (route_7 with the ECO of 7b2c0eb), whose
-  four swapped cells change the views, so the next `make signoff` rebuilds the top.
-- Top IR drop in `signoff`, a fault of the command (`signoff/pending`, tried again on route_9): it draws each
+- Slew at one top pin on route_10: 0.325 ns against 0.32 ns at `u_units/_6108_/B`, which `u_port2/reg_rdata[11]`
+  drives over a long top wire with no repeater (`signoff/pending`). No threshold-voltage swap at the top mends it,
+  and the top's ECO stage does not route.
+- Top IR drop in `signoff`, a fault of the command (`signoff/pending`, tried again on route_10): it draws each
   partition's power at the middle of each of its supply pin shapes and so puts about 111 mA on one column of the
   top's grid. The project's script, which draws it along the pins, passes.
-- Core skew through the hierarchy, 148.5 ps (func) and 290.6 ps (shift) on route_9, against 100 ps; best
+- Core skew through the hierarchy, 145.7 ps (func) and 295.4 ps (shift) on route_10, against 100 ps; best
   136.4 ps (func) in release 1.0 (`signoff/pending`, three attempts). What remains is the spread of the top's
   own clusters and, in shift, the `clk_reg` divider, which is an ordinary scan flop in that mode.
-- Flat hold at FF on route_9: -7.9 ps in shift at top registers fed from the partitions, and -0.2 ps in func
+- Flat hold at FF in shift on route_10: -4.1 ps at five top registers fed from the partitions
   (`signoff/pending`). The partition views carry no `scan_clk` arc, so the top's shift hold repair times those
   steps on the functional arcs.
+- Hold at FF on route_10 rests on the ECO's named swaps (`flow/tislit_srx/eco_swaps.txt`), +0.98 ps at
+  `g_fifo[3].u_fifo/row_user[0]` in our own reading. The list names cells of this layout, and a layout run that
+  changes them stops the ECO stage until the list is redone.
+- The global-route hold stage's 25 ps margin inserted 7,470 hold buffers on route_10 where 15 ps inserted 130 on
+  route_9. Their cost in area, power and setup was not studied beyond this run's figures.
 - A partition view with `scan_clk` arcs is not built, so the top times the steps from the partitions in shift
   through the functional arcs.
-- The top's mutant check passes with 7 survivors: 23 and 28 act only in scan mode, which the top bench does not
-  enter, and 11, 18, 94, 97 and 102 are in partition logic that the top bench does not reach (the partition's own
-  mutant check passes).
+- The top's mutant check passes with 7 survivors (26 of 30, 17 of 20 in control logic, route_10's run): 23 and
+  28 act only in scan mode, which the top bench does not enter, and 11, 18, 94, 97 and 102 are in partition logic
+  that the top bench does not reach (the partition's own mutant check passes, 28 of 30 and 18 of 20).
 - The top's clock root nets route at the default spacing. Crosstalk is analysed neither by the flow nor by
   `signoff`.
 
