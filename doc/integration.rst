@@ -123,12 +123,12 @@ Clocks
    * - ``clk_core``
      - north, input
      - 888.88 ps
-     - 506.9 ps in ``func`` and 535.8 ps in ``shift`` through the hierarchy, skew 142.2 ps and 287.1 ps (top
-       route_7, ``make clocks-tislit_srx``)
+     - 517.6 ps in ``func`` and 546.8 ps in ``shift`` through the hierarchy, skew 145.7 ps and 295.4 ps (top
+       route_10, ``make clocks-tislit_srx``)
    * - ``p<k>_lane<i>_clk``
      - south, input
      - 4.3394 ns at the fastest
-     - 154.4 ps, skew 36.4 ps, in ``func``; 113.7 ps and 32.2 ps in ``shift`` (top route_7)
+     - 164.4 ps, skew 51.9 ps, in ``func``; 128.8 ps and 47.4 ps in ``shift`` (top route_10)
    * - ``scan_clk``
      - north, input
      - 5.0 ns
@@ -261,38 +261,39 @@ grid above the bumps is not part of it.
    * - ``srx_port``
      - 0.8%
      - 0.77%
-     - partition route_5, sign-off
+     - partition route_8, sign-off
    * - ``tislit_srx``
      - 2.2%
-     - 0.898% on ``VDD`` and 1.070% on ``VSS``
-     - top route_7, ``make ir-drop-tislit_srx``, with the partitions' power drawn along their pins
+     - 0.765% on ``VDD`` and 1.243% on ``VSS``
+     - top route_10, ``make ir-drop-tislit_srx``, with the partitions' power drawn along their pins
    * - ``tislit_srx``
      - 2.2%
-     - 2.73% and 3.93%
-     - top route_7, sign-off, which draws each partition's power on one column (see below)
+     - 2.82% and 2.88%
+     - top route_10, sign-off, which draws each partition's power on one column (see below)
 
-Power figures rest on the typical-only register file models and are estimates. Sign-off gives 70.1 mW for one
-partition and 388.6 mW for the top at SS on the sign-off workload (partition route_5, top route_7).
+Power figures rest on the typical-only register file models and are estimates. Sign-off gives 70.5 mW for one
+partition and 390.4 mW for the top at SS on the sign-off workload (partition route_8, top route_10).
 
 Open misses
 -----------
 
-The figures are those of top route_7 (flow at 91f218e, ``make signoff`` at 1a3dad1,
-``runs/tislit_srx_route_7.rst``) on partition route_5, which signs off at its own level. Setup, hold, slew and
-capacitance pass at the top. Each of the first three is listed in ``signoff/pending``.
+The figures are those of top route_10 (``make signoff`` at 968ed91, ``runs/tislit_srx_route_10.rst``) on
+partition route_8, which signs off at its own level. Setup, hold and capacitance pass at the top. Each of the
+first four is listed in ``signoff/pending``.
 
-* Core clock skew through the hierarchy, 142.2 ps in ``func`` and 287.1 ps in ``shift`` against 100 ps. In
+* Core clock skew through the hierarchy, 145.7 ps in ``func`` and 295.4 ps in ``shift`` against 100 ps. In
   ``shift`` the ``clk_reg`` divider, an ordinary scan flop there, is clocked about 140 ps ahead of the other
   sinks; without it the spread is about 145 ps in both modes.
-* The partition's core insertion in ``shift``, 261.9 ps against its 241.5 ps share on route_5. route_6, which
-  signs off in ``make signoff`` from a clean checkout at 23c7696, meets it (238.5 ps), but the top has not yet
-  been built on it.
-* Top static drop in ``signoff`` above the 2.2% share (2.73% on VDD, 3.93% on VSS), where the command draws
-  each partition's power on one column of the top's grid. The project's script reads 0.898% and 1.070%.
+* One slew miss at the top, 0.325 ns against 0.32 ns at ``u_units/_6108_/B``, driven from
+  ``u_port2/reg_rdata[11]`` over a long top wire with no repeater.
+* Flat hold at FF in ``shift``, -4.1 ps at five top registers fed from the partitions.
+* Top static drop in ``signoff`` above the 2.2% share (2.82% on VDD, 2.88% on VSS), where the command draws
+  each partition's power on one column of the top's grid. The project's script reads 0.765% and 1.243%.
 * The timing views have no arc from the partition's ``scan_clk`` pin, so in ``shift`` the top times the steps
   from each partition's ``scan_out`` pins into its lockup latches from the lane clock pins, with no latency
-  inside the partition. This is pessimistic for hold; flat timing passes at every corner and mode.
+  inside the partition, and flat timing misses hold at FF in ``shift`` by 4.1 ps (above).
 * The Liberty views give no timing at the AXI4-Lite ports, ``irq`` or in ``shift`` (hand-off view checks).
 * The top's ECO swaps threshold voltages only, with no routing, since a detailed route on the routed top
-  passes over the whole die for any change. The partition's ECO does add cells: on route_6 it added one buffer
+  passes over the whole die for any change. Besides its own swaps it applies a named list of this layout
+  (``flow/tislit_srx/eco_swaps.txt``). The partition's ECO does add cells: on route_6 it added one buffer
   and routed 247 nets again in 23 minutes with no violation left.
