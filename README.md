@@ -79,7 +79,8 @@ Closed:
   length from 8 to 256.
 - Four-state reset run in Icarus on both levels (`make fourstate`).
 - Constraints of both levels in `func` and `shift`. `signoff run --early` gives SIGNOFF PARTIAL on both levels.
-- Partition route_8: SIGNOFF PASS and every partition target script.
+- Partition route_8: SIGNOFF PASS and every partition target script. The partition ECO of 7b2c0eb
+  (`srx_port_eco_setup.tcl`, `srx_port_eco_hold.tcl`) stays in the flow; on route_8 it ran and changed nothing.
 - Top route_10: no router violation or short, and setup and hold met at every corner in both modes.
 - Release 1.0, on the RTL before the mends, is tagged `v1.0` (`runs/release_1_0.rst`).
 - Project target scripts (`mk/targets.mk`) and the hand-off views (`make handoff`, their bad inputs in
@@ -101,6 +102,8 @@ Open (the items with a row in `signoff/pending` are marked so):
 - Hold at FF on route_10 rests on the ECO's named swaps (`flow/tislit_srx/eco_swaps.txt`), +0.98 ps at
   `g_fifo[3].u_fifo/row_user[0]` in our own reading. The list names cells of this layout, and a layout run that
   changes them stops the ECO stage until the list is redone.
+- `record` of the top failed on route_10's cell area; `runs/signoff.csv` now holds route_10's figures, and no
+  `signoff` run has yet compared against them.
 - The global-route hold stage's 25 ps margin inserted 7,470 hold buffers on route_10 where 15 ps inserted 130 on
   route_9. Their cost in area, power and setup was not studied beyond this run's figures.
 - A partition view with `scan_clk` arcs is not built, so the top times the steps from the partitions in shift
