@@ -1084,6 +1084,7 @@ module srx_port_tb;
     end
     test_word_slips();
     test_damaged_sync();
+    test_false_sync();
   endtask
 
   // NO-WORD SPACING
@@ -1765,6 +1766,128 @@ module srx_port_tb;
       code = '{default: 0};
       code[lead] = 1;
       check_line_events(what, code, '{default: 0});
+      u_sensor.stop();
+    end
+  endtask
+
+  // One lane arrives 13 to 21 words after every other active lane. One bit of one data symbol of a packet on
+  // it is flipped on the wire, 8 words or more before the next sync code, so that the symbol reads as K28.5
+  // and opens a false sync word there. The port must close that packet, deskew on the next sync code, deliver
+  // the packet right behind it, and charge the lane its deskew error and at most one disparity error (the
+  // other lanes nothing beyond the tie at N = 2), with no no-word event on any lane.
+  task automatic test_false_sync();
+    // data symbols one bit away from K28.5: D28.5, D12.5 and D20.5 at negative, D3.2, D11.2 and D19.2 at
+    // positive running disparity
+    int near_negative [3] = '{8'hBC, 8'hAC, 8'hB4};
+    int near_positive [3] = '{8'h43, 8'h4B, 8'h53};
+    int codes [3] = '{3, 2, 1};
+    logic [31:0] errors_old;
+    logic [31:0] errors_new;
+    logic [23:0] map;
+    logic [9:0] sent;
+    logic [9:0] comma;
+    srx_tb_packet hit;
+    string what;
+    bit rd;
+    bit rd_data;
+    bit rd_comma;
+    int target;
+    int lag;
+    int lag_words;
+    int distance;
+    int position;
+    int length;
+    int expected;
+    int data_symbol;
+    int code [8];
+    int disparity [8];
+
+    foreach (codes[k]) begin
+      map = random_map();
+      pulse_reset(16);
+      u_sensor.setup_generator(4.3403, codes[k], map, 256, 0);
+      lag = u_sensor.physical_lane($urandom_range((1 << codes[k]) - 1));
+      lag_words = $urandom_range(21, 13);
+      repeat (4 * lag_words) u_sensor.symbols[lag].push_back(IDLE);
+      u_sensor.skew_words[lag] += lag_words;
+      u_sensor.sync_gap = $urandom_range(400, 300);
+      reg_write_word(CW_LENGTH, 32'd256);
+      apply_remap(codes[k], map);
+      u_sensor.start();
+      what = $sformatf("false sync word on lane %0d, %0d words late, at N = %0d", lag, lag_words, 1 << codes[k]);
+      queue_traffic(3, 100, 400);
+      wait_exact(3, 20.0, {what, ", start-up"});
+      wait_sensor_idle();
+      clear_health();
+      reg_read(DESKEW_ERRORS, errors_old);
+
+      // A packet that runs past the end of the sync interval, so that the next sync code follows its end word.
+      // It is lost to the deskew error.
+      target = u_sensor.syncs_sent + 1;
+      while (u_sensor.syncs_sent < target) begin
+        @(negedge clk_core);
+      end
+      while (u_sensor.words_since_sync < u_sensor.sync_gap - 4) begin
+        @(negedge clk_core);
+      end
+      length = 40 * 4 * (1 << codes[k]);
+      hit = u_sensor.make_packet(length);
+      hit.at_risk = 1'b1;
+      board.disturbances++;
+      u_sensor.send(hit);
+
+      // the next sync code: flip one bit of a data symbol on the late lane, distance words before it
+      target = u_sensor.syncs_sent + 1;
+      while (u_sensor.syncs_sent < target) begin
+        @(negedge clk_core);
+      end
+      distance = $urandom_range((lag_words < 26) ? lag_words : 26, 8);
+      position = u_sensor.symbols[lag].size() - 4 * (distance + 1) + $urandom_range(3);
+      if (u_sensor.symbols[lag].size() < 8 || u_sensor.symbols[lag][u_sensor.symbols[lag].size() - 4] != K28_5
+          || u_sensor.symbols[lag][u_sensor.symbols[lag].size() - 8] != K29_7) begin
+        fail({what, ": the end word and the sync word were not found in the lane queue"});
+      end else if (position < 0 || (u_sensor.symbols[lag][position] & (SYMBOL_K | SYMBOL_RAW)) != 0) begin
+        fail($sformatf("%s: no data symbol %0d words before the sync word", what, distance));
+      end else begin
+        // running disparity ahead of that symbol, from the line's state and the symbols queued before it
+        rd = u_sensor.disparity[lag];
+        for (int i = 0; i < position; i++) begin
+          void'(encode_8b10b(u_sensor.symbols[lag][i], rd));
+        end
+        data_symbol = rd ? near_positive[$urandom_range(2)] : near_negative[$urandom_range(2)];
+        rd_data = rd;
+        rd_comma = rd;
+        sent = encode_8b10b(data_symbol, rd_data);
+        comma = encode_8b10b(K28_5, rd_comma);
+        if ($countones(sent ^ comma) != 1 || rd_data != rd) begin
+          fail($sformatf("%s: symbol 0x%02h is not one bit from K28.5 at this disparity", what, data_symbol));
+        end
+        u_sensor.symbols[lag][position] = SYMBOL_RAW | int'(comma);
+      end
+
+      // a packet right behind the next sync code
+      u_sensor.send(u_sensor.make_packet($urandom_range(400, 100)));
+      wait_exact(1, 10.0, {what, ": the packet behind the next sync code"});
+      wait_sensor_idle();
+      repeat (400) @(negedge clk_core);
+
+      reg_read(DESKEW_ERRORS, errors_new);
+      if (errors_new != errors_old + 1) begin
+        fail($sformatf("%s: DESKEW_ERRORS went from %0d to %0d, expected one more", what, errors_old, errors_new));
+      end
+      // at N = 2 the error is a tie, which is charged to both lanes
+      for (int i = 0; i < 8; i++) begin
+        expected = int'(i == lag || (codes[k] == 1 && (i == u_sensor.physical_lane(0) || i == u_sensor.physical_lane(1))));
+        if (count_noword[i] != 0 || count_deskew[i] != expected) begin
+          fail($sformatf("%s: lane %0d raised %0d no-word and %0d deskew events, expected 0 and %0d", what, i,
+                         count_noword[i], count_deskew[i], expected));
+        end
+      end
+      // the flipped symbol turns the receiver's running disparity, which can cost one disparity error
+      code = '{default: 0};
+      disparity = '{default: 0};
+      disparity[lag] = (count_disparity[lag] <= 1) ? count_disparity[lag] : 1;
+      check_line_events(what, code, disparity);
       u_sensor.stop();
     end
   endtask

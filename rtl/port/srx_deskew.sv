@@ -36,7 +36,13 @@ module srx_deskew #(
   logic [LANES-1:0] common_result;
   logic [LANES-1:0] searching;
   logic [LANES-1:0] found;
-  logic [LANES-1:0] skipping;       // lanes that pass over the sync word of a failed read
+  logic [LANES-1:0] release_copy;   // candidates that let go of a copy of the failed read's sync word
+  logic [LANES-1:0] candidate;      // active lanes without the sync word of the failed read
+  logic [LANES-1:0] reference;      // active lanes with the sync word of the failed read
+  logic [LANES-1:0] passing;        // lanes that pass over the next sync word that they read
+  logic [LANES-1:0] overtaken;      // a reference lane has read more plain words than the lane
+  logic [LANES-1:0][5:0] plain_words;       // words read without a sync word since the deskew error
+  logic [5:0]       most_words [2*LANES-1];  // tree of the reference lanes' counts, LANES a power of 2
   logic [LANES-1:0] sync_seen;
   logic             first_search;   // search since the last active lane became ready
   logic [LANES-1:0] read_request;
@@ -56,8 +62,8 @@ module srx_deskew #(
   assign realign = sync_error | (timeout & running);
   assign searching = active & ~draining & ~holding & {LANES{~running}};
   assign sync_seen = search_result & read_sync & searching;
-  assign found = sync_seen & ~skipping;
-  assign all_found = &(holding | ~active);
+  assign found = sync_seen & ~passing;
+  assign all_found = &(holding | ~active) & ~|release_copy;
   assign aligned = running | all_found;
   assign waiting_ready = |(active & ~ready);
 
@@ -94,7 +100,7 @@ module srx_deskew #(
   // POINTER CONTROL
   // Inactive and draining lanes are read out without a read so that they never fill up.
   assign commit = (read_enable & ~search_read)
-                | (search_result & (~read_sync | skipping))
+                | (search_result & (~read_sync | passing))
                 | ((draining | ~active) & nonempty);
   assign rewind = found | draining | ~active | {LANES{pipeline_clear | timeout}};
 
@@ -132,7 +138,7 @@ module srx_deskew #(
       search_result <= '0;
     end else begin
       running <= aligned;
-      holding <= aligned ? '0 : holding | found;
+      holding <= aligned ? '0 : (holding & ~release_copy) | found;
       draining <= draining & nonempty;
       search_read <= read_request & {LANES{~aligned}};
       search_wait <= search_read & ~found;
@@ -140,29 +146,49 @@ module srx_deskew #(
     end
   end
 
-  // SYNC WORD SKIP
-  // A deskew error leaves the lanes that carried the sync word past it, while a late lane still has its own
-  // copy ahead. The lanes without the sync word in the failed read pass over the next one they find, so the
-  // search starts from a sync word that every lane still has. A copy lies within 29 words of a lane's own
-  // stream after the failed read and the next sync code at least 64 words after it, so a lane's skip ends
-  // after 32 words read. A lane whose sync word was damaged has no copy, and that limit keeps it from passing
-  // over the next sync code when it leads the other lanes.
-  logic [LANES-1:0][4:0] skip_words;   // words read since the deskew error
-  logic [LANES-1:0]      skip_ended;
+  // SYNC WORD PASS-OVER
+  // After a deskew error the port deskews from the next sync code. The lanes with the sync word in the failed
+  // read (reference lanes) find the next sync code as their next sync word. A lane without it (a candidate)
+  // finds one of two: its own copy of that sync word, ahead of it when the lane fell a word behind, or the
+  // next sync code, when the sync word of the failed read was damaged on the candidate or was a false one on
+  // a reference lane. Each lane counts the words that it reads without a sync word since the deskew error.
+  // A candidate holds the first sync word that it finds. Once a reference lane has read more words without a
+  // sync word than the candidate had read before it, that sync word lies ahead of the next sync code, so it
+  // is a copy: the candidate lets it go, passes over it and searches on. The next sync code lies at the same
+  // count on every lane, or one word earlier on a lane whose false sync word re-phased its word packing, so
+  // it is never passed over. A copy lies within 29 words of a lane's stream after the failed read, so only a
+  // sync word found within 32 words is taken for one.
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      skip_ended[lane] = search_result[lane] & (&skip_words[lane]);
+      most_words[LANES-1+lane] = reference[lane] ? plain_words[lane] : '0;
+    end
+    for (int node = LANES - 2; node >= 0; node--) begin
+      most_words[node] = (most_words[2*node+1] > most_words[2*node+2]) ? most_words[2*node+1] : most_words[2*node+2];
+    end
+  end
+
+  // The comparison is registered, one cycle behind the counts. The counts only grow until the next deskew
+  // error clears them, and no lane holds in the cycles right after it.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      overtaken[lane] <= most_words[0] > plain_words[lane];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      release_copy[lane] = candidate[lane] & holding[lane] & overtaken[lane] & ~plain_words[lane][5];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n || sync_error) begin
-      skip_words <= '0;
+      plain_words <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (skipping[lane] && search_result[lane]) begin
-          skip_words[lane] <= skip_words[lane] + 5'd1;
+        if (search_result[lane] && !read_sync[lane] && !(&plain_words[lane])) begin
+          plain_words[lane] <= plain_words[lane] + 6'd1;
         end
       end
     end
@@ -170,13 +196,20 @@ module srx_deskew #(
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
-      skipping <= '0;
+      candidate <= '0;
+      reference <= '0;
+      passing <= '0;
     end else if (sync_error) begin
-      skipping <= active & ~sync_lanes;
-    end else if (restart || waiting_ready || timeout || |found) begin
-      skipping <= '0;
+      candidate <= active & ~sync_lanes;
+      reference <= active & sync_lanes;
+      passing <= '0;
+    end else if (restart || waiting_ready || timeout || aligned) begin
+      candidate <= '0;
+      reference <= '0;
+      passing <= '0;
     end else begin
-      skipping <= skipping & ~sync_seen & ~skip_ended;
+      candidate <= candidate & ~release_copy;
+      passing <= (passing & ~sync_seen) | release_copy;
     end
   end
 
