@@ -6,6 +6,9 @@ top_views = $(addprefix $(PORT_VIEWS)/,srx_port.lef srx_port_slow.lib srx_port_f
 top_orfs = $(call orfs,tislit_srx) PORT_VIEWS=$(abspath $(PORT_VIEWS))
 top_results = $(call results,tislit_srx)
 top_sdc = constraints/tislit_srx_func.sdc
+# A list of named swaps for the ECO stage, given on the command line for the
+# layout that it was read off; its content enters the stage's key.
+ECO_NAMED_SWAPS ?=
 
 .PHONY: floorplan-tislit_srx global-place-tislit_srx place-tislit_srx clock-tree-tislit_srx
 .PHONY: global-route-tislit_srx detail-route-tislit_srx eco-tislit_srx final-tislit_srx
@@ -44,7 +47,7 @@ $(eval $(call top_stage,hold_shift,hold_slow,flow/scripts/tislit_srx_hold_shift.
 $(eval $(call top_stage,global_route,hold_shift,flow/scripts/tislit_srx_global_route.tcl,8_0_global_route.odb,7_3_hold_shift.odb))
 $(eval $(call top_stage,route_hold,global_route,flow/scripts/tislit_srx_route_hold.tcl,8_global_route.odb,8_0_global_route.odb))
 $(eval $(call top_stage,detail_route,route_hold,flow/scripts/detail_route.tcl,9_detail_route.odb,8_global_route.odb))
-$(eval $(call top_stage,eco,detail_route,flow/scripts/tislit_srx_eco.tcl flow/scripts/tislit_srx_eco_apply.tcl flow/scripts/tislit_srx_eco_vt.tcl flow/scripts/tislit_srx_eco_hold.tcl constraints/tislit_srx_shift.sdc flow/tislit_srx/eco_swaps.txt,9_eco.odb,9_detail_route.odb))
+$(eval $(call top_stage,eco,detail_route,flow/scripts/tislit_srx_eco.tcl flow/scripts/tislit_srx_eco_apply.tcl flow/scripts/tislit_srx_eco_vt.tcl flow/scripts/tislit_srx_eco_hold.tcl constraints/tislit_srx_shift.sdc $(ECO_NAMED_SWAPS),9_eco.odb,9_detail_route.odb))
 $(eval $(call top_stage,final,eco,flow/scripts/tislit_srx_final.tcl,6_final.odb,9_eco.odb))
 
 # The partition's GDS is merged into the top's by the flow's own stream step.

@@ -3,7 +3,7 @@
 # router open, and the router's incremental pass then drops the detailed wires
 # of every net it marked: 243 nets were left open in the first build of the
 # top with this stage (signoff lvs). Here no router runs, so every wire stands.
-# Reads ECO_SWAPS and the named swaps (lines of "instance master"); writes
+# Reads ECO_SWAPS and any named swaps (lines of "instance master"); writes
 # 9_eco.odb.
 source $::env(PROJECT_ROOT)/flow/scripts/tislit_srx_eco_vt.tcl
 read_db [file join $::env(RESULTS_DIR) 9_detail_route.odb]
@@ -20,12 +20,17 @@ proc routed_nets {block} {
 set before [routed_nets $block]
 
 # NAMED SWAPS
-# flow/tislit_srx/eco_swaps.txt lists swaps read off sign-off's own reports of
-# this layout, which repair can't make: scan flops are dont_use, and it swaps
-# no clock buffer. Each must keep its pins, and a name that the layout
-# doesn't hold stops the stage.
+# ECO_NAMED_SWAPS, when set, names a list of swaps read off sign-off's own
+# reports of one layout, which repair can't make: scan flops are dont_use, and
+# it swaps no clock buffer. Each must keep its pins, and a name that the layout
+# doesn't hold stops the stage. Such a list fits only the layout that it was
+# read off.
 set count 0
-foreach list [list $::env(ECO_SWAPS) $::env(PROJECT_ROOT)/flow/tislit_srx/eco_swaps.txt] {
+set lists [list $::env(ECO_SWAPS)]
+if {[info exists ::env(ECO_NAMED_SWAPS)] && $::env(ECO_NAMED_SWAPS) ne ""} {
+    lappend lists $::env(ECO_NAMED_SWAPS)
+}
+foreach list $lists {
     set handle [open $list]
     foreach line [split [read $handle] \n] {
         if {[string trim $line] eq ""} continue

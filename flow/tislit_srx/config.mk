@@ -54,6 +54,9 @@ export HOLD_SLACK_MARGIN = 15
 # route_9's FF hold from the 15 ps margin there to -6.9 ps before its ECO.
 export ROUTE_HOLD_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
+# Named swaps for the ECO stage, read off sign-off's reports of one layout
+# (flow/scripts/tislit_srx_eco_apply.tcl); none for this layout.
+export ECO_NAMED_SWAPS ?=
 
 # FLOORPLAN AND PLACEMENT
 export MIN_ROUTING_LAYER = M2
