@@ -2,7 +2,7 @@ Tislit-SRX design review
 ========================
 
 This is the result of the design review of the plan (R1 to R11), of a second reading of the fixed plan (S1 to
-S5), of faults that the benches found in the RTL and constraints (S6 to S17), and of cases found in closure on
+S5), of faults that the benches found in the RTL and constraints (S6 to S18), and of cases found in closure on
 the routed layouts (C1 to C23). Each row gives a failing case, the fix now in the specification, the test or
 run that covers it, and whether that test exists and passes.
 
@@ -309,10 +309,22 @@ Found by the benches
      - one lane leads every other active lane by 8 words and byte 0 of one sync word on it is damaged into a data
        byte: that lane had no copy to pass over, found the next sync code first and passed over it, so the port
        lost the packet behind it and charged that lane a no-word event at the hold limit
-     - a lane's pass-over ends after 32 words read, between the 29 words within which a copy lies and the 64
-       words to the next sync code
+     - a lane without the sync word holds the first sync word that it finds, and passes over it only once a
+       lane with the sync word has read more words without one than it had (S18)
      - srx_port bench run ``test=syncloss`` (``test_damaged_sync`` at N = 8, 4 and 2)
-     - passes. It fails on the earlier deskew
+     - passes. It fails on the deskew before the 32-word limit that first mended it
+   * - S18
+     - high
+     - one lane arrives 13 to 21 words after every other active lane, and one bit of a data symbol on it, 8 or
+       more words before the next sync code, is flipped into K28.5: the failed read's sync word is a false one,
+       so the other lanes had no copy, found the next sync code within their 32-word limit and passed over it,
+       the hold limit charged each of them a no-word event, and the packet behind that sync code was lost
+     - each lane counts the words without a sync flag that it reads after the deskew error; a lane without
+       the sync word lets its held sync word go only once a lane with it has read more of them, so the port
+       deskews on the next sync code whether the failed read's sync word was real, damaged or false
+     - srx_port bench run ``test=syncloss`` (``test_false_sync`` at N = 8, 4 and 2, and ``test_damaged_sync``
+       and ``test_word_slips`` again)
+     - passes. It fails on the earlier deskew (every seed of six)
 
 The port core unit testbench (``tb/unit/run_srx_port_core.sh``) is not part of sign-off. It measures a deskew
 latency of exactly 6 cycles, and its stopped-lane check now expects exactly the 4 no-word events that the

@@ -340,12 +340,17 @@ discarded, and raise no health event.
   its way to the transport register.
 * Every later sync word must leave every active lane in the same common read. Otherwise the port raises a deskew
   error, closes any open packet with an error and deskews again from the next sync code. The lanes that carried
-  the sync word in the failed read search on from the next word. Every other active lane passes over a sync
-  word that it finds among the first 32 words it reads after the failed read, which is its own copy of that
-  one, so a lane that slipped a word is charged only the deskew error. A copy lies at most 29 words of a lane's
-  stream after the failed read, and the next sync code at least 64, so the pass-over never takes the next sync
-  code, even on a lane whose sync word was damaged and which leads the other lanes. The 32nd word read, the
-  first lane to hold a sync word, a restart, a lane that is not ready or a read timeout ends the pass-over.
+  the sync word in the failed read (reference lanes) search on from the next word, and the first sync word they
+  find is the next sync code. Every other active lane (a candidate) holds the first sync word that it finds,
+  which is either its own copy of the failed read's sync word, when the lane fell a word behind, or the next
+  sync code, when the sync word of the failed read was damaged on the candidate or was a false one on a
+  reference lane. Each lane counts the words without a sync flag that it reads after the failed read. Once a
+  reference lane has read more of them than the candidate read before its sync word, that sync word lies ahead
+  of the next sync code: the candidate lets it go, passes over it and searches on, so a lane that slipped a
+  word is charged only the deskew error. The next sync code lies at the same count on every lane, or one word
+  earlier on a lane whose false sync word re-phased its word packing, so a candidate never passes over it. A
+  copy lies at most 29 words of a lane's stream after the failed read, so only a sync word found among the first
+  32 words is let go. A restart, a lane that is not ready, a read timeout or the deskew ends the pass-over.
 * While any active lane is not ready, every active buffer is emptied as it fills and the deskew waits, so the
   port deskews once, after the last lane is ready. Because the ready bit comes a word's pipeline time after the
   lane's release, the words that the other lanes took in before that release are emptied too. A lane that stays
@@ -397,9 +402,10 @@ Events
        it is not ready), so a lane reset or a lane clock that starts after ``rst_n`` raises none
    * - deskew error
      - a sync word that does not leave every active lane in the same read, charged to the lanes that disagree
-       with the majority, or to every active lane on a tie. The lanes without the sync word then pass over their
-       copy of it, if it comes within their next 32 words, and a lane whose sync word was damaged takes no
-       further event for it
+       with the majority, or to every active lane on a tie. The port then deskews on the next sync code, so a
+       lane that slipped a word, a lane whose sync word was damaged and the lanes beside a false sync word take
+       no further event for it; the lane with the false sync word can take one disparity error from the flipped
+       symbol
    * - code, disparity, re-alignment
      - per word taken by a common read that carries the flag, and never for words discarded by the search
 

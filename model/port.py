@@ -150,15 +150,17 @@ def aligned_rows(words_by_lane, lane_count, lane_map, statistics):
         heads = [head + 1 for head in heads]
         syncs = [word.sync for word in read]
         if any(syncs) and not all(syncs):
-            # The lanes that carried the sync word search on from the next word. The
-            # others pass over the next sync word they find, their copy of the one in
-            # the failed read, unless a lane that carried it holds its next one first.
+            # The lanes that carried the sync word search on from the next word. Each
+            # other lane passes over the next sync word it finds, its copy of the one in
+            # the failed read, when that lies within its first 32 words and a lane that
+            # carried the sync word reads more words than that before its next one.
             statistics["deskew_errors"] += 1
             rows.append(Row(FLUSH))
             ahead = [next_sync(active[j], heads[j]) for j in range(lane_count)]
-            first_hold = min(ahead[j] - heads[j] for j in range(lane_count) if syncs[j])
+            reference = max(ahead[j] - heads[j] for j in range(lane_count) if syncs[j])
             for j in range(lane_count):
-                if not syncs[j] and ahead[j] - heads[j] < first_hold:
+                plain = ahead[j] - heads[j]
+                if not syncs[j] and plain < 32 and reference > plain:
                     heads[j] = ahead[j] + 1
             searching = True
             continue

@@ -3,6 +3,7 @@ import os
 import random
 import sys
 import tempfile
+import types
 import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -374,6 +375,40 @@ class PortTest(unittest.TestCase):
         self.assertEqual(result.counters()["DESKEW_ERRORS"], 1)
         self.assertEqual([p.error for p in result.packets], [True, False])
 
+    @staticmethod
+    def deskew_errors(lane0, lane1):
+        def word(sync):
+            kinds = [(line_code.K28_5, True)] + [(line_code.K28_0, True)] * 3 if sync else [(0x00, False)] * 4
+            symbols = [types.SimpleNamespace(byte=byte, is_k=is_k, code_error=False, disparity_error=False)
+                       for byte, is_k in kinds]
+            return port.LaneWord(symbols, False)
+
+        words = [[word(flag) for flag in lane0], [word(flag) for flag in lane1]] + [[]] * 6
+        statistics = {"deskew_errors": 0, "code_events": [0] * 8, "disparity_events": [0] * 8,
+                      "realign_events": [0] * 8}
+        port.aligned_rows(words, 2, port.map_value((0, 1)), statistics)
+        return statistics["deskew_errors"]
+
+    @staticmethod
+    def sync_intervals(lengths):
+        words = []
+        for length in lengths:
+            words += [True] + [False] * (length - 1)
+        return words
+
+    def test_pass_over_after_slip(self):
+        # lane 1 carries one word more before the second sync word: it passes over its copy of that one
+        lane0 = self.sync_intervals([80, 90, 100, 110, 120])
+        lane1 = self.sync_intervals([81, 90, 100, 110, 119])
+        self.assertEqual(self.deskew_errors(lane0, lane1), 1)
+
+    def test_no_pass_over_after_false_sync(self):
+        # a false sync word on lane 1 at word 60 re-phases it, so its next sync word can come a word early: lane
+        # 0 must not pass over the next sync code
+        for lane1_sync in (79, 80):
+            lane0 = self.sync_intervals([80, 90, 100, 110, 120])
+            lane1 = self.sync_intervals([60, lane1_sync - 60, 90, 100, 110, 200 - lane1_sync])
+            self.assertEqual(self.deskew_errors(lane0, lane1), 1, lane1_sync)
 
 # TOP
 class TopTest(unittest.TestCase):

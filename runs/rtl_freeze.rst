@@ -81,6 +81,11 @@ Changes after the freeze
      - a lane's pass-over after a deskew error ends after 32 words read
      - srx_port bench run ``test=syncloss`` (``test_damaged_sync``): a leading lane whose sync word was damaged
        passed over the next sync code, and the packet behind it was lost
+   * - 5c540a3
+     - a lane without the sync word of a failed read lets its held sync word go only once a lane with that sync
+       word has read more words without one
+     - srx_port bench run ``test=syncloss`` (``test_false_sync``): after a false sync word from one flipped bit
+       on a late lane, the other lanes passed over the next sync code, and the packet behind it was lost
 
 On the RTL with these changes (c5284d9), ``signoff run --only design,bench`` passes at both levels. Each change's
 own branch passed ``design``, ``bench``, ``coverage`` (100% of lines and branches at the partition) and the
