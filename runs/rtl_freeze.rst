@@ -87,7 +87,10 @@ Changes after the freeze
      - srx_port bench run ``test=syncloss`` (``test_false_sync``): after a false sync word from one flipped bit
        on a late lane, the other lanes passed over the next sync code, and the packet behind it was lost
 
-On the RTL with these changes (c5284d9), ``signoff run --only design,bench`` passes at both levels. Each change's
-own branch passed ``design``, ``bench``, ``coverage`` (100% of lines and branches at the partition) and the
-partition's ``mutants`` (28 of 30, control logic 17 or 18 of 20), and the top's ``mutants`` (26 of 30, 16 of
-20) with the health monitor change. The merged RTL's coverage and mutant checks run in the test command.
+On the RTL of 5c540a3, ``signoff run --only design,bench,coverage,mutants`` passes on the partition (coverage 100%
+of lines and branches, mutants 28 of 30 and 18 of 20) and ``--only design,bench,mutants`` on the top (26 of 30, 16
+of 20). Two of the top's survivors lie in the deskew unit (11, the tie's lane count at N = 2, and 110, the clear
+of the pass-over candidates), which the top bench does not reach; each of them, put into the RTL by hand, fails
+the partition bench run ``test=syncloss +seed=4``. Earlier changes' own branches passed ``design``, ``bench``,
+``coverage`` and the partition's ``mutants`` with each change. The merged RTL's coverage and mutant checks run in
+the test command.

@@ -17,10 +17,13 @@ source $::env(PROJECT_ROOT)/flow/scripts/tislit_srx_hold.tcl
 # not give: route_4's u_units/captured_overflow[17] read +19.0 ps at FF in shift
 # on the views, 22.9 ps of it that credit, and -6.1 ps flat. While hold is
 # repaired, each top register reached from a clk_core arc gets its own credit
-# back as hold uncertainty at its clock pin, and 6 ps more for the gap between
-# a block alone and flat. A pin's uncertainty replaces the clock's (8 ps for
-# hold in both SDCs), and a pin with only a hold value has none for setup, so
-# setup is given the clock's value again (setup_uncertainty).
+# back as hold uncertainty at its clock pin, and 14 ps more for the gap between
+# this stage's reading and flat timing of the routed top. That was 6 ps up to
+# route_10, where these endpoints read +21.0 ps here and u_units/beat_data[138]
+# read -4.1 ps flat at FF after routing (four more under 0). A pin's
+# uncertainty replaces the clock's (8 ps for hold in both SDCs), and a pin with
+# only a hold value has none for setup, so setup is given the clock's value
+# again (setup_uncertainty).
 
 # Endpoint D pin -> the credit of its worst path from a partition's clk_core
 # pin, for endpoints under $limit ps with the credit taken away.
@@ -46,11 +49,12 @@ proc partition_core_credits {limit} {
 }
 
 # Sets the uncertainty on the clock pins of the endpoints that would read under
-# $margin without the credit and the 6 ps. The clock pin's uncertainty holds for
-# the register's other inputs too, whose paths (the scan chain) share the clk
-# trunk with their launch, so they get a hold false path while it is set.
+# $margin without the credit and the flat allowance. The clock pin's
+# uncertainty holds for the register's other inputs too, whose paths (the scan
+# chain) share the clk trunk with their launch, so they get a hold false path
+# while it is set.
 # Returns the clock pins and the other inputs.
-proc set_partition_core_uncertainty {margin setup_uncertainty {hold_uncertainty 8.0} {flat 6.0}} {
+proc set_partition_core_uncertainty {margin setup_uncertainty {hold_uncertainty 8.0} {flat 14.0}} {
     set clocks {}
     set others {}
     set worst 0.0
