@@ -348,9 +348,10 @@ discarded, and raise no health event.
   reference lane has read more of them than the candidate read before its sync word, that sync word lies ahead
   of the next sync code: the candidate lets it go, passes over it and searches on, so a lane that slipped a
   word is charged only the deskew error. The next sync code lies at the same count on every lane, or one word
-  earlier on a lane whose false sync word re-phased its word packing, so a candidate never passes over it. A
-  copy lies at most 29 words of a lane's stream after the failed read, so only a sync word found among the first
-  32 words is let go. A restart, a lane that is not ready, a read timeout or the deskew ends the pass-over.
+  earlier on a lane whose false sync word re-phased its word packing, so a candidate never passes over it. The
+  lowest-numbered reference lane serves for every candidate. A copy lies at most 29 words of a lane's stream
+  after the failed read, so the counts stop at 31, and only a sync word found among the first 31 words is let
+  go. A restart, a lane that is not ready, a read timeout or the deskew ends the pass-over.
 * While any active lane is not ready, every active buffer is emptied as it fills and the deskew waits, so the
   port deskews once, after the last lane is ready. Because the ready bit comes a word's pipeline time after the
   lane's release, the words that the other lanes took in before that release are emptied too. A lane that stays

@@ -152,15 +152,18 @@ def aligned_rows(words_by_lane, lane_count, lane_map, statistics):
         if any(syncs) and not all(syncs):
             # The lanes that carried the sync word search on from the next word. Each
             # other lane passes over the next sync word it finds, its copy of the one in
-            # the failed read, when that lies within its first 32 words and a lane that
-            # carried the sync word reads more words than that before its next one.
+            # the failed read, when fewer than 31 words come before it and the
+            # lowest-numbered lane that carried the sync word reads more words than that
+            # before its next one.
             statistics["deskew_errors"] += 1
             rows.append(Row(FLUSH))
             ahead = [next_sync(active[j], heads[j]) for j in range(lane_count)]
-            reference = max(ahead[j] - heads[j] for j in range(lane_count) if syncs[j])
+            physical = map_lanes(lane_map, lane_count)
+            first = min((physical[j], j) for j in range(lane_count) if syncs[j])[1]
+            reference = ahead[first] - heads[first]
             for j in range(lane_count):
                 plain = ahead[j] - heads[j]
-                if not syncs[j] and plain < 32 and reference > plain:
+                if not syncs[j] and plain < 31 and reference > plain:
                     heads[j] = ahead[j] + 1
             searching = True
             continue

@@ -40,9 +40,9 @@ module srx_deskew #(
   logic [LANES-1:0] candidate;      // active lanes without the sync word of the failed read
   logic [LANES-1:0] reference;      // active lanes with the sync word of the failed read
   logic [LANES-1:0] passing;        // lanes that pass over the next sync word that they read
-  logic [LANES-1:0] overtaken;      // a reference lane has read more plain words than the lane
-  logic [LANES-1:0][5:0] plain_words;       // words read without a sync word since the deskew error
-  logic [5:0]       most_words [2*LANES-1];  // tree of the reference lanes' counts, LANES a power of 2
+  logic [LANES-1:0] overtaken;      // the reference lane has read more plain words than the lane
+  logic [LANES-1:0][4:0] plain_words;       // words read without a sync word since the deskew error
+  logic [4:0]       reference_words;        // those of the lowest-numbered reference lane
   logic [LANES-1:0] sync_seen;
   logic             first_search;   // search since the last active lane became ready
   logic [LANES-1:0] read_request;
@@ -156,15 +156,15 @@ module srx_deskew #(
   // sync word than the candidate had read before it, that sync word lies ahead of the next sync code, so it
   // is a copy: the candidate lets it go, passes over it and searches on. The next sync code lies at the same
   // count on every lane, or one word earlier on a lane whose false sync word re-phased its word packing, so
-  // it is never passed over. A copy lies within 29 words of a lane's stream after the failed read, so only a
-  // sync word found within 32 words is taken for one.
-
+  // it is never passed over. A copy lies within 29 words of a lane's stream after the failed read, so the
+  // counts stop at 31 and a candidate at 31 keeps its sync word. One reference lane serves for all, the
+  // lowest-numbered, since each of them reads the same words.
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      most_words[LANES-1+lane] = reference[lane] ? plain_words[lane] : '0;
-    end
-    for (int node = LANES - 2; node >= 0; node--) begin
-      most_words[node] = (most_words[2*node+1] > most_words[2*node+2]) ? most_words[2*node+1] : most_words[2*node+2];
+    reference_words = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (reference[lane]) begin
+        reference_words = plain_words[lane];
+      end
     end
   end
 
@@ -172,13 +172,13 @@ module srx_deskew #(
   // error clears them, and no lane holds in the cycles right after it.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      overtaken[lane] <= most_words[0] > plain_words[lane];
+      overtaken[lane] <= reference_words > plain_words[lane];
     end
   end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      release_copy[lane] = candidate[lane] & holding[lane] & overtaken[lane] & ~plain_words[lane][5];
+      release_copy[lane] = candidate[lane] & holding[lane] & overtaken[lane] & ~(&plain_words[lane]);
     end
   end
 
@@ -188,7 +188,7 @@ module srx_deskew #(
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (search_result[lane] && !read_sync[lane] && !(&plain_words[lane])) begin
-          plain_words[lane] <= plain_words[lane] + 6'd1;
+          plain_words[lane] <= plain_words[lane] + 5'd1;
         end
       end
     end
