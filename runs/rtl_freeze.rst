@@ -86,6 +86,10 @@ Changes after the freeze
        word has read more words without one
      - srx_port bench run ``test=syncloss`` (``test_false_sync``): after a false sync word from one flipped bit
        on a late lane, the other lanes passed over the next sync code, and the packet behind it was lost
+   * - 851dba9
+     - the pass-over compares with the lowest-numbered reference lane only, with counts of 5 bits
+     - partition ``signoff`` of 5c540a3, ``goals``: die area 15,223 um2 against the frozen outline's 15,000, from
+       the 68 um2 that the pass-over's comparison tree added in synthesis
 
 On the RTL of 5c540a3, ``signoff run --only design,bench,coverage,mutants`` passes on the partition (coverage 100%
 of lines and branches, mutants 28 of 30 and 18 of 20) and ``--only design,bench,mutants`` on the top (26 of 30, 16

@@ -1774,13 +1774,15 @@ module srx_port_tb;
   // it is flipped on the wire, 8 words or more before the next sync code, so that the symbol reads as K28.5
   // and opens a false sync word there. The port must close that packet, deskew on the next sync code, deliver
   // the packet right behind it, and charge the lane its deskew error and at most one disparity error (the
-  // other lanes nothing beyond the tie at N = 2), with no no-word event on any lane.
+  // other lanes nothing beyond the tie at N = 2), with no no-word event on any lane. At N = 8 the false
+  // K28.5 opens a word twice, at distances of both parities, so that every lane reaches the next sync code
+  // after exactly as many words as the false lane, and physical lane 0 is never the false lane there.
   task automatic test_false_sync();
     // data symbols one bit away from K28.5: D28.5, D12.5 and D20.5 at negative, D3.2, D11.2 and D19.2 at
     // positive running disparity
     int near_negative [3] = '{8'hBC, 8'hAC, 8'hB4};
     int near_positive [3] = '{8'h43, 8'h4B, 8'h53};
-    int codes [3] = '{3, 2, 1};
+    int codes [4] = '{3, 3, 2, 1};
     logic [31:0] errors_old;
     logic [31:0] errors_new;
     logic [23:0] map;
@@ -1795,6 +1797,7 @@ module srx_port_tb;
     int lag;
     int lag_words;
     int distance;
+    int first_distance;
     int position;
     int length;
     int expected;
@@ -1806,7 +1809,9 @@ module srx_port_tb;
       map = random_map();
       pulse_reset(16);
       u_sensor.setup_generator(4.3403, codes[k], map, 256, 0);
-      lag = u_sensor.physical_lane($urandom_range((1 << codes[k]) - 1));
+      do begin
+        lag = u_sensor.physical_lane($urandom_range((1 << codes[k]) - 1));
+      end while (codes[k] == 3 && lag == 0);
       lag_words = $urandom_range(21, 13);
       repeat (4 * lag_words) u_sensor.symbols[lag].push_back(IDLE);
       u_sensor.skew_words[lag] += lag_words;
@@ -1814,7 +1819,8 @@ module srx_port_tb;
       reg_write_word(CW_LENGTH, 32'd256);
       apply_remap(codes[k], map);
       u_sensor.start();
-      what = $sformatf("false sync word on lane %0d, %0d words late, at N = %0d", lag, lag_words, 1 << codes[k]);
+      what = $sformatf("false sync word on lane %0d, %0d words late, at N = %0d (case %0d)", lag, lag_words,
+                       1 << codes[k], k);
       queue_traffic(3, 100, 400);
       wait_exact(3, 20.0, {what, ", start-up"});
       wait_sensor_idle();
@@ -1842,7 +1848,11 @@ module srx_port_tb;
         @(negedge clk_core);
       end
       distance = $urandom_range((lag_words < 26) ? lag_words : 26, 8);
-      position = u_sensor.symbols[lag].size() - 4 * (distance + 1) + $urandom_range(3);
+      if (k == 1 && distance % 2 == first_distance % 2) begin
+        distance = (distance > 8) ? distance - 1 : distance + 1;
+      end
+      first_distance = distance;
+      position = u_sensor.symbols[lag].size() - 4 * (distance + 1) + ((k < 2) ? 0 : $urandom_range(3));
       if (u_sensor.symbols[lag].size() < 8 || u_sensor.symbols[lag][u_sensor.symbols[lag].size() - 4] != K28_5
           || u_sensor.symbols[lag][u_sensor.symbols[lag].size() - 8] != K29_7) begin
         fail({what, ": the end word and the sync word were not found in the lane queue"});
