@@ -91,10 +91,10 @@ Changes after the freeze
      - partition ``signoff`` of 5c540a3, ``goals``: die area 15,223 um2 against the frozen outline's 15,000, from
        the 68 um2 that the pass-over's comparison tree added in synthesis
 
-On the RTL of 5c540a3, ``signoff run --only design,bench,coverage,mutants`` passes on the partition (coverage 100%
-of lines and branches, mutants 28 of 30 and 18 of 20) and ``--only design,bench,mutants`` on the top (26 of 30, 16
-of 20). Two of the top's survivors lie in the deskew unit (11, the tie's lane count at N = 2, and 110, the clear
-of the pass-over candidates), which the top bench does not reach; each of them, put into the RTL by hand, fails
-the partition bench run ``test=syncloss +seed=4``. Earlier changes' own branches passed ``design``, ``bench``,
-``coverage`` and the partition's ``mutants`` with each change. The merged RTL's coverage and mutant checks run in
-the test command.
+On the RTL of 851dba9 with the bench of b621e72, ``signoff run --only design,bench,coverage,mutants`` passes on
+the partition (coverage 100% of lines and branches, mutants 28 of 30 and 18 of 20) and ``--only
+design,bench,mutants`` on the top (26 of 30, 16 of 20). Two of the top's survivors lie in the deskew unit (11, the
+tie's lane count at N = 2, and 110, the clear of the pass-over candidates), which the top bench does not reach;
+each of them, put into the RTL by hand, fails the partition bench run ``test=syncloss +seed=4``. Earlier changes'
+own branches passed ``design``, ``bench``, ``coverage`` and the partition's ``mutants`` with each change. The merged
+RTL's coverage and mutant checks run in the test command.
