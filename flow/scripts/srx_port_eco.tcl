@@ -48,6 +48,47 @@ foreach inst [$block getInsts] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
+
+# CLOCK LEAVES
+# Sign-off holds the slew at clock pins to 60 ps at TT, which the flow does not
+# load. On route_9 two flops beside lane 4's buffer macro read 69.9 ps at TT
+# and 75.1 ps at SS, at the far end of a leaf that also takes the macro's
+# clock pin, and no other clock pin read over 59.7 ps at SS. Pins over 60 ps
+# at SS are moved, with the macro pins of their leaf, onto a new buffer at
+# their centroid, fed from the leaf.
+set clock_slew_limit 60.0
+set split_buffer BUFx6f_ASAP7_75t_SL
+set splits 0
+foreach net [get_nets -quiet clknet_leaf_*] {
+    set slow {}
+    set macros {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $pin
+        } elseif {[get_property $pin slew_max] > $clock_slew_limit} {
+            lappend slow $pin
+        }
+    }
+    if {![llength $slow]} continue
+    set loads [concat $slow $macros]
+    set x 0.0
+    set y 0.0
+    foreach pin $loads {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] px py
+        set x [expr {$x + $px / 1000.0 / [llength $loads]}]
+        set y [expr {$y + $py / 1000.0 / [llength $loads]}]
+    }
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $split_buffer \
+        -load_pins $loads -location [list $x $y] -buffer_name clock_split -net_name clock_split]]
+    set output [[$buffer findITerm Y] getNet]
+    if {$output eq "NULL"} { error "clock split on [get_full_name $net]: the new buffer drives no net" }
+    $output setSigType CLOCK
+    puts "clock leaf [get_full_name $net]: [llength $slow] pins over $clock_slew_limit ps and\
+        [llength $macros] macro pins moved onto [$buffer getName] at ([format %.1f $x], [format %.1f $y])"
+    incr splits
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 5
 
@@ -114,6 +155,23 @@ foreach cell [dict keys $changed_cells] {
             }
         }
     }
+}
+# The scan enable nets are rewired too whenever a cell changed. The router
+# recomputes every pin's access, and on route_9 it stopped with DRT-1231 on
+# the untouched SE pin of g_lane[2].u_lane_rx/ram_wdata[11], 60 um from the
+# only new cell, while that pin's routed wire stood.
+if {[dict size $changed_cells]} {
+    set scan_enables 0
+    foreach inst [$block getInsts] {
+        set iterm [$inst findITerm SE]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set name [[$iterm getNet] getName]
+        if {![dict exists $rewire $name]} {
+            dict set rewire $name 1
+            incr scan_enables
+        }
+    }
+    puts "ECO: $scan_enables scan enable nets rewired"
 }
 foreach name [dict keys $rewire] {
     set net [$block findNet $name]
