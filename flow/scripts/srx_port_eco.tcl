@@ -80,7 +80,7 @@ foreach net [get_nets -quiet clknet_leaf_*] {
         set y [expr {$y + $py / 1000.0 / [llength $loads]}]
     }
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $split_buffer \
-        -load_pins $loads -location [list $x $y] -buffer_name clock_split -net_name clock_split]]
+        -load_pins $loads -location [list $x $y] -buffer_name clock_split -net_name clock_split_net]]
     set output [[$buffer findITerm Y] getNet]
     if {$output eq "NULL"} { error "clock split on [get_full_name $net]: the new buffer drives no net" }
     $output setSigType CLOCK
