@@ -294,6 +294,6 @@ first four is listed in ``signoff/pending``.
   inside the partition, and flat timing misses hold at FF in ``shift`` by 4.1 ps (above).
 * The Liberty views give no timing at the AXI4-Lite ports, ``irq`` or in ``shift`` (hand-off view checks).
 * The top's ECO swaps threshold voltages only, with no routing, since a detailed route on the routed top
-  passes over the whole die for any change. Besides its own swaps it applies a named list of this layout
-  (``flow/tislit_srx/eco_swaps.txt``). The partition's ECO does add cells: on route_6 it added one buffer
-  and routed 247 nets again in 23 minutes with no violation left.
+  passes over the whole die for any change. Route_10's figures rest on a named list of swaps read off its own
+  sign-off reports (``flow/tislit_srx/route_10_eco_swaps.txt``), which fits that layout alone. The partition's
+  ECO does add cells: on route_9 it split one clock leaf and routed 283 nets again with no violation left.

@@ -49,3 +49,6 @@ srx_port,route_7_eco,final,27.6,0.0,0.02,0,0,7227,58.0,52389,srx_port_route_7.rs
 tislit_srx,route_9,final,0.0,0.0,-0.1,0,4,8428,70,54643,tislit_srx_route_9.rst
 srx_port,route_8,final,36.6,0.0,6.8,0,0,7249,58.3,52502,srx_port_route_8.rst
 tislit_srx,route_10,final,0.0,0.0,1.0,0,0,8944,70.2,61744,tislit_srx_route_10.rst
+srx_port,route_9,final,27.9,0.0,12.5,0,0,7289,58.5,52814,srx_port_route_9.rst
+srx_port,route_9_eco,final,27.7,0.0,12.5,0,0,7289,58.5,52815,srx_port_route_9.rst
+tislit_srx,route_11,global_route,-255.7,-5030.0,-154.1,0,not routed,,,,tislit_srx_route_11.rst

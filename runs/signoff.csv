@@ -10,20 +10,20 @@ srx_port,bench_steady_pin_to_out_cycles_n1,595.8
 srx_port,bench_steady_pin_to_out_cycles_n2,332
 srx_port,bench_steady_pin_to_out_cycles_n4,205.4
 srx_port,bench_steady_pin_to_out_cycles_n8,137.2
-srx_port,cell_area_um2,7248.64
-srx_port,core_area_um2,14332.7
+srx_port,cell_area_um2,7288.98
+srx_port,core_area_um2,14362.6
 srx_port,decode_efficiency,0.982125
-srx_port,die_area_um2,14934.6
+srx_port,die_area_um2,14965.4
 srx_port,excepted_endpoints,566
 srx_port,exceptions,10
-srx_port,hold_slack_ns,0.006763
+srx_port,hold_slack_ns,0.012466
 srx_port,max_delays_ns,0.889
 srx_port,period_ns,0.88888
-srx_port,power_mw,70.491
-srx_port,setup_slack_ns,0.036608
-srx_port,synth_cells,51155
-srx_port,timed_endpoints,29627
-srx_port,wire_length_um,270816
+srx_port,power_mw,70.6438
+srx_port,setup_slack_ns,0.027687
+srx_port,synth_cells,51529
+srx_port,timed_endpoints,29723
+srx_port,wire_length_um,271308
 tislit_srx,bench_delivered_pct,100
 tislit_srx,cell_area_um2,8944.45
 tislit_srx,core_area_um2,101364

@@ -7,42 +7,46 @@ port, corrects each port's stream with a singly extended Reed-Solomon code over 
 It is built in ASAP7 at a 1.125 GHz core clock as a port partition `srx_port`, hardened once and placed four times,
 under the top `tislit_srx`.
 
+![srx_port route_9 with its clock leaf split, M2 to M9](runs/srx_port_route_9.png)
+
 ![tislit_srx route_10 after detailed routing, M2 to M7: the four partitions along the south edge, the band above](runs/tislit_srx_route_10.png)
 
-The block is **not signed off**. The RTL of bbeb99c mends six faults found at the ports (the decoder's rate at
+The block is **not signed off**. The RTL of 851dba9 mends seven faults found at the ports (the decoder's rate at
 short codewords, the health monitor's threshold timing, K bytes in data positions, deskew restarts after a lane
-reset or a deskew error, a false overflow on a lane reset, and a pass-over of the next sync code after a
-damaged sync word), and the constraints time the lane clocks at 4,339.4 ps with every half-cycle lane path at a
-45% high time (design review S10 to S17). Both levels are laid out on them by one `make signoff` in a clean
-clone, its partition stages built at 9c84546 and the rest at 968ed91 and 2becb84, which changed no partition
-input.
+reset or a deskew error, a false overflow on a lane reset, and the pass-over after a deskew error, which took the
+next sync code after a damaged sync word on a leading lane or a false sync word from one bit error on a late
+lane), and the constraints time the lane clocks at 4,339.4 ps with every half-cycle lane path at a 45% high time
+(design review S10 to S18).
 
-- `srx_port` route_8: **SIGNOFF PASS**, 28 checks, with no ECO change (`runs/srx_port_route_8.rst`). Setup
-  +36.6 ps, hold +6.8 ps (func, FF). Every partition target script passes on it.
-- `tislit_srx` route_10, on route_8's views (`runs/tislit_srx_route_10.rst`): **SIGNOFF FAIL**. `slack` passes
-  (setup and hold at every corner in both modes, after the ECO's five named threshold-voltage swaps), and so do
-  `routing`, `lvs`, `drc`, `bench`, `gatesim`, `equiv`, `mutants` and `levels`. `electrical` is open on one slew
-  miss of 5 ps and `ir` on the command's fault (both in `signoff/pending`), and `record` failed on the cell
-  area, which the global-route hold stage's 7,470 hold buffers raised; `runs/signoff.csv` now holds this run's
-  figures.
-- The top's last complete layout on the earlier RTL is route_7 (flow at 91f218e, `make signoff` at 1a3dad1,
-  `runs/tislit_srx_route_7.rst`), which gave SIGNOFF OPEN with `ir` open. Route_9 (`runs/tislit_srx_route_9.rst`),
-  the first top on the mended RTL, left four router violations at the partitions' south edge, which the grid
-  change of 1cdf78c removes.
+- `srx_port` route_9, on that RTL (`runs/srx_port_route_9.rst`): **SIGNOFF PASS**, 28 checks, after the
+  partition ECO of 8618bca split one clock leaf. Built by `make signoff` in a clean clone at b621e72, whose
+  partition `signoff` failed only `clocks` (two clock pins at 69.9 ps of slew at TT, limit 60 ps); the ECO and
+  the sign-off run then ran in a clone at 8618bca. Setup +27.7 ps, hold +12.5 ps (shift, FF). Every partition
+  target script passes on it.
+- `tislit_srx` route_11 (`runs/tislit_srx_route_11.rst`), laid out in the same build on route_9's views from
+  before the split, was ended in detailed routing by an out-of-memory kill. The split changed the partition's
+  views in any case, so the top is not laid out on this RTL yet.
+- The last complete top is route_10 (`runs/tislit_srx_route_10.rst`), on the earlier RTL of bbeb99c and
+  partition route_8 (`runs/srx_port_route_8.rst`, SIGNOFF PASS), from `make signoff` at 968ed91: SIGNOFF FAIL on
+  one slew miss of 5 ps, the command's IR fault and `record`, with `slack` met through the ECO's named swaps of
+  that layout. The swaps are kept as `flow/tislit_srx/route_10_eco_swaps.txt`, outside the build. They ran at
+  968ed91 (as `flow/tislit_srx/eco_swaps.txt`), and since 11d563e a list is given to the top's ECO stage with
+  `ECO_NAMED_SWAPS=` on make's command line.
 
 ## Targets and results
 
 Targets are those of the Statement of work: Tislit-SRX, section 4 (SS, 0.63 V, 100 C with OCV). Every figure names
-the run that made it. Partition figures come from route_8 (`runs/srx_port_route_8.rst`) and top figures from
-route_10 (`runs/tislit_srx_route_10.rst`), both from the same `make signoff` in a clean clone (top stages and
-sign-off at 968ed91 and 2becb84), with that run's `signoff` runs and target scripts.
+the run that made it. Partition figures come from route_9 with its clock leaf split (`runs/srx_port_route_9.rst`,
+its `signoff` run and `make targets-srx_port` in a clone at 8618bca). Top figures come from route_10 on the
+earlier RTL (`runs/tislit_srx_route_10.rst`, `make signoff` at 968ed91 and 2becb84, on partition route_8), the
+last top that was laid out and signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | decoder rate, `srx_port` (`decode_gbps`) | 4.5 GB/s or more | 8.84 GB/s (7.857 symbols per cycle at P = 8, n = 256); 5.07 GB/s at the shortest codewords (n = 9), which eight lanes at +200 ppm load to 73% | partition sign-off bench; decoder unit bench at every n |
 | payload delivered, four ports at line rate (`delivered_pct`) | 100% | 100% | top route_10, sign-off bench |
-| sync detect to first aligned row | 7 core cycles or fewer | 6 cycles at N = 8, 4, 2 and 1 (`make deskew-latency`) | `make signoff` at 968ed91 |
-| Gray pointer bus delay and spread | 889 ps, 300 ps | 319.2 ps and 94.9 ps at SS, 157.6 ps and 46.8 ps at FF, func and shift (`make gray-buses`) | partition route_8 |
+| sync detect to first aligned row | 7 core cycles or fewer | 6 cycles at N = 8, 4, 2 and 1 (`make deskew-latency`) | RTL of 851dba9, `make targets-srx_port` at 8618bca |
+| Gray pointer bus delay and spread | 889 ps, 300 ps | 318.7 ps and 96.2 ps at SS, 156.1 ps and 48.2 ps at FF, func and shift (`make gray-buses`) | partition route_9 |
 | core clock insertion and skew, through the hierarchy | 600 ps, 100 ps | 517.6 ps and 145.7 ps (func), 546.8 ps and 295.4 ps (shift): skew misses (`make clocks-tislit_srx`) | top route_10 |
 | lane clock insertion and skew, through the hierarchy | 350 ps, 80 ps | 164.4 ps and 51.9 ps (func), 128.8 ps and 47.4 ps (shift) | top route_10 |
 | SLVT share, top | 35% or less | 11.4% | top route_10 |
@@ -51,15 +55,15 @@ sign-off at 968ed91 and 2becb84), with that run's `signoff` runs and target scri
 | setup and hold, extracted, top | 0 | no miss at any corner in either mode (`slack` passes, 45 of 45), after the ECO's named swaps; hold at FF +0.98 ps at `g_fifo[3].u_fifo/row_user[0]` in our own reading | top route_10 |
 | routing, LVS and slew, top | 0 | no router violation, `routing` and `lvs` pass; slew 0.325 ns against 0.32 ns at one pin (`u_units/_6108_/B`, driven from `u_port2/reg_rdata[11]`), so `electrical` misses | top route_10 |
 | flat timing, func and shift | 0 | no setup miss in either mode; hold at SS +26.5 ps (func) and +9.8 ps (shift), at FF +1.0 ps (func); hold at FF in shift -4.1 ps at five top registers fed from the partitions misses (`make flat-timing`) | top route_10 |
-| SLVT share, partition | 35% or less | 21.8% | partition route_8 |
-| starting utilization, partition | 52% | 51.79% (the core is rounded to the row and site grid) | partition route_8 |
-| M6 reservation, a third of the tracks | 33.3% free or more | 52.8% free | partition route_8 |
-| core insertion, partition share | 241.5 ps | 223.5 ps (func), 227.7 ps (shift), skew 49.2 ps and 51.7 ps (`make clocks-srx_port`) | partition route_8 |
-| lane clock insertion and skew, partition | 350 ps, 80 ps | 163.6 ps and 51.8 ps (func), 128.8 ps and 47.4 ps (shift) | partition route_8 |
-| static IR drop, partition | 0.8% | 0.77% (`signoff`), 0.768% and 0.748% with the project's script | partition route_8 |
-| setup and hold, extracted, partition | 0 | setup +36.6 ps; hold +6.8 ps (func, FF), +8.8 ps (shift, FF), +17.1 ps (func, SS), +26.7 ps (shift, SS) | partition route_8 |
-| slew, capacitance, routing, DRC, LVS, partition | 0 | all pass, no router violation | partition route_8 |
-| cells, `srx_port` | 24,000 estimated | 51,155 synthesized, 52,502 placed | partition route_8 |
+| SLVT share, partition | 35% or less | 22.6% | partition route_9 |
+| starting utilization, partition | 52% | 52.00% (the core is rounded to the row and site grid) | partition route_9 |
+| M6 reservation, a third of the tracks | 33.3% free or more | 52.3% free | partition route_9 |
+| core insertion, partition share | 241.5 ps | 226.2 ps (func), 234.1 ps (shift), skew 53.2 ps and 53.9 ps (`make clocks-srx_port`) | partition route_9 |
+| lane clock insertion and skew, partition | 350 ps, 80 ps | 162.9 ps and 51.9 ps (func), 122.1 ps and 47.6 ps (shift) | partition route_9 |
+| static IR drop, partition | 0.8% | 0.77% (`signoff`), 0.659% and 0.687% with the project's script | partition route_9 |
+| setup and hold, extracted, partition | 0 | setup +27.7 ps; hold +12.6 ps (func, FF), +12.5 ps (shift, FF), +32.9 ps (func, SS), +19.3 ps (shift, SS) | partition route_9 |
+| slew, capacitance, routing, DRC, LVS, partition | 0 | all pass, no router violation; clock slew at TT 53.7 ps (limit 60 ps) | partition route_9 |
+| cells, `srx_port` | 24,000 estimated | 51,529 synthesized, 52,815 placed | partition route_9 |
 
 The partition came out at twice its estimate: the decoder alone is about 15,300 cells against 6,200, and the
 eight lane front ends about 11,200 against 8,800. `SYMBOLS_PER_CYCLE` stays at 8, because P = 4 would give exactly
@@ -79,17 +83,22 @@ Closed:
   length from 8 to 256.
 - Four-state reset run in Icarus on both levels (`make fourstate`).
 - Constraints of both levels in `func` and `shift`. `signoff run --early` gives SIGNOFF PARTIAL on both levels.
-- Partition route_8: SIGNOFF PASS and every partition target script. The partition ECO of 7b2c0eb
-  (`srx_port_eco_setup.tcl`, `srx_port_eco_hold.tcl`) stays in the flow; on route_8 it ran and changed nothing.
-- Top route_10: no router violation or short, and setup and hold met at every corner in both modes.
+- Partition route_9 on the RTL of 851dba9: SIGNOFF PASS and every partition target script, after the ECO's
+  clock leaf split. The partition ECO's repairs and flavour swaps (`srx_port_eco.tcl`,
+  `srx_port_eco_setup.tcl`, `srx_port_eco_hold.tcl`) stay in the flow.
+- Partition route_8 and top route_10 on the earlier RTL of bbeb99c: the partition signed off, and the top had no
+  router violation or short and met setup and hold at every corner in both modes.
 - Release 1.0, on the RTL before the mends, is tagged `v1.0` (`runs/release_1_0.rst`).
 - Project target scripts (`mk/targets.mk`) and the hand-off views (`make handoff`, their bad inputs in
   `runs/handoff_checks.rst`).
 
 Open (the items with a row in `signoff/pending` are marked so):
+- The top on the RTL of 851dba9: route_11 was stopped in detailed routing (an out-of-memory kill beside a
+  partition ECO run) and was built on partition views that the clock leaf split has since changed. Both levels
+  are to be built again by one `make signoff`, and the top signed off on partition route_9's final views.
 - Slew at one top pin on route_10: 0.325 ns against 0.32 ns at `u_units/_6108_/B`, which `u_port2/reg_rdata[11]`
   drives over a long top wire with no repeater (`signoff/pending`). No threshold-voltage swap at the top mends it,
-  and the top's ECO stage does not route.
+  and the top's ECO stage does not route. Route_11 did not get far enough to show whether it recurs.
 - Top IR drop in `signoff`, a fault of the command (`signoff/pending`, tried again on route_10): it draws each
   partition's power at the middle of each of its supply pin shapes and so puts about 111 mA on one column of the
   top's grid. The project's script, which draws it along the pins, passes.
@@ -98,19 +107,23 @@ Open (the items with a row in `signoff/pending` are marked so):
   own clusters and, in shift, the `clk_reg` divider, which is an ordinary scan flop in that mode.
 - Flat hold at FF in shift on route_10: -4.1 ps at five top registers fed from the partitions
   (`signoff/pending`). The partition views carry no `scan_clk` arc, so the top's shift hold repair times those
-  steps on the functional arcs.
-- Hold at FF on route_10 rests on the ECO's named swaps (`flow/tislit_srx/eco_swaps.txt`), +0.98 ps at
-  `g_fifo[3].u_fifo/row_user[0]` in our own reading. The list names cells of this layout, and a layout run that
-  changes them stops the ECO stage until the list is redone.
-- `record` of the top failed on route_10's cell area; `runs/signoff.csv` now holds route_10's figures, and no
-  `signoff` run has yet compared against them.
-- The global-route hold stage's 25 ps margin inserted 7,470 hold buffers on route_10 where 15 ps inserted 130 on
-  route_9. Their cost in area, power and setup was not studied beyond this run's figures.
+  steps on the functional arcs. Since af55165 that repair allows 14 ps for flat timing in place of 6 ps; no
+  routed top has tried it yet.
+- Hold at FF on route_10 rested on the ECO's named swaps, +0.98 ps at `g_fifo[3].u_fifo/row_user[0]` in our own
+  reading. The next top has no such list; whether its own ECO meets hold at FF is not yet known.
+- `runs/signoff.csv` holds route_9's figures for the partition and route_10's for the top; the top's `record`
+  check has not yet been run against them.
+- The global-route hold stage's 25 ps margin inserted 7,470 hold buffers on route_10 (7,397 on route_11) where
+  15 ps inserted 130 on route_9 of the top. Their cost in area, power and setup was not studied beyond these
+  runs' figures.
 - A partition view with `scan_clk` arcs is not built, so the top times the steps from the partitions in shift
   through the functional arcs.
-- The top's mutant check passes with 7 survivors (26 of 30, 17 of 20 in control logic, route_10's run): 23 and
-  28 act only in scan mode, which the top bench does not enter, and 11, 18, 94, 97 and 102 are in partition logic
-  that the top bench does not reach (the partition's own mutant check passes, 28 of 30 and 18 of 20).
+- The partition ECO rewires every scan enable net (133) whenever it changes a cell, to get past DRT-1231 on
+  untouched SE pins; the cause in the router was not found.
+- The top's mutant check passes with 8 survivors on the RTL of 851dba9 (26 of 30, 16 of 20 in control logic):
+  23 and 28 act only in scan mode, which the top bench does not enter, and 11, 18, 94, 97, 102 and 110 are in
+  partition logic that the top bench does not reach. 11 and 110, in the deskew unit, each fail the partition
+  bench's `syncloss` run when put in by hand; the partition's own mutant check passes, 28 of 30 and 18 of 20.
 - The top's clock root nets route at the default spacing. Crosstalk is analysed neither by the flow nor by
   `signoff`.
 
@@ -133,8 +146,8 @@ a second make (`-j3`) runs the mutant checks of each level (the top's on 6 cores
 every sign-off run from random start values over four seeds (`make random-starts`, one job a level), coverage,
 `signoff run --only lock,design,bench`, the four-state reset run and the unit benches. `make test` fails when
 either make fails. The partition's chain is the longest part, most of it in its timing-driven global placement
-on one core. `.ci/run` on a clean clone of 451d454, with an empty HOME, passed in 14 min 44 s, against the
-20-minute aim (18 min 28 s at 968ed91 beside a layout run).
+on one core. `.ci/run` on a clean clone of 8618bca, with an empty HOME, passed in 14 min 36 s, against the
+20-minute aim, beside a partition sign-off run.
 
 Other targets: `make final-srx_port` (the partition to GDS and its views), `make targets-srx_port`,
 `make scan-shift-srx_port`, `make place-tislit_srx` and the top's later stages (`mk/tislit_srx.mk`, with
