@@ -74,13 +74,25 @@ foreach net [[ord::get_db_block] getNets] {
 puts "clock root rules: taken off $rule_nets nets"
 
 # GLOBAL ROUTE
-# Overflow is allowed so that a congested run still gives its map. The router
+# Overflow is allowed so that a congested run still gives its map. The nets
+# are routed twice: once for the slew repair below and once more, resistance
+# aware, for the setup repair after it. With resistance awareness the router
 # takes its most critical nets onto the low resistance layers, because each
 # stage of the reset chain to u_port3 that it left on M4 cost 12 to 15 ps.
+# The slew repair's reroutes on such routes stopped with GRT-0183 (heap
+# underflow in 3D maze routing) on the first net that it buffered, a 57 um
+# repeater net in g_fifo[0]'s register file wrapper that ends beside
+# g_fifo[1]'s macro (make signoff at 0e812d6); on plain routes the same repair
+# ran through. What the second route moves above the slew target is repaired
+# in the stage after this one (tislit_srx_route_slew.tcl).
 set congestion_report $::env(REPORTS_DIR)/tislit_srx_congestion.rpt
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $congestion_report \
-    -congestion_report_iter_step 5 -allow_congestion -resistance_aware -verbose
+proc route_all {resistance_aware} {
+    global congestion_report
+    global_route -congestion_iterations 30 -congestion_report_file $congestion_report \
+        -congestion_report_iter_step 5 -allow_congestion -verbose {*}[expr {$resistance_aware ? "-resistance_aware" : ""}]
+}
+route_all 0
 
 # REPAIR ON ROUTED ESTIMATES
 # route_2 ended with 457 pins over the 320 ps slew limit at SS once extracted,
@@ -98,6 +110,14 @@ global_route -congestion_iterations 30 -congestion_report_file $congestion_repor
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 40 -cap_margin 10 -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# The setup repair runs on resistance-aware routes of the repaired netlist.
+route_all 1
+estimate_parasitics -global_routing
+global_route -start_incremental
 # The test enables are static and held by case analysis in every signed-off
 # mode, so their flow-only bound is left out of this repair. With the enables
 # buffered at their ports it read -991.7 ps into the SE pins, and the repair's

@@ -7,7 +7,7 @@ source $::env(PROJECT_ROOT)/flow/scripts/tislit_srx_load.tcl
 # sign-off.
 set ::env(CORNERS) fast
 set ::clock_tree_built 1
-load_stage 8_0_global_route.odb
+load_stage 8_1_slew.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
