@@ -25,16 +25,16 @@ srx_port,synth_cells,51529
 srx_port,timed_endpoints,29723
 srx_port,wire_length_um,271308
 tislit_srx,bench_delivered_pct,100
-tislit_srx,cell_area_um2,8944.45
-tislit_srx,core_area_um2,101364
-tislit_srx,die_area_um2,104234
+tislit_srx,cell_area_um2,9033.77
+tislit_srx,core_area_um2,101564
+tislit_srx,die_area_um2,104439
 tislit_srx,excepted_endpoints,110
 tislit_srx,exceptions,14
-tislit_srx,hold_slack_ns,0.000982
+tislit_srx,hold_slack_ns,0.005338
 tislit_srx,max_delays_ns,1.589
 tislit_srx,period_ns,0.88888
-tislit_srx,power_mw,390.426
+tislit_srx,power_mw,391.169
 tislit_srx,setup_slack_ns,0
 tislit_srx,synth_cells,46178
 tislit_srx,timed_endpoints,46386
-tislit_srx,wire_length_um,564787
+tislit_srx,wire_length_um,567588
