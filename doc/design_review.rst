@@ -3,7 +3,7 @@ Tislit-SRX design review
 
 This is the result of the design review of the plan (R1 to R11), of a second reading of the fixed plan (S1 to
 S5), of faults that the benches found in the RTL and constraints (S6 to S18), and of cases found in closure on
-the routed layouts (C1 to C23). Each row gives a failing case, the fix now in the specification, the test or
+the routed layouts (C1 to C24). Each row gives a failing case, the fix now in the specification, the test or
 run that covers it, and whether that test exists and passes.
 
 Bench runs are named by their plusargs. Both sign-off benches run every run listed in ``designs/srx_port.json``
@@ -567,7 +567,7 @@ row names the run that showed the fault.
      - the top grid blocks M4 to M6 over each partition and 0.5 um south of it while pdngen runs, and one M6
        pair along the strip of lane buffers carries its M5 straps up (1cdf78c)
      - ``signoff`` routing and lvs of the top
-     - pass on top route_10: no router violation and no short
+     - pass on top route_10 and route_12: no router violation and no short
    * - C23
      - medium
      - on top route_10 sign-off read setup -25.5 ps at SS from the health monitor's registered reset and hold
@@ -576,4 +576,19 @@ row names the run that showed the fault.
      - five named threshold-voltage swaps applied by the ECO stage with its own (968ed91): both flops of the
        setup path and the launch flop's leaf clock buffer to SLVT, the hold path's capture flop to RVT
      - ``signoff`` slack of the top
-     - passes on route_10 with the swaps (hold +0.98 ps at FF in sessions of our own)
+     - passed on route_10 with the swaps (hold +0.98 ps at FF in sessions of our own). The list fits that layout
+       alone and is not read by the build since 11d563e; route_12 passes ``slack`` (45 of 45, hold +5.3 ps at
+       FF) with the ECO's own swaps
+   * - C24
+     - medium
+     - with the partition views after route_9's clock leaf split, the top's global route stage stopped with
+       GRT-0183 (heap underflow in 3D maze routing) in its slew repair's first reroute on the resistance-aware
+       routes, on a 57 um repeater net that the repair had just made in ``g_fifo[0]``'s register file wrapper
+       (``make signoff`` at 0e812d6). On plain routes the repair ran through, but the reset chain to
+       ``u_port3`` then read -258.4 ps against its 700 ps bound
+     - the stage repairs slew on plain routes, routes the repaired netlist again resistance aware for its setup
+       repair, and a new stage (``8_1_slew``) repairs the slew that the second route leaves, in a session whose
+       reroutes are plain (606c514)
+     - trials of the stages on the same placement, then ``signoff`` of the top
+     - route_12: no stop, ``u_port3/rst_n`` -120.1 ps at the global routes as in earlier tops, no pin over the
+       slew limit after the new stage, and ``electrical`` passes at sign-off (worst slew 0.2581 ns at SS)

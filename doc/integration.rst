@@ -123,12 +123,12 @@ Clocks
    * - ``clk_core``
      - north, input
      - 888.88 ps
-     - 517.6 ps in ``func`` and 546.8 ps in ``shift`` through the hierarchy, skew 145.7 ps and 295.4 ps (top
-       route_10, ``make clocks-tislit_srx``)
+     - 501.9 ps in ``func`` and 530.7 ps in ``shift`` through the hierarchy, skew 133.6 ps and 285.9 ps (top
+       route_12, ``make clocks-tislit_srx``)
    * - ``p<k>_lane<i>_clk``
      - south, input
      - 4.3394 ns at the fastest
-     - 164.4 ps, skew 51.9 ps, in ``func``; 128.8 ps and 47.4 ps in ``shift`` (top route_10)
+     - 163.7 ps, skew 51.9 ps, in ``func``; 122.1 ps and 47.6 ps in ``shift`` (top route_12)
    * - ``scan_clk``
      - north, input
      - 5.0 ns
@@ -261,39 +261,40 @@ grid above the bumps is not part of it.
    * - ``srx_port``
      - 0.8%
      - 0.77%
-     - partition route_8, sign-off
+     - partition route_9, sign-off
    * - ``tislit_srx``
      - 2.2%
-     - 0.765% on ``VDD`` and 1.243% on ``VSS``
-     - top route_10, ``make ir-drop-tislit_srx``, with the partitions' power drawn along their pins
+     - 0.930% on ``VDD`` and 1.333% on ``VSS``
+     - top route_12, ``make ir-drop-tislit_srx``, with the partitions' power drawn along their pins
    * - ``tislit_srx``
      - 2.2%
-     - 2.82% and 2.88%
-     - top route_10, sign-off, which draws each partition's power on one column (see below)
+     - 2.77% and 3.42%
+     - top route_12, sign-off, which draws each partition's power on one column (see below)
 
-Power figures rest on the typical-only register file models and are estimates. Sign-off gives 70.5 mW for one
-partition and 390.4 mW for the top at SS on the sign-off workload (partition route_8, top route_10).
+Power figures rest on the typical-only register file models and are estimates. Sign-off gives 70.6 mW for one
+partition and 391.2 mW for the top at SS on the sign-off workload (partition route_9, top route_12).
 
 Open misses
 -----------
 
-The figures are those of top route_10 (``make signoff`` at 968ed91, ``runs/tislit_srx_route_10.rst``) on
-partition route_8, which signs off at its own level. Setup, hold and capacitance pass at the top. Each of the
-first four is listed in ``signoff/pending``.
+The figures are those of top route_12 (``make signoff`` at 606c514, ``runs/tislit_srx_route_12.rst``) on
+partition route_9, which signs off at its own level. Setup, hold, slew and capacitance pass at the top. Each of
+the first three is listed in ``signoff/pending``.
 
-* Core clock skew through the hierarchy, 145.7 ps in ``func`` and 295.4 ps in ``shift`` against 100 ps. In
+* Core clock skew through the hierarchy, 133.6 ps in ``func`` and 285.9 ps in ``shift`` against 100 ps. In
   ``shift`` the ``clk_reg`` divider, an ordinary scan flop there, is clocked about 140 ps ahead of the other
-  sinks; without it the spread is about 145 ps in both modes.
-* One slew miss at the top, 0.325 ns against 0.32 ns at ``u_units/_6108_/B``, driven from
-  ``u_port2/reg_rdata[11]`` over a long top wire with no repeater.
-* Flat hold at FF in ``shift``, -4.1 ps at five top registers fed from the partitions.
-* Top static drop in ``signoff`` above the 2.2% share (2.82% on VDD, 2.88% on VSS), where the command draws
-  each partition's power on one column of the top's grid. The project's script reads 0.765% and 1.243%.
+  sinks.
+* Flat hold at FF in ``shift``, -3.9 ps at five top registers behind ``m_axis_tready``: in ``shift`` the port's
+  input delay follows ``scan_clk``'s mean register arrival, which flat timing takes 9.7 ps earlier than the
+  top's own reading.
+* Top static drop in ``signoff`` above the 2.2% share (2.77% on VDD, 3.42% on VSS), where the command draws
+  each partition's power on one column of the top's grid. The project's script reads 0.930% and 1.333%.
 * The timing views have no arc from the partition's ``scan_clk`` pin, so in ``shift`` the top times the steps
   from each partition's ``scan_out`` pins into its lockup latches from the lane clock pins, with no latency
-  inside the partition, and flat timing misses hold at FF in ``shift`` by 4.1 ps (above).
+  inside the partition.
 * The Liberty views give no timing at the AXI4-Lite ports, ``irq`` or in ``shift`` (hand-off view checks).
 * The top's ECO swaps threshold voltages only, with no routing, since a detailed route on the routed top
-  passes over the whole die for any change. Route_10's figures rest on a named list of swaps read off its own
-  sign-off reports (``flow/tislit_srx/route_10_eco_swaps.txt``), which fits that layout alone. The partition's
-  ECO does add cells: on route_9 it split one clock leaf and routed 283 nets again with no violation left.
+  passes over the whole die for any change. Route_12 meets setup and hold with the ECO's own swaps; the named
+  list that route_10 needed (``flow/tislit_srx/route_10_eco_swaps.txt``) fits that layout alone and is not read
+  by the build. The partition's ECO does add cells: on route_9 it split one clock leaf and routed 283 nets
+  again with no violation left.

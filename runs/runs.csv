@@ -52,3 +52,6 @@ tislit_srx,route_10,final,0.0,0.0,1.0,0,0,8944,70.2,61744,tislit_srx_route_10.rs
 srx_port,route_9,final,27.9,0.0,12.5,0,0,7289,58.5,52814,srx_port_route_9.rst
 srx_port,route_9_eco,final,27.7,0.0,12.5,0,0,7289,58.5,52815,srx_port_route_9.rst
 tislit_srx,route_11,global_route,-255.7,-5030.0,-154.1,0,not routed,,,,tislit_srx_route_11.rst
+srx_port,route_9_rebuild,final,27.7,0.0,12.5,0,0,7289,58.5,52815,srx_port_route_9.rst
+tislit_srx,route_12,global_route,-257.0,-5054.5,-154.9,0,not routed,,,,tislit_srx_route_12.rst
+tislit_srx,route_12,final,0.0,0.0,5.3,0,0,9034,70,62490,tislit_srx_route_12.rst

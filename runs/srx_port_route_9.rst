@@ -131,3 +131,15 @@ partition's mutant check passed at 28 of 30 and 18 of 20 (survivors 11, 18, 97 a
      - 6 cycles
      - 6 cycles at worst over 15 deskews at N = 8, 4, 2 and 1
      - 6 cycles (RTL unchanged by the split)
+
+Rebuilt from an empty build folder
+----------------------------------
+
+``make signoff`` in a clean clone at 0e812d6, on a machine with an empty build folder, built the partition
+again from synthesis (final stage 38 minutes, ECO 16 minutes at 6 and 14 threads). The ECO split the same leaf
+(``g_lane[4].u_buffer/clock_split6981`` at (123.0, 7.9)), and the partition's ``signoff`` run gave SIGNOFF PASS,
+28 checks, with the figures above to the last digit: setup +27.687 ps, hold +12.466 ps, cell area 7,289 um2,
+70.644 mW. Every partition target script passed with the same figures. The same build at 606c514 and e8cc06f
+(flow changes of the top only) ran the partition's ``signoff`` again; its results are given in
+``runs/tislit_srx_route_12.rst``.
+
