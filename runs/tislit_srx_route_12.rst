@@ -154,8 +154,9 @@ Figures against route_10
 
 Two figures are worse than route_10's. The cell area grew by 1.0%, of which the new slew stage's 224 cells are
 a part; the rest was not broken down. The project's IR script reads 0.17 points more on VDD and 0.09 on VSS;
-the partitions' power is the same within 1% (70.6 mW against 70.1 mW), and the cause in the top's own grid
-currents was not looked for. Both stay inside the 2.2% share.
+the partitions' power is the same within 1% (70.6 mW against 70.1 mW), and the script's total here is
+0.358 W. Route_10's logs did not survive on this machine, so the two runs' currents and worst points could not
+be compared, and the cause was not found. Both stay inside the 2.2% share.
 
 Flat timing
 -----------
