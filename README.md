@@ -148,8 +148,8 @@ a second make (`-j3`) runs the mutant checks of each level (the top's on 6 cores
 every sign-off run from random start values over four seeds (`make random-starts`, one job a level), coverage,
 `signoff run --only lock,design,bench`, the four-state reset run and the unit benches. `make test` fails when
 either make fails. The partition's chain is the longest part, most of it in its timing-driven global placement
-on one core. `.ci/run` on a clean clone of 8618bca, with an empty HOME, passed in 14 min 36 s, against the
-20-minute aim, beside a partition sign-off run.
+on one core. `.ci/run` on a clean clone of 446017e, with an empty HOME, passed in 8 min 48 s on an otherwise idle
+machine, against the 20-minute aim (14 min 36 s at 8618bca beside a partition sign-off run).
 
 Other targets: `make final-srx_port` (the partition to GDS and its views), `make targets-srx_port`,
 `make scan-shift-srx_port`, `make place-tislit_srx` and the top's later stages (`mk/tislit_srx.mk`, with
